@@ -1,0 +1,113 @@
+Kariba-DSTT design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and again after its
+first fixes. Every finding below was shown with a concrete failing case, and each has been
+fixed in the specification. The first nine (R1 to R9) are those of the Kariba-DSTT design
+review of the architecture plan. S1 to S4 come from the second review, which worked cases
+through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbench, and
+``heap_unit`` is the heap's cycle-level unit test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With heap operations issued every cycle, a pop one cycle behind an insert reads a child
+       pair before the insert has written it. Root 10 with children 20 and 30, insert 15 then pop,
+       loses frame 15 and sends frame 20 twice.
+     - high
+     - One operation every two cycles, one level a cycle, operations two levels apart, and the
+       write ahead forwarded into the read behind.
+     - heap_unit, heap_order
+   * - R2
+     - With the scaled term ending at the internal pop cycle, a Sync queued behind a long frame
+       at +100 ppm gets a field that varies by about 32,000 LSB with state no port shows.
+     - high
+     - Every term of the correction is taken from times that the ports and registers show.
+       S2 replaced the formula again.
+     - gptp, deviation
+   * - R3
+     - A 13.4 ms MAC pause with a 10 ms hold bound puts queued keys 17 ms apart, beyond half the
+       key range, so new frames sort ahead of the overdue root and the port stalls for about
+       20 ms.
+     - high
+     - Keys are clamped to lie between now and now + 10 ms at the top, and a root more than
+       6.7 ms overdue is dropped and counted whether or not the MAC is ready.
+     - late_stall
+   * - R4
+     - A toggle handshake in the APB bridge replays or loses an access when one side's reset is
+       asserted alone, because the two toggles are left unequal.
+     - high
+     - A four-phase handshake in which each reset returns its own side to idle, with the core
+       reset state synchronized into pclk and an error for accesses the core cannot take.
+     - apb_reset, core_reset, both_resets
+   * - R5
+     - The band's pipeline delays the time bus, so every partition sees a root fall due several
+       cycles late and the 6-cycle release bound is missed against the time at the top's pins.
+     - high
+     - The top advances the time it sends by the fixed latency, and the bound counts from the
+       top's pins including one bank conflict.
+     - release latency check in every run, workload, heap_order
+   * - R6
+     - Five hold buffers at a heap register file's input (130 to 170 ps at SS) push the
+       one-cycle compare-and-swap path from about 790 ps to over 909 ps.
+     - high
+     - Hold delay goes on the flop-sourced inputs of the write-data mux, never at a register
+       file pin, and the path is budgeted at SS.
+     - placed and routed timing of the heap levels' paths, run record
+   * - R7
+     - With one source point a bump at 50 um, the top's drop read 2.7%, above a 2.0% share,
+       while a partition's own drop was about 0.2%.
+     - medium
+     - The split is 0.5% in a partition and 2.5% at the top, with bumps at most 50 um apart on
+       each rail, each given to sign-off as points along the M9 straps under its pad.
+     - sign-off ir check at both levels
+   * - R8
+     - A rate deviation write with the old reference steps the domain's time (60 us for a change
+       from 1e-7 to 2e-7 after 600 s), and more at each later update.
+     - medium
+     - A deviation write first folds the elapsed time at the old rate into the offset and
+       captures a new reference.
+     - deviation
+   * - R9
+     - A frame dropped at its trailer has already been broadcast, so a partition either queues
+       it with a bad key or merges it with the next frame.
+     - medium
+     - The last word carries ``ing_drop``, and the partition returns the frame's cells and
+       counts it like its own drops.
+     - errors
+   * - S1
+     - A heap that refills a popped root from its last slot, or steers inserts by its entry
+       count, loses entries once pops have left holes in the tree, because an insert can then
+       be steered onto an occupied slot.
+     - high
+     - Every node keeps its subtree entry count in flops. Inserts follow the counts to a free
+       slot, pops pull the smaller child up until the hole reaches a leaf of the occupied tree,
+       and a replace sifts the new entry down.
+     - heap_unit, heap_order
+   * - S2
+     - Scaling only the release time minus the ingress time leaves the wait between release and
+       egress unscaled, and forming it from the 23-bit key wraps after 33.5 ms.
+     - high
+     - The whole residence, from the 64-bit ingress time to the egress time two cycles before
+       the first word, is scaled, with the stated error of two cycles at the deviation.
+     - gptp, deviation
+   * - S3
+     - A core reset in mid-frame joins the cut frame to the next one at a MAC that was not reset,
+       and the ingress continues a modem frame that the reset cut.
+     - high
+     - The modem's stream output and every MAC's stream input must be reset with ``rst_n``, and
+       after reset the ingress takes the first word it accepts as a frame start.
+     - core_reset, both_resets, each with the reset in mid-frame on the modem and MAC sides
+   * - S4
+     - Advancing the partition time by six times the last measured difference multiplies a step
+       of the 5G time by six.
+     - medium
+     - The advance is TIME_LATENCY x TIME_STEP, with TIME_STEP the nominal step register.
+     - time_step, which steps ``t5g_time`` with frames queued

@@ -1,0 +1,373 @@
+Kariba-DSTT interface
+=====================
+
+This is what you see at the pins and registers of Kariba-DSTT. The top level ``dstt_top`` takes
+downlink frames from the modem's user-plane block, six MAC ports send them on, and an APB slave
+holds the registers. The port partition ``dstt_port`` is hardened once and placed six times, so
+its own pins are given as well. Every number and rule that a testbench needs is given here once.
+
+Conventions
+-----------
+
+On every 64-bit stream the first byte on the wire is ``tdata[7:0]``, and byte i is
+``tdata[8i+7:8i]``. ``tkeep`` is contiguous from bit 0, and only the last word of a frame may be
+partial. Multi-byte protocol fields are big-endian in the byte stream.
+
+Times are unsigned Q48.16 nanoseconds in 64 bits and wrap modulo 2^64. The release key of a time
+t is ``key(t) = t[40:18]``, the time in 4 ns units modulo 2^23 (33.55 ms). Key a is not after key
+b when (b - a) mod 2^23 < 2^22, and a is before b when b is not after a and a differs from b.
+Deviations are signed 32-bit rate ratios minus one, in units of 2^-40.
+
+Top level ports
+---------------
+
+==================  =====  =====  ======  =====================================================
+Port                Dir    Width  Clock   Meaning
+==================  =====  =====  ======  =====================================================
+clk                 in     1              core clock, 909 ps
+pclk                in     1              APB clock, 4 ns, asynchronous to clk
+rst_n               in     1      async   core reset, active low
+presetn             in     1      async   APB reset, active low
+scan_en             in     1              scan shift enable
+test_mode           in     1      static  clock gates open, scan test
+scan_in             in     6              scan chains 0 to 5
+scan_out            out    6              scan chains 0 to 5, inverting
+s_axis_tdata        in     64     clk     modem stream data
+s_axis_tkeep        in     8      clk     byte enables
+s_axis_tlast        in     1      clk     last word of a modem frame
+s_axis_tvalid       in     1      clk     word valid
+s_axis_tready       out    1      clk     high in every cycle while the core is out of reset
+t5g_time            in     64     clk     5G system time, Q48.16 ns, a new value every cycle
+mac<n>_tdata        out    64     clk     MAC port n data (n = 0 to 5)
+mac<n>_tkeep        out    8      clk     byte enables
+mac<n>_tlast        out    1      clk     last word of a frame
+mac<n>_tvalid       out    1      clk     word valid
+mac<n>_tready       in     1      clk     MAC ready
+apb_psel            in     1      pclk    APB select
+apb_penable         in     1      pclk    APB access phase
+apb_pwrite          in     1      pclk    write when high
+apb_paddr           in     12     pclk    byte address, bits 1:0 ignored
+apb_pwdata          in     32     pclk    write data
+apb_prdata          out    32     pclk    read data
+apb_pready          out    1      pclk    access complete
+apb_pslverr         out    1      pclk    access failed and had no effect
+==================  =====  =====  ======  =====================================================
+
+Scan chains 0 to 3 run through chain c of ``u_port0`` to ``u_port5`` from west to east. Chain 4
+holds the top's ``clk`` flops and chain 5 its ``pclk`` flops. In the RTL ``scan_out[5:4]`` are 0
+and ``scan_out[3:0]`` come from ``u_port5``, and the flow stitches the rest.
+
+Partition ports
+---------------
+
+Every partition port is on ``clk``. The partition registers every input on entry and every
+output at exit, so no input reaches an output combinationally.
+
+==================  =====  =====  ==============================================================
+Port                Dir    Width  Meaning
+==================  =====  =====  ==============================================================
+clk                 in     1      core clock
+rst_n               in     1      synchronized and pipelined core reset, active low, synchronous
+scan_en             in     1      scan shift enable
+test_mode           in     1      clock gates open, scan test
+scan_in             in     4      scan chains
+scan_out            out    4      scan chains (0 in the RTL)
+ing_valid           in     1      ingress word valid
+ing_data            in     64     ingress word
+ing_keep            in     8      byte enables
+ing_last            in     1      last word of the frame
+ing_drop            in     1      with ing_last, discard the frame
+ing_time            in     64     with ing_last, ingress time from the trailer
+ing_key             in     23     with ing_last, clamped release key
+ing_stream          in     5      with ing_last, stream table index
+ing_class           in     2      with ing_last, class, already below HEAPS
+ing_ptp             in     1      with ing_last, PTP event message
+ing_domain          in     2      with ing_last, domainNumber[1:0]
+ing_tagged          in     1      with ing_last, 802.1Q tag present
+t5g_time            in     64     time, already advanced by the top
+cfg_valid           in     1      register request, one cycle
+cfg_write           in     1      write when high
+cfg_addr            in     6      word address in the 256-byte port window
+cfg_wdata           in     32     write data
+cfg_rvalid          out    1      read data valid
+cfg_rdata           out    32     read data
+m_axis_tdata        out    64     egress data
+m_axis_tkeep        out    8      byte enables
+m_axis_tlast        out    1      last word of a frame
+m_axis_tvalid       out    1      word valid
+m_axis_tready       in     1      MAC ready, loads only registers
+==================  =====  =====  ==============================================================
+
+``ing_valid`` qualifies every word. The words of a frame arrive in order and need not be back to
+back. The fields that go with ``ing_last`` are valid only on that word. The register bus takes a
+request in every cycle. A write has no response. A read pulses ``cfg_rvalid`` with ``cfg_rdata``
+exactly 2 cycles after the cycle in which ``cfg_valid`` is seen at the partition's pins.
+
+Stream formats
+--------------
+
+A modem frame is an Ethernet frame without FCS followed by an 8-byte trailer, the ingress time in
+Q48.16 ns, big-endian. The trailer is the last 8 bytes of the modem frame. The top holds back one
+word, so the stripped frame ends one word earlier and its last word takes the ``tkeep`` of the
+modem frame's last word. The length of a frame is its stripped length in bytes.
+
+The top parses the stripped frame as follows.
+
+==================  ==========================================================================
+Field               Where
+==================  ==========================================================================
+destination MAC     bytes 0 to 5
+802.1Q tag          present when bytes 12 and 13 are 0x8100, VLAN ID = low 12 bits of bytes 14 and 15
+EtherType           bytes 12 and 13 untagged, 16 and 17 tagged
+PTP messageType     low nibble of byte 14 untagged, 18 tagged, when EtherType is 0x88F7
+PTP domainNumber    byte 18 untagged, 22 tagged
+correctionField     bytes 22 to 29 untagged, 26 to 33 tagged
+==================  ==========================================================================
+
+A frame is a PTP event message (``ing_ptp``) when its EtherType is 0x88F7 and its messageType is
+0 to 3. Its domain is domainNumber[1:0].
+
+A MAC port sends the stripped frame with its own ``tkeep``. Every byte is as received, except the
+correction field of a PTP event message. Once a frame's first word is on the port, its words
+follow one a cycle while ``mac<n>_tready`` is high.
+
+Frame handling
+--------------
+
+Lookup
+~~~~~~
+
+All 32 stream table entries are compared in parallel. Entry e matches when its valid bit is set,
+its MAC equals the destination MAC and either its tagged bit is 1, the frame is tagged and the VLAN
+IDs are equal, or its tagged bit is 0 and the frame is untagged. The lowest matching index wins.
+The frame goes to the entry's port with class min(entry class, HEAPS - 1). An entry whose port is
+6 or 7 drops the frame as unmatched.
+
+Drops and counters
+~~~~~~~~~~~~~~~~~~
+
+Each dropped frame is counted once at the top, in the first counter of this order that applies,
+and a frame dropped in a partition is counted once there.
+
+==========  ========================================================  ==============  ===========
+Where       Cause                                                     Counter         Sent
+==========  ========================================================  ==============  ===========
+top         no entry matches, or the entry's port is 6 or 7           DROP_UNMATCHED  never
+top         length below 60 or above 1522 bytes                       DROP_LENGTH     with ing_drop
+top         bad trailer (below)                                       DROP_TRAILER    with ing_drop
+partition   ing_drop on the last word                                 DROP_INGRESS
+partition   no free cell when one is needed                           DROP_NO_CELL
+partition   heap of the frame's class holds 255 entries at its end    DROP_HEAP_FULL
+partition   root more than 6.7 ms overdue                             DROP_STALE
+==========  ========================================================  ==============  ===========
+
+A partition checks its causes in the order of the table, so a frame with ``ing_drop`` counts
+only in DROP_INGRESS. A dropped frame's cells are returned. FRAMES_IN counts every modem frame
+(every word with ``s_axis_tlast``), drops included, and FRAMES_OUT counts every frame whose last
+word left the port. A frame without cells is discarded from the first word that found none, and
+the rest of it is not stored.
+
+The trailer is bad when its ingress time is later than the top's registered 5G time in the cycle
+in which the trailer word is received.
+
+Release key
+~~~~~~~~~~~
+
+The release time is R = I + (hold << 16) mod 2^64, where I is the ingress time and hold is the
+entry's STREAM_HOLD in nanoseconds, and its key is k = R[40:18]. The key is clamped against now,
+the key of the top's registered 5G time in the cycle in which the key is formed. With
+d = (k - now) mod 2^23:
+
+=====================================  ======================
+Case                                   Key sent (ing_key)
+=====================================  ======================
+d >= 2^22 (k before now)               now
+2,500,000 < d < 2^22                   now + 2,500,000 mod 2^23
+otherwise                              k
+=====================================  ======================
+
+A late frame is therefore due at once, and a hold bound above 10 ms acts as 10 ms. Set every hold
+bound to at most 10,000,000 ns.
+
+Due rule and release latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle each heap's root is compared with now = key(T), where T is the partition time
+(below). A root is due when its key is not after now. Among due roots the lowest class wins.
+
+While ``t5g_time`` counts by exactly TIME_STEP per cycle, the first word of a frame is on
+``mac<n>`` at most 6 cycles after the first cycle in which its root is due against the time at
+the top's pins, while the port sends no other frame and ``mac<n>_tready`` is high. The bound
+includes one payload bank conflict and the wait for the correction product. A frame that is due
+when the one before it ends follows it with no idle cycle. After a step of the 5G time, a root
+made due by the step is sent within TIME_LATENCY + 6 = 12 cycles.
+
+Stale drop
+~~~~~~~~~~
+
+A root whose key is more than 1,675,000 (6.7 ms) before now, that is 1,675,000 <
+(now - key) mod 2^23 < 2^22, is popped, dropped and counted in DROP_STALE, whether or not the MAC
+is ready. Together with the clamp this keeps every queued key within 16.7 ms, below half the key
+range, so the order of queued keys never changes as time advances.
+
+Correction field
+~~~~~~~~~~~~~~~~
+
+For a frame with ``ing_ptp`` = 1, let c be the cycle in which its first word is transferred on
+the port (``tvalid`` and ``tready``), T the partition time, I the ingress time, L the port's
+EGRESS_LATENCY and dev the port's copy of the domain's deviation.
+
+========================  ====================================================================
+Term                      Value
+========================  ====================================================================
+egress time E             T(c) + L
+residence D               T(c - 2) + L - I, as a signed 64-bit value, then 0 if negative and 2^48 - 1 if at least 2^48
+scaled term S             floor(D x dev / 2^40), signed
+field out                 field in + (E - I) + S, mod 2^64
+========================  ====================================================================
+
+The field is the 8-byte correctionField, big-endian, in the same Q48.16 ns units. Against the
+exact (E - I) x (1 + dev) the result is off by (T(c) - T(c - 2)) x dev plus the rounding of S,
+which is under 4 ps for deviations of magnitude below 2^-9 (1,953 ppm). The rewrite adds no cycle, and PTP_CORRECTED counts each
+rewritten frame.
+
+Time
+----
+
+Partition time
+~~~~~~~~~~~~~~
+
+Every partition unit reads one time register, which holds in cycle k
+
+  T(k) = t5g_time(k - 6) + 6 x TIME_STEP
+
+where t5g_time(j) is the value at the top's pins in cycle j and TIME_STEP is zero-extended. The
+advance is 6 x 59578 = 357,468 (5.45 ns) after reset. A step of the 5G time therefore appears in
+partition time 6 cycles later and exactly once, never amplified.
+
+Time domains
+~~~~~~~~~~~~
+
+Domain d keeps TSN(t) = t + offset + floor((t - ref) x dev / 2^40) mod 2^64, where t is the top's
+registered 5G time. Writing OFFSET_HI commits {OFFSET_HI, OFFSET_LO} as the offset and sets
+ref = t. Writing DEVIATION first folds offset = offset + floor((t - ref) x old dev / 2^40) and
+sets ref = t, then sets dev and sends it to the DEV copy of every partition, so a rate change
+never steps the domain's time. Writing CAPTURE with a domain number latches t in CAPTURE_5G and
+TSN(t) in CAPTURE_TSN, so you can check one against the other with OFFSET, REF and DEVIATION.
+
+Registers
+---------
+
+Address map
+~~~~~~~~~~~
+
+The map holds 4 KB of 32-bit registers. Reserved addresses read 0 and ignore writes without an
+error, and so do writes to read-only registers.
+
+=================  ================  ======  ===========  ============================================
+Address            Name              Access  Reset        Meaning
+=================  ================  ======  ===========  ============================================
+0x000              ID                RO      0x44535454   "DSTT"
+0x004              CONFIG            RO      0x00042063   [3:0] HEAPS, [7:4] PORTS, [15:8] STREAMS, [19:16] DOMAINS (value for HEAPS = 3)
+0x008              STATUS            RO      0x00000001   bit 0 core out of reset
+0x00C              TIME_STEP         RW      59578        Q16.16 ns per clk cycle, used for the time advance
+0x010              FRAMES_IN         RO      0            modem frames seen
+0x014              DROP_UNMATCHED    RO      0
+0x018              DROP_LENGTH       RO      0
+0x01C              DROP_TRAILER      RO      0
+0x020              CAPTURE           WO                   [1:0] domain to capture
+0x028, 0x02C       CAPTURE_5G_*      RO      0            5G time used by the last capture
+0x030, 0x034       CAPTURE_TSN_*     RO      0            TSN time of the last capture
+0x100 + 0x40 d     OFFSET_LO         RW      0            domain d offset [31:0], staged
+0x104 + 0x40 d     OFFSET_HI         RW      0            offset [63:32], a write commits the offset and sets ref
+0x108 + 0x40 d     DEVIATION         RW      0            signed, 2^-40, a write folds the old rate into the offset first
+0x110, 0x114       REF_LO, REF_HI    RO      0            domain d reference, at + 0x40 d
+0x200 + 0x10 e     STREAM_MAC_LO     RW      0            entry e, [31:24] MAC byte 2 to [7:0] byte 5
+0x204 + 0x10 e     STREAM_MAC_HI     RW      0            [15:8] MAC byte 0, [7:0] byte 1, [27:16] VLAN ID, [28] tagged, [31] valid
+0x208 + 0x10 e     STREAM_DEST       RW      0            [2:0] port (6 and 7 drop), [5:4] class
+0x20C + 0x10 e     STREAM_HOLD       RW      0            [23:0] hold bound in ns
+0x400 + 0x100 p    port p window                          word w is cfg_addr w of partition p (p = 0 to 5)
+=================  ================  ======  ===========  ============================================
+
+Domains d are 0 to 3 and entries e are 0 to 31. Counters are 32 bits, wrap, are cleared by the
+core reset and are not cleared on read.
+
+Port window
+~~~~~~~~~~~
+
+==========  ===============  ======  ======  ==============================================
+cfg_addr    Name             Access  Reset   Meaning
+==========  ===============  ======  ======  ==============================================
+0x00        PORT_STATUS      RO              [3:0] HEAPS
+0x01        EGRESS_LATENCY   RW      0       Q16.16 ns from the port to the MAC's timestamp point
+0x02        FREE_CELLS       RO      256     free cells, 0 to 256
+0x03        HEAP_COUNT       RO      0       [7:0] class 0, [15:8] class 1, [23:16] class 2 entries
+0x04        FRAMES_OUT       RO      0       frames whose last word left
+0x05        DROP_NO_CELL     RO      0
+0x06        DROP_HEAP_FULL   RO      0
+0x07        DROP_STALE       RO      0
+0x08        DROP_INGRESS     RO      0       frames with ing_drop
+0x09        PTP_CORRECTED    RO      0       frames whose correction field was rewritten
+0x10-0x13   DEV0 to DEV3     RO      0       copies of the domain deviations
+==========  ===============  ======  ======  ==============================================
+
+The DEV copies are written only by the top's broadcast after a DEVIATION write, and the top never
+forwards an APB write to them. HEAP_COUNT fields of classes at or above HEAPS read 0.
+
+APB bridge
+----------
+
+An access has zero or more wait states and then one cycle with ``apb_pready`` = 1, which carries
+``apb_prdata`` and ``apb_pslverr``. On an error ``apb_prdata`` has no meaning.
+
+============================================================  ===========================================
+Access                                                        Outcome
+============================================================  ===========================================
+core out of reset and the handshake idle                      performed, pslverr = 0
+core in reset as seen in pclk                                 completes at once, pslverr = 1, no effect
+handshake not yet back to idle (acknowledge still high)       completes at once, pslverr = 1, no effect
+in flight when rst_n asserts                                  completes with pslverr = 1, then cleared by the reset
+during presetn                                                nothing is accepted, pready = 0, pslverr = 0
+cut by presetn                                                a write may or may not take effect
+============================================================  ===========================================
+
+The handshake is left unfinished only by a reset of one side, because in normal operation an
+access completes only when its handshake is back to idle. An access that starts within 8 pclk
+cycles after ``rst_n`` rises may complete either with the error or normally, and every later one
+completes normally. After the core leaves reset it ignores a request raised before that until it
+has seen the request low.
+
+Resets
+------
+
+==========  ============  ====================================================================
+Reset       Minimum       What it does alone
+==========  ============  ====================================================================
+rst_n       32 clk        ``s_axis_tready`` falls within 3 cycles and every ``mac<n>_tvalid`` within 12. Every frame in flight is discarded. Heaps, free lists, counters and core registers return to their reset values (stream table entries invalid, TIME_STEP 59578, offsets, references, deviations, DEV copies, captures and EGRESS_LATENCY 0). APB accesses complete with an error. ``s_axis_tready`` rises within 16 cycles after ``rst_n`` rises.
+presetn     8 pclk        The APB side's request returns to idle and nothing is accepted. The core keeps every register and frame, and traffic flows on.
+==========  ============  ====================================================================
+
+Both clocks must run during a reset. After the core reset the top's ingress takes the first word
+it accepts as the start of a frame. The modem's stream output and the stream input of every MAC
+must be reset by the same core reset, so that no frame cut by the reset is continued or joined to
+the next one afterwards.
+
+Requests that meet
+------------------
+
+==============================================================  ================================================
+Case                                                            Outcome
+==============================================================  ================================================
+APB write to a stream table entry while a frame is looked up    each register word is seen either old or new (order free). Clear the valid bit first to change an entry safely.
+insert and pop on one heap at once                              one replace operation: the root shown in the issue cycle leaves and the new entry is held, and it may be the next root
+frame ends on a full heap while a pop of that class is due      order free: either dropped (DROP_HEAP_FULL) or taken as a replace
+ingress write and release read on one payload bank              the read goes first and the write follows a cycle later, no data is lost, and the release bound covers it
+two roots due in one cycle                                      the lower class is sent first, and the other follows
+cell needed in the cycle in which cells are returned            order free: the returned cells may or may not serve it
+TIME_STEP write while traffic flows                             partition time takes the new advance within 64 cycles of the write, and either value may be used before
+EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition uses the new value, and a closer one may use either
+OFFSET write while traffic flows                                no effect on frames
+counter read in the cycle in which it counts                    the value before or after the count
+APB access during rst_n or presetn                              as in the APB bridge table
+==============================================================  ================================================
+

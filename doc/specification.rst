@@ -1,0 +1,366 @@
+Kariba-DSTT specification
+=========================
+
+Kariba-DSTT is the device-side TSN translator of the 5G industrial modem. Downlink Ethernet
+frames arrive from the modem's user-plane block on one 64-bit AXI4-Stream, each followed by
+the ingress timestamp that the network-side translator appended. The top level strips that
+timestamp, looks the frame up in a 32-entry stream table, sets its release time to the ingress
+time plus the stream's hold bound and steers it to one of six identical port partitions. Each
+partition buffers the frame, keeps its frames in release order in one pipelined binary heap per
+held traffic class, and sends a frame to its Ethernet MAC when its release time falls due. On
+the way out the partition adds the residence time, scaled to the time domain's rate, to the
+correction field of every gPTP event message. The top also translates 5G system time into four
+TSN time domains and holds the APB register file.
+
+The design is built in ASAP7 for a 1.1 GHz core clock at the slow corner (SS, 0.63 V, 100 C).
+This document is the plan of the block. The ports, registers and every rule that you can see
+at them are given in the interface description (Kariba-DSTT interface), and the hand-off to
+chip integration in the integration notes. It refines the Kariba-DSTT architecture, whose
+names for levels, clocks, modes and ports are kept unchanged, and follows the Kariba-DSTT
+requirements.
+
+Levels and sizing
+-----------------
+
+=============  ===========  =======================================  =======================
+Level          Module       Instances                                Estimate
+=============  ===========  =======================================  =======================
+top            dstt_top     1                                        30,000 cells of its own, no macros
+partition      dstt_port    6 (u_port0 to u_port5, west to east)     50,000 cells and 4 + 2 + 3 x HEAPS macros
+=============  ===========  =======================================  =======================
+
+The sizing parameter is ``HEAPS`` in the package ``dstt_pkg``, the number of held traffic
+classes per port. It is planned at 3 and may be set to 1 or 2. The partition is instantiated
+with no parameter override, so every copy has the same ``HEAPS``. With ``HEAPS`` = 3 the
+design holds 90 SRAM macros and about 330,000 cells. After the first synthesis ``HEAPS`` is
+set to the value whose cell count lies nearest to the estimate, and one heap instead of three
+takes about 40% off a partition. Every unit is written for any ``HEAPS`` from 1 to 3.
+
+The other sizes in ``dstt_pkg`` are fixed.
+
+=========================  ============  ==========================================
+Name                       Value         Meaning
+=========================  ============  ==========================================
+PORTS                      6             port partitions
+STREAMS                    32            stream table entries
+DOMAINS                    4             TSN time domains
+CELLS                      256           buffer cells of 64 bytes, 16 KB a partition
+BANKS                      4             payload banks, 256 x 128 bits each
+KEY_W                      23            heap key, release time in 4 ns units modulo 2^23
+HEAP_ENTRIES               255           entries a heap, levels 0 to 7
+KEY_AHEAD_MAX              2,500,000     10 ms, the latest release key ahead of now
+KEY_STALE                  1,675,000     6.7 ms, overdue age at which a root is dropped
+TIME_LATENCY               6             cycles from the t5g_time pins to the partition time
+TIME_STEP_RESET            59578         0.90909 ns in Q16.16, the reset value of TIME_STEP
+MIN_LENGTH, MAX_LENGTH     60, 1522      accepted frame length in bytes after the trailer strip
+CORE_RESET_CYCLES          32            minimum rst_n low time in clk cycles
+APB_RESET_CYCLES           8             minimum presetn low time in pclk cycles
+=========================  ============  ==========================================
+
+Clocks, modes and resets
+------------------------
+
+=========  =====================================  ==================  ================
+Clock      Use                                    func                shift
+=========  =====================================  ==================  ================
+clk        core, top and partitions               909 ps (1.1 GHz)    10 ns (100 MHz)
+pclk       APB, top only, asynchronous to clk     4.0 ns (250 MHz)    10 ns (100 MHz)
+=========  =====================================  ==================  ================
+
+The functional mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0. The scan shift mode
+``shift`` has ``scan_en`` = 1 and ``test_mode`` = 1. The clock uncertainty is 27 ps for setup
+and 8 ps for hold in both modes, and hold is checked at the fast corner as well as the slow one.
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan flip-flop has no reset
+pin. The core reset ``rst_n`` is synchronized at the top by two flip-flops and sent to every
+partition through the same number of pipeline stages. The APB reset ``presetn`` is synchronized
+in the ``pclk`` domain. Each reset must be held low for its minimum length with its clock
+running (32 ``clk`` cycles and 8 ``pclk`` cycles), which covers the synchronizer, the reset
+pipeline, the bridge handshake and every flop that reset must clear. No memory needs an
+initialization sweep, because heap occupancy, the free list and every valid bit live in flops.
+The interface description gives what each reset does alone.
+
+The only crossing between ``clk`` and ``pclk`` is the APB bridge, a four-phase request and
+acknowledge handshake through two-flop synchronizers with its data held stable while a request
+is in flight. A toggle handshake was rejected, because a reset of one side alone would leave the
+two toggles unequal and replay or lose an access.
+
+Data flow at the top
+--------------------
+
+The ingress path takes one word in every cycle and never stalls after reset.
+
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+dstt_ingress           Registers the modem stream and delays it by the lookup's depth. Strips the 8-byte trailer with a one-word hold-back and parses the destination MAC, an optional 802.1Q tag and, for EtherType 0x88F7, the PTP messageType and domainNumber.
+dstt_stream_table      Compares all 32 entries in parallel. The lowest matching index wins. Unmatched frames, runts, overlong frames and bad trailers are dropped and counted.
+release adder          Adds the stream's hold bound to the ingress time and forms the release key, clamped to lie between the current time and 10 ms ahead of it.
+dstt_distribute        Broadcasts each frame on the ingress bus with one valid a partition, together with the time bus, the register bus and the reset, through three pipeline stages in the band.
+dstt_time_translator   Keeps each domain's time as t + offset + (t - reference) x deviation, with one pipelined multiplier shared by the four domains.
+dstt_apb_bridge        APB front end in the pclk domain and the four-phase crossing to clk.
+dstt_registers         Register file in the clk domain, and the forwarding of port windows over the register bus.
+=====================  ==========================================================================
+
+A frame that the top drops only at its trailer (length or bad trailer) has already been
+broadcast, so its last word carries ``ing_drop``, and the partition returns its cells and counts
+it. An unmatched frame is never sent.
+
+The time bus reaches every partition's time register ``TIME_LATENCY`` (6) cycles after the
+``t5g_time`` pins, through the top's input register, the advance register, three band stages
+and the partition's input register. The top adds ``TIME_LATENCY`` x ``TIME_STEP`` to the time it
+sends, where ``TIME_STEP`` is the nominal step register, so while the 5G time counts at its
+nominal rate every partition sees the time at the top's pins. The advance is never formed from
+the last measured difference, because that would multiply a step of the 5G time by six.
+
+Data flow in a partition
+------------------------
+
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+dstt_port_ingress      Packs two words into a 128-bit line, takes cells from the free list and writes the lines to the payload banks. At the frame's end it writes the descriptor and inserts the heap entry, or drops the frame.
+dstt_buffer_manager    Keeps the 256-entry cell link table and the free list threaded through it, both in flops. Line k of cell c is row c of payload bank k.
+dstt_heap              One per class. Holds 255 entries ordered by release key.
+dstt_release           Compares every heap's root with the partition time each cycle, picks the lowest due class and pops it, and drops stale roots.
+dstt_egress            Reads lines ahead, unpacks them to words and drives m_axis through a registered skid buffer. Returns the frame's cells at its last word.
+dstt_correction        Forms the scaled residence time while the frame waits and adds it to the correction field in flight.
+dstt_port_registers    Counters, egress latency and the copies of the four rate deviations, on the register bus.
+=====================  ==========================================================================
+
+The descriptor index is the frame's first cell, so the descriptor and the first payload line
+are read in the same cycle and no separate descriptor free list is needed. Descriptor bank 0
+holds the ingress time, and bank 1 holds the length, stream, class, last cell, PTP flag, domain
+and tag flag.
+
+Heap
+~~~~
+
+A heap holds 255 entries in levels 0 to 7. Levels 0 to 4 (31 entries) are flip-flops, and
+levels 5, 6 and 7 are one two-port 64x64 register file each, whose word holds a child pair, so
+they use 16, 32 and 64 words. An entry holds a valid bit, the 8-bit descriptor index and the
+23-bit release key. Every node also has a count of the entries in its subtree, held in flops,
+and a node is valid when its count is not zero.
+
+An operation is an insert, a pop, or both at once (a replace, in which the root is popped and
+the new entry takes its place). A heap starts one operation every two cycles, and an operation
+moves down one level a cycle. In each cycle it compares the node with the registered child pair,
+writes the node and addresses the read of the chosen child's pair, so the register file's own
+output is the next level's registered pair. Operations stay two levels apart, and the write of
+the operation ahead is forwarded into the read of the one behind.
+
+=========  ================================================================================
+Operation  Path
+=========  ================================================================================
+insert     Steered by the subtree counts into a child subtree that has a free slot (the left one when both have), incrementing the counts on its path.
+pop        Pulls the smaller child up level by level until the hole reaches a node whose children are empty, decrementing the counts on its path.
+replace    Sifts the new entry down from the root. The counts do not change.
+=========  ================================================================================
+
+A heap is never refilled from its last slot and never steered by its entry count, because pops
+leave holes anywhere in the tree, and an insert steered that way can land on an occupied slot.
+Keys are compared by their signed 23-bit difference, which gives a total order while every
+queued key lies within half the key range (16.78 ms) of every other. The clamp at the top and
+the stale drop keep every key within 10 ms ahead of and 6.7 ms behind the current time, which
+is 16.7 ms in all. Equal keys leave in any order.
+
+Release and egress
+~~~~~~~~~~~~~~~~~~
+
+A root is due when its key is not after the key of the partition time. Among due roots the
+lowest class wins. The next frame is popped while the current one is being sent, so due frames
+leave back to back. Release reads of the payload banks take priority over ingress writes, and
+the release latency bound of 6 cycles includes one such bank conflict. A root more than 6.7 ms
+overdue is popped, dropped and counted whether or not the MAC is ready.
+
+The correction unit computes the product of the residence time and the domain's deviation while
+the frame waits for the MAC, so after the first word only one three-input 64-bit add remains.
+The field lies at byte 22 (untagged) or 26 (tagged), so it can straddle two words and two lines,
+and the read-ahead makes both available. The egress holds the first word until the product is
+ready, and this wait lies within the release latency bound.
+
+Memories
+--------
+
+Every memory stands behind a wrapper with its own behavioural model, because the kit's fakeram
+models OR a write into the old word and the kit's register file model has the wrong ports.
+
+==================  ==================  ============  =============  ==================
+Wrapper             Macro               Size (um)     Per partition  Use
+==================  ==================  ============  =============  ==================
+dstt_sram_256x128   fakeram_256x128     16.72 x 84.0  4              payload, 16 KB
+dstt_sram_256x64    fakeram_256x64      16.72 x 42.0  2              descriptors
+dstt_rf_64x64       fakeregfile_64x64   8.36 x 28.0   3 x HEAPS      heap levels 5 to 7
+==================  ==================  ============  =============  ==================
+
+The macros have typical timing views only (218 ps clock to output, 50 ps setup and hold), and
+sign-off derates them by 10%. Every figure in this document that rests on these views is marked
+as an estimate. SRAM contents are undefined after reset, and no behaviour depends on them.
+
+Floorplan
+---------
+
+The die is a strip of about 6:1 between the modem's user-plane block to the north and the
+Ethernet MAC block to the south. From west to east it holds the top's west block and then the
+six partitions in one row, each a placement of the same partition GDS. A band along the north
+edge of the partition row carries the ingress, time and register buses with their pipeline and
+feed registers and the clock trunk. A thin strip along the south edge holds the top's buffers
+for the MAC ports.
+
+::
+
+    north: s_axis, t5g_time
+   +------+--------------------------------------------------------------+
+   | west | band: buses, pipeline and feed registers, clock trunk        |
+   | block+--------+--+--------+--+--------+--+--------+--+------+--+----+
+   | APB, | port 0 |  | port 1 |  | port 2 |  | port 3 |  |  ... |  | p5 |
+   | table|        |  |        |  |        |  |        |  |      |  |    |
+   | time +--------+--+--------+--+--------+--+--------+--+------+--+----+
+   |      | south strip: mac0 to mac5 port buffers                       |
+   +------+--------------------------------------------------------------+
+    west: clk, pclk, resets, APB, scan            south: mac0 ... mac5
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition's core is sized from its macros and an estimate of its cells after scan and
+repair, at 62% utilization (cells, taps and macros over the core).
+
+=======================================  ====================
+Item                                     Area (um2)
+=======================================  ====================
+payload macros, 4 x 16.72 x 84.0         5,618
+descriptor macros, 2 x 16.72 x 42.0      1,404
+heap register files, 9 x 8.36 x 28.0     2,107
+macros in all                            9,129
+cells, 50,000 at about 0.15 um2          7,500 (estimate)
+core at 62%                              26,800
+=======================================  ====================
+
+A core of 175 x 153 um (26,775 um2) meets this and is wider than tall, so the pin edges, north
+for the buses and south for the MAC port, are the long ones. The macros stand at the partition's
+edges with their pin edges toward the logic that uses them, each with a halo that leaves room
+for the hold buffers on its inputs. No macro is rotated by 90 degrees, because its pins are on
+M4. With ``HEAPS`` = 1 the register files drop to 702 um2, and the outline shrinks to match.
+
+Die size
+~~~~~~~~
+
+==========================================  ==========
+Width item                                  um
+==========================================  ==========
+west block (APB, stream table, time)        40
+six partitions, 6 x 175                     1,050
+five channels, 5 x 8                        40
+die width                                   1,130
+==========================================  ==========
+
+==========================================  ==========
+Height item                                 um
+==========================================  ==========
+partition                                   153
+north band                                  20
+south strip                                 4
+die edge, 2 x 4                             8
+die height                                  185
+==========================================  ==========
+
+The die of about 1,130 x 185 um has an aspect ratio of 6.1. The channels between partitions
+are plain and must be at most 12 um wide, so 8 um leaves 4 um of margin on each. The west block
+of 40 x 177 um holds about 4,400 um2 of cells at 62%, close to the top's estimate of 30,000
+cells, and the band takes the bus registers.
+
+The band's pipeline stages hold at most 400 um of wire each. From the west block's east edge to
+the feed registers above the far partition (u_port5, centre at 1,042 um) is about 1,000 um, so
+three stages are needed. The third stage is the feed register above each partition, and every
+partition is reached through three stages, so all six see the same latency.
+
+The outline is fixed at RTL freeze and is not declared yet. The trial netlist sets the real
+sizes.
+
+Pins
+~~~~
+
+==============================================  =========================================
+Pins                                            Edge
+==============================================  =========================================
+s_axis_*, t5g_time                              die north, over the west block
+mac0_* to mac5_*                                die south, under partition n, west to east
+apb_*, clk, pclk, rst_n, presetn, scan, test    die west
+partition ingress, time and register buses      partition north
+partition clk, rst_n, scan_en, test_mode, scan  partition north, clk at the centre
+partition m_axis_*                              partition south
+==============================================  =========================================
+
+Clocking and budgets
+--------------------
+
+``clk`` enters at the west edge and runs on a buffered trunk along the band to a balanced tree
+whose leaves are the six partition clock pins and the band's register groups. The top balances
+its own registers against each partition's internal clock latency, taken from the partition's
+timing view. Inside a partition the SRAM clock pins are on the register tree, not on a tree of
+their own. The tree meets a 60 ps clock pin slew at the typical corner, and any clock path slew
+limit in the constraints is met at the slow corner. ``pclk`` has a small tree in the west block.
+
+The top's port budgets are given in the functional mode, counted from the mean clock arrival at
+the registers, with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
+
+=================  ==============  ==============
+Interface          Input (ps)      Output (ps)
+=================  ==============  ==============
+modem stream       410             410 (s_axis_tready)
+5G time bus        500
+MAC ports          365 (tready)    365
+APB                1,800 on pclk   1,800 on pclk
+=================  ==============  ==============
+
+Every north input of a partition comes from a top register in the band directly above it,
+and every north output goes to one there. The south pins pass through the top's port buffers in
+the south strip straight to the MAC pins. The first partition budget gives the
+top side 30% of the period (273 ps) on the north pins and 400 ps on the south pins (the MAC
+port's 365 ps plus the top's port buffer and wire), which leaves the partition 609 ps and
+482 ps of the 882 ps left after uncertainty. One constraint set holds in all six placements. It
+is the first budget, and it is rebudgeted once from flat timing with extracted parasitics
+across both levels, with both budgets recorded.
+
+The heap's compare-and-swap path, from the registered child pair through the compare, select
+and write-data mux to the register file's setup, is about 790 ps at the slow corner (an
+estimate, from the register file's typical view), against 882 ps. Hold delay on this path goes
+on the flop-sourced inputs of the write-data mux and never at a register file pin, because five
+hold buffers there (130 to 170 ps at SS) would push it past the period.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared out as 0.5% inside a partition and 2.5% at
+the top, because the drops of the two levels add. A partition's grid has rails on M1 and M2 and
+straps on M5 and M6 crossing every macro, and its supply pins are its M6 straps. The top's grid
+adds M7 straps over the whole die, joined to each partition's M6 pins, and M8 and M9 straps fed
+from bumps no more than 50 um apart on each rail, which is about 23 columns by 4 rows a rail on
+this die. Sign-off gets each bump as points along the M9 straps under its pad, because a single
+point a bump overstates the drop by about half. IR analysis counts the SRAMs at 3.0 mW
+(256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port), which are estimates.
+
+Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power only.
+
+Scan and clock gating
+---------------------
+
+Full scan uses mux-D scan flops, put in by script after the floorplan and stitched by location
+after the first global placement. ASAP7's scan flop has only an inverted output, so every chain
+inverts. A partition has four chains. At the top, chain c (0 to 3) runs through chain c of every
+partition from west to east, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
+flops. No chain mixes clock domains, and none ends on a synchronizer's first stage. Every clock
+gate is an integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
+``test_mode``.
+
+Verification approach
+---------------------
+
+The specification and an untimed reference model in SystemVerilog come before the RTL. A
+self-checking top-level testbench, written from the specification by a different author than
+the RTL's, compares every frame, its port, its release time and its correction field with the
+model, and the partition is tested where it stands, inside the top. The heap has a cycle-level
+unit test of its own. Scan shift and four-state reset simulations, flat timing across both
+levels and the targets that sign-off does not measure are covered by the project's scripts. The
+runs and what each checks are listed in the verification plan (Kariba-DSTT verification plan).

@@ -1,0 +1,74 @@
+Kariba-DSTT verification plan
+=============================
+
+Kariba-DSTT is verified from its specification. An untimed reference model in SystemVerilog
+predicts every frame, its port, its release time and its correction field from what is seen at
+the pins and registers. A self-checking top-level testbench, written by a different author than
+the RTL's, drives the modem stream, the 5G time bus, the six MAC ports and the APB, and compares
+everything with the model. The partition is tested where it stands, inside the top. The heap has
+a cycle-level unit test of its own, and the project's scripts cover scan shift, the four-state
+reset and the targets that sign-off does not measure.
+
+Top testbench
+-------------
+
+Every run is selected with ``+test=NAME``, and the runs together take under 40 seconds. In every
+run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
+each release against the due rule and the 6-cycle release bound measured from the time at the
+top's pins, every counter against the model, and that no cell leaks (FREE_CELLS back at 256 when
+the port is idle and its heaps are empty).
+
+============  ==================================================================================
+Run           What it covers
+============  ==================================================================================
+workload      Sustained one-word-per-cycle bursts on the modem stream to all six ports and all classes, every MAC at 2.5 Gb/s line rate or more. Prints ``FIGURE port_min_mbps`` (at least 2500) and ``FIGURE ingress_burst_pct`` (100), and gives the activity for power.
+gptp          PTP event and general messages, tagged and untagged, in every domain at non-zero deviations, with the MAC stalled so that frames wait. Every correction field is compared exactly with the formula of the interface description.
+heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Checks release order and the latency bound.
+late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms and that the port resumes in order.
+core_reset    rst_n alone at its minimum length of 32 cycles in mid-traffic, with frames cut on the modem side and on the MAC side, and in each cycle of an APB transfer. Checks s_axis_tready and mac<n>_tvalid against their bounds, that every state is cleared, that no frame is merged, and an access in the first cycle after the reset ends.
+apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends.
+both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state.
+deviation     DEVIATION, OFFSET and EGRESS_LATENCY rewritten in mid-traffic. Checks through CAPTURE that each domain's time is continuous, and the corrections of frames near each write against both values where the order is free.
+errors        Unmatched frames, runts, overlong frames, bad trailers, a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
+time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by the step leave within 12 cycles.
+registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge.
+============  ==================================================================================
+
+Heap unit test
+--------------
+
+``tb/heap/dstt_heap_tb.sv`` tests ``dstt_heap`` at cycle level against a model that holds the
+heap's entries as a multiset. It issues an operation in every cycle in which ``ready`` allows,
+and after each one checks that ``root_key`` is the smallest key held in the modular order against
+``now_key``, that a pop removes exactly the entry shown at the root in its issue cycle, that
+``count`` and ``full`` are right, and that no entry is lost or duplicated. It also checks that
+``ready`` is low in the cycle after every issue and during reset.
+
+==========================  ==================================================================
+Phase                       Content
+==========================  ==================================================================
+interleavings               every sequence of three operations from insert, pop and replace, from start states of 0, 1, 3, 254 and 255 entries, each issued back to back
+holes                       a heap filled, thinned by pops that leave holes all over the tree, then refilled to 255, so that an insert steered by the entry count would hit an occupied slot
+random                      long random mixes of inserts, pops and replaces on full and nearly full heaps, with keys spread over the whole modular window around a moving now_key
+equal keys                  many entries with one key, which may leave in any order
+==========================  ==================================================================
+
+Run it with the simulator's SystemVerilog front end on ``rtl/common``, ``rtl/port/dstt_heap*``,
+the clock gate cell model and the register file model, with top ``dstt_heap_tb``. It also builds
+in Verilator 5 with ``--binary --timing``. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a
+failure exits non-zero.
+
+Scripts
+-------
+
+======================  ==========================================================================
+Script                  What it checks
+======================  ==========================================================================
+scan shift              shifts a pattern through every chain of the routed netlist in mode shift and expects it back inverted after the chain's length
+four-state reset        simulates the netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset
+flat timing             setup and hold across both levels with extracted parasitics at SS and FF, in all six partition placements, for the budget and its rebudget
+targets                 the Vt mix (SLVT at most 25% of cells), utilization per partition (62%), channel widths (at most 12 um) and, where the constraints limit clock path slew, that slew at every clock tree pin
+======================  ==========================================================================
+
+Sign-off also runs the testbench on the RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing, the power grid and IR drop, DRC and LVS.
