@@ -1,0 +1,60 @@
+# Kariba-DSTT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Kit views at the slow corner, LVT first
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+SLOW_LIB_NAMES := AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+                  OA_%VT_SS_nldm_211120.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz \
+                  SEQ_%VT_SS_nldm_220123.lib
+SLOW_LIBS := $(foreach vt,L R,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_LIB_NAMES))))
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS := $(MACROS:%=$(KIT_LIB)/%.lib)
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+            $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(MACROS:%=$(KIT)/lef/%.lef)
+
+# RTL of each level, packages first
+sources = $(filter %_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
+COMMON_RTL := $(call sources,rtl/common)
+PORT_RTL := $(COMMON_RTL) $(call sources,rtl/port)
+TOP_RTL := $(PORT_RTL) $(call sources,rtl/top)
+CELL_MODELS := $(wildcard tb/cells/*.sv tb/macros/*.sv)
+
+# Synthesis outputs
+SYNTH_DIR := build/synth
+PORT_SYNTH := $(SYNTH_DIR)/port
+TOP_SYNTH := $(SYNTH_DIR)/top
+PORT_NETLIST := $(PORT_SYNTH)/dstt_port.v
+TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
+PORT_SDC := constraints/dstt_port.sdc
+TOP_SDC := constraints/dstt_top.sdc
+
+.PHONY: all lint synth synth-port synth-top eqcheck eqcheck-port eqcheck-top floorplan place route
+
+all: synth
+
+# RTL checks
+lint: lint-rtl
+
+# Synthesis
+synth: synth-port synth-top
+synth-port: $(PORT_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Equivalence of the synthesized netlists with the RTL
+eqcheck: eqcheck-port eqcheck-top
+eqcheck-port: prove-port
+eqcheck-top: prove-top
+
+# Layout stages, filled in by the layout include
+floorplan:
+place:
+route:
+
+include tools/tools.mk
+-include tools/pnr.mk
