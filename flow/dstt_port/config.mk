@@ -1,0 +1,49 @@
+# Port partition layout settings
+
+export DESIGN_NAME = dstt_port
+export DESIGN_NICKNAME = dstt_port
+export PLATFORM = asap7
+
+# Design inputs
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PORT_FLOW_DIR = $(PROJECT_ROOT)/flow/dstt_port
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
+export PORT_NETLIST ?= $(PROJECT_ROOT)/build/synth/port/dstt_port.v
+export SYNTH_NETLIST_FILES = $(PORT_NETLIST)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/dstt_port.sdc
+
+# Libraries: LVT first, so flops, clock buffers, taps and fillers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
+                         $(MACRO_LEF_DIR)/fakeram_256x64.lef \
+                         $(MACRO_LEF_DIR)/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
+                         $(MACRO_LIB_DIR)/fakeram_256x64.lib \
+                         $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(PORT_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PORT_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
+                     {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
+export SKIP_REPORT_METRICS = 1
