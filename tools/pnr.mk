@@ -1,0 +1,59 @@
+# Layout targets
+
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+FLOW_HOME ?= /opt/orfs/flow
+PNR_THREADS ?= 8
+PNR_BUILD ?= $(CURDIR)/build/pnr
+PNR_ROOT := $(CURDIR)
+PNR_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PNR_LEFS := $(PNR_LEF)/asap7_tech_1x_201209.lef $(PNR_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PNR_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PNR_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PNR_LEF)/fakeram_256x128.lef $(PNR_LEF)/fakeram_256x64.lef $(PNR_LEF)/fakeregfile_64x64.lef
+
+# The stock flow on the router and placer, one stage folder a level
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PROJECT_ROOT=$(PNR_ROOT)
+
+# Port partition
+PORT_NETLIST ?= build/synth/port/dstt_port.v
+PORT_SDC ?= constraints/dstt_port.sdc
+PORT_WORK = $(PNR_BUILD)/port
+PORT_RESULTS = $(PORT_WORK)/results/asap7/dstt_port/base
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME=$(PORT_WORK) \
+  PORT_NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) \
+  -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port
+
+floorplan: floorplan-port
+place: place-port
+
+port-inputs:
+	@mkdir -p $(PORT_RESULTS)
+	@cmp -s $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v || cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
+	@cmp -s $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc || cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+
+floorplan-port: port-inputs
+	$(PORT_FLOW) floorplan
+	$(call pnr_def,$(PORT_RESULTS),2_floorplan)
+
+place-port: floorplan-port
+	$(PORT_FLOW) place
+	$(call pnr_def,$(PORT_RESULTS),3_place)
+
+check-floorplan-port:
+	CHECK_LEVEL=port CHECK_DEF=$(PORT_RESULTS)/3_place.def CHECK_CONFIG=flow/dstt_port/config.mk \
+	  CHECK_LEFS="$(PNR_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+picture-port:
+	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,0.25)
+
+# Write a stage's database as DEF beside it, for pictures and checks
+pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/common/write_def.tcl
+
+# Draw a DEF at some microns a pixel
+pnr_picture = mkdir -p $(dir $(2)) && PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) \
+  PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -exit $(PNR_ROOT)/flow/common/picture.tcl
