@@ -12,7 +12,7 @@ module dstt_correction
   output logic [TIME_W-1:0]      scaled
 );
 
-  localparam int CHUNK_W = 12;
+  localparam int CHUNK_W = 8;
   localparam int CHUNKS = RESIDENCE_W / CHUNK_W;
   localparam int PART_W = CHUNK_W + 1 + DEVIATION_W;
   localparam int PRODUCT_W = RESIDENCE_W + DEVIATION_W;
@@ -51,7 +51,7 @@ module dstt_correction
     deviation_q <= deviation;
   end
 
-  // Multiply each 12-bit chunk by the deviation
+  // Multiply each byte by the deviation
   for (genvar i = 0; i < CHUNKS; i++) begin : g_part
     logic signed [CHUNK_W:0]        chunk;
     logic signed [DEVIATION_W-1:0]  factor;

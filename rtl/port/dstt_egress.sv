@@ -71,6 +71,7 @@ module dstt_egress
   logic                    read_ptr;
   logic [LINE_INDEX_W-1:0] read_line;
   logic [CELL_W-1:0]       read_cell;
+  logic [CELL_W-1:0]       next_cell_q;
   logic                    start_pending;
   logic                    start_from_entry;
   logic                    reader_active;
@@ -265,7 +266,8 @@ module dstt_egress
 
   always_ff @(posedge clk) begin
     read_line <= issue ? current_line + 1'b1 : current_line;
-    read_cell <= (issue & (current_line[1:0] == 2'd3)) ? link_next : current_cell;
+    read_cell <= (issue & (current_line[1:0] == 2'd3)) ? next_cell_q : current_cell;
+    next_cell_q <= link_next;
     if (issue) begin
       read_bank_q <= current_line[1:0];
       read_row_q <= current_cell;
@@ -275,7 +277,8 @@ module dstt_egress
     end
   end
 
-  assign link_cell = current_cell;
+  // Fetch the next cell a cycle ahead, because a cell lasts at least three line reads
+  assign link_cell = read_cell;
   assign read_valid = read_valid_q;
   assign read_bank = read_bank_q;
   assign read_row = read_row_q;

@@ -41,6 +41,7 @@ module dstt_port
 );
 
   // Input registers
+  logic                  reset_n_q;
   logic                  ing_valid_q;
   logic                  ing_last_q;
   logic                  ing_drop_q;
@@ -126,9 +127,14 @@ module dstt_port
   assign unused_scan = scan_en ^ (^scan_in);
   assign scan_out = '0;
 
+  // Register the reset too, so that its tree has a whole cycle
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // Register every input on entry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       ing_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
     end else begin
@@ -160,7 +166,7 @@ module dstt_port
 
   dstt_port_ingress u_ingress (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .test_mode      (test_mode),
     .in_valid       (ing_valid_q),
     .in_last        (ing_last_q),
@@ -202,7 +208,7 @@ module dstt_port
 
   dstt_buffer_manager u_buffer_manager (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .alloc        (alloc),
     .free_head    (free_head),
     .free_count   (free_count),
@@ -256,7 +262,7 @@ module dstt_port
   for (genvar h = 0; h < HEAPS; h++) begin : g_heap
     dstt_heap u_heap (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n_q),
       .test_mode    (test_mode),
       .ready        (heap_ready[h]),
       .insert_valid (insert_valid[h]),
@@ -274,7 +280,7 @@ module dstt_port
 
   dstt_release u_release (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n_q),
     .now_key         (now_key),
     .root_valid      (root_valid),
     .root_index      (root_index),
@@ -298,7 +304,7 @@ module dstt_port
 
   dstt_egress u_egress (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .test_mode      (test_mode),
     .time_now       (time_q),
     .egress_latency (egress_latency),
@@ -330,7 +336,7 @@ module dstt_port
 
   dstt_port_registers u_registers (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n_q),
     .test_mode      (test_mode),
     .cfg_valid      (cfg_valid_q),
     .cfg_write      (cfg_write_q),
