@@ -57,6 +57,7 @@ module dstt_ingress
   logic [63:0]         in_data;
   logic [7:0]          in_keep;
   logic [3:0]          in_bytes;
+  logic [7:0]          in_end;
   logic                in_last;
   logic [63:0]         input_mask;
   logic [63:0]         last_mask;
@@ -66,7 +67,6 @@ module dstt_ingress
   logic                held_first;
   logic [63:0]         held_data;
   logic [127:0]        trailer_window;
-  logic [63:0]         trailer_shifted;
   logic [TIME_W-1:0]   trailer_time;
 
   // Stripped stream
@@ -83,6 +83,7 @@ module dstt_ingress
   // Header fields
   logic [47:0]         word_mac;
   logic                word_tagged;
+  logic                word_short;
   logic [11:0]         word_vid;
   logic [47:0]         header_mac;
   logic                header_tagged;
@@ -110,7 +111,7 @@ module dstt_ingress
   logic [1:0]          end_domain;
   logic                end_tagged;
   logic [11:0]         end_length;
-  logic [TIME_W-1:0]   end_margin;
+  logic [TIME_W:0]     end_margin;
   logic                end_bad_length;
   logic                end_bad_trailer;
 
@@ -208,15 +209,19 @@ module dstt_ingress
         in_bytes <= 4'(i + 1);
       end
     end
+    in_end <= s_axis_tkeep & ~{1'b0, s_axis_tkeep[7:1]};
   end
 
-  // Take the trailer as the eight bytes that end the modem frame
+  // Take the trailer as the eight bytes that end the modem frame, selected by the one-hot
+  // position of the last byte rather than by a shifter
   assign trailer_window = {in_data, held_data};
-  assign trailer_shifted = 64'(trailer_window >> {in_bytes, 3'b000});
 
   always_comb begin
+    trailer_time = '0;
     for (int j = 0; j < 8; j++) begin
-      trailer_time[63-8*j -: 8] = trailer_shifted[8*j +: 8];
+      for (int n = 1; n <= 8; n++) begin
+        trailer_time[63-8*j -: 8] = trailer_time[63-8*j -: 8] | ({8{in_end[n-1]}} & trailer_window[8*(n+j) +: 8]);
+      end
     end
   end
 
@@ -279,7 +284,10 @@ module dstt_ingress
     end
   end
 
-  assign word_tagged = strip_data[39:32] == 8'h81 && strip_data[47:40] == 8'h00;
+  // Read a tag only from a frame that holds the whole tag, as a MAC only from six bytes
+  assign word_tagged = strip_data[39:32] == 8'h81 && strip_data[47:40] == 8'h00
+                     && (!strip_last || strip_bytes == 4'd8);
+  assign word_short = strip_last && strip_bytes < 4'd6;
   assign word_vid = {strip_data[51:48], strip_data[63:56]};
 
   always_comb begin
@@ -339,7 +347,13 @@ module dstt_ingress
   end
 
   always_ff @(posedge clk) begin
-    lookup_mac <= (strip_index == 8'd0) ? word_mac : header_mac;
+    if (strip_index != 8'd0) begin
+      lookup_mac <= header_mac;
+    end else if (word_short) begin
+      lookup_mac <= '0;
+    end else begin
+      lookup_mac <= word_mac;
+    end
     lookup_tagged <= (strip_index == 8'd1) & word_tagged;
     lookup_vid <= (strip_index == 8'd1) ? word_vid : 12'd0;
   end
@@ -373,7 +387,7 @@ module dstt_ingress
       end_index <= strip_index;
       end_bytes <= strip_bytes;
       end_ptp <= next_tagged ? (next_tagged_ptp_type & next_tagged_event) : (next_ptp_type & next_event);
-      end_domain <= next_tagged ? next_tagged_domain : next_domain;
+      end_domain <= next_tagged ? (next_tagged_domain & {2{next_tagged_ptp_type}}) : (next_domain & {2{next_ptp_type}});
       end_tagged <= next_tagged;
     end
   end
@@ -381,8 +395,8 @@ module dstt_ingress
   // Check the stripped length and the trailer time
   assign end_length = {1'b0, end_index, 3'b000} + {8'd0, end_bytes};
   assign end_bad_length = end_length < 12'(MIN_LENGTH) || end_length > 12'(MAX_LENGTH);
-  assign end_margin = end_time - end_trailer;
-  assign end_bad_trailer = end_margin[TIME_W-1];
+  assign end_margin = {1'b0, end_time} - {1'b0, end_trailer};
+  assign end_bad_trailer = end_margin[TIME_W];
 
   dstt_flop_fifo #(
     .WIDTH  (END_W),

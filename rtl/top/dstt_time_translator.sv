@@ -38,7 +38,7 @@ module dstt_time_translator
   logic [1:0]        domain;
   logic [31:0]       data;
   logic [TIME_W-1:0] time_taken;
-  logic [7:1]        step;
+  logic [9:1]        step;
 
   logic [31:0]       selected_stage;
   logic [TIME_W-1:0] selected_offset;
@@ -47,13 +47,18 @@ module dstt_time_translator
 
   // Multiplier pipeline
   logic signed [TIME_W-1:0] difference;
-  logic signed [8:0]        digit [4];
-  logic signed [72:0]       partial [4];
-  logic signed [80:0]       sum_low;
-  logic signed [80:0]       sum_high;
+  logic [31:0]              multiplier;
+  logic signed [TIME_W-1:0] single;
+  logic signed [65:0]       triple;
+  logic signed [65:0]       negated;
+  logic [31:0]              digits;
+  logic signed [65:0]       row [16];
+  logic signed [67:0]       pair [8];
+  logic signed [71:0]       quad [4];
+  logic signed [79:0]       octet [2];
   logic signed [96:0]       total;
   logic [TIME_W-1:0]        scaled;
-  logic [TIME_W-1:0]        base [5:3];
+  logic [TIME_W-1:0]        base [7:3];
   logic [TIME_W-1:0]        result;
 
   // Register write strobes
@@ -81,8 +86,8 @@ module dstt_time_translator
       step <= '0;
       op_done <= 1'b0;
     end else begin
-      step <= {step[6:1], op_offset_low | op_offset_high | op_deviation | op_capture};
-      op_done <= (step[2] & (kind_stage | kind_commit)) | (step[7] & (kind_fold | kind_capture));
+      step <= {step[8:1], op_offset_low | op_offset_high | op_deviation | op_capture};
+      op_done <= (step[2] & (kind_stage | kind_commit)) | (step[9] & (kind_fold | kind_capture));
     end
   end
 
@@ -94,46 +99,78 @@ module dstt_time_translator
     selected_deviation <= deviation[domain];
   end
 
-  // Split the deviation into bytes, the top one signed
+  // Take the difference and the deviation
   always_ff @(posedge clk) begin
     difference <= time_taken - selected_reference;
-    digit[0] <= {1'b0, selected_deviation[7:0]};
-    digit[1] <= {1'b0, selected_deviation[15:8]};
-    digit[2] <= {1'b0, selected_deviation[23:16]};
-    digit[3] <= {selected_deviation[31], selected_deviation[31:24]};
+    multiplier <= selected_deviation;
     base[3] <= (kind_capture ? time_taken : '0) + selected_offset;
   end
 
-  // Multiply by each byte, then add the partial products in two stages
+  // Form the multiples of the difference that a base-4 digit selects
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      partial[i] <= difference * digit[i];
-    end
+    single <= difference;
+    triple <= 66'(difference) + (66'(difference) <<< 1);
+    negated <= '0 - 66'(difference);
+    digits <= multiplier;
     base[4] <= base[3];
   end
 
+  // Read the top digit as signed, from -2 to 1, so no sign correction is needed
+  always_comb begin
+    for (int j = 0; j < 15; j++) begin
+      case (digits[2*j +: 2])
+        2'd0: row[j] = '0;
+        2'd1: row[j] = 66'(single);
+        2'd2: row[j] = 66'(single) <<< 1;
+        default: row[j] = triple;
+      endcase
+    end
+    case (digits[31:30])
+      2'd0: row[15] = '0;
+      2'd1: row[15] = 66'(single);
+      2'd2: row[15] = negated <<< 1;
+      default: row[15] = negated;
+    endcase
+  end
+
+  // Add the rows in a tree of two-input adders, one level a cycle
   always_ff @(posedge clk) begin
-    sum_low <= 81'(partial[0]) + (81'(partial[1]) <<< 8);
-    sum_high <= 81'(partial[2]) + (81'(partial[3]) <<< 8);
+    for (int k = 0; k < 8; k++) begin
+      pair[k] <= 68'(row[2*k]) + (68'(row[2*k+1]) <<< 2);
+    end
     base[5] <= base[4];
   end
 
   always_ff @(posedge clk) begin
-    total <= 97'(sum_low) + (97'(sum_high) <<< 16);
+    for (int k = 0; k < 4; k++) begin
+      quad[k] <= 72'(pair[2*k]) + (72'(pair[2*k+1]) <<< 4);
+    end
+    base[6] <= base[5];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      octet[k] <= 80'(quad[2*k]) + (80'(quad[2*k+1]) <<< 8);
+    end
+    base[7] <= base[6];
+  end
+
+  always_ff @(posedge clk) begin
+    total <= 97'(octet[0]) + (97'(octet[1]) <<< 16);
   end
 
   // Drop the 40 fraction bits, rounding toward minus infinity
   assign scaled = TIME_W'(total >>> DEVIATION_FRACTION);
 
   always_ff @(posedge clk) begin
-    result <= base[5] + scaled;
+    result <= base[7] + scaled;
   end
 
   // Write back at the end of the operation
   assign stage_write = step[2] & kind_stage;
   assign commit_write = step[2] & kind_commit;
-  assign fold_write = step[7] & kind_fold;
-  assign capture_write = step[7] & kind_capture;
+  assign fold_write = step[9] & kind_fold;
+  assign capture_write = step[9] & kind_capture;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     logic              chosen;
