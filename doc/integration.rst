@@ -63,6 +63,10 @@ MAC ports        365 ps output, 365 ps on mac<n>_tready       the rest of 909 ps
 APB              1.8 ns input and output on pclk             the rest of 4 ns
 ===============  ==========================================  =========================
 
+The scan pins keep a functional budget in every mode: 273 ps on ``clk`` for ``scan_in[4:0]``
+and ``scan_out[4:0]``, and 1.8 ns on ``pclk`` for ``scan_in[5]`` and ``scan_out[5]``. The
+asynchronous resets are timed to one period of their own clock.
+
 The budgets assume a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. Inside the
 block the partition constraint set gives the top 30% of the period (273 ps) on the partition's
 north pins and 400 ps on its south pins. This is the first budget, and it is rebudgeted once from

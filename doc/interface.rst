@@ -318,7 +318,7 @@ APB bridge
 ----------
 
 An access has zero or more wait states and then one cycle with ``apb_pready`` = 1, which carries
-``apb_prdata`` and ``apb_pslverr``. On an error ``apb_prdata`` has no meaning.
+``apb_prdata`` and ``apb_pslverr``. On an error ``apb_prdata`` is 0.
 
 ============================================================  ===========================================
 Access                                                        Outcome
@@ -365,7 +365,7 @@ ingress write and release read on one payload bank              the read goes fi
 two roots due in one cycle                                      the lower class is sent first, and the other follows
 cell needed in the cycle in which cells are returned            order free: the returned cells may or may not serve it
 TIME_STEP write while traffic flows                             partition time takes the new advance within 64 cycles of the write, and either value may be used before
-EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition uses the new value, and a closer one may use either
+EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition's register bus uses the new value, and a closer one may use either. The write reaches every partition before its APB access completes, so 64 clk cycles after ``apb_pready`` is always late enough.
 OFFSET write while traffic flows                                no effect on frames
 counter read in the cycle in which it counts                    the value before or after the count
 APB access during rst_n or presetn                              as in the APB bridge table

@@ -238,10 +238,29 @@ core at 62%                              26,800
 =======================================  ====================
 
 A core of 175 x 153 um (26,775 um2) meets this and is wider than tall, so the pin edges, north
-for the buses and south for the MAC port, are the long ones. The macros stand at the partition's
-edges with their pin edges toward the logic that uses them, each with a halo that leaves room
-for the hold buffers on its inputs. No macro is rotated by 90 degrees, because its pins are on
-M4. With ``HEAPS`` = 1 the register files drop to 702 um2, and the outline shrinks to match.
+for the buses and south for the MAC port, are the long ones. The floorplan script sizes the core
+from the synthesized netlist in the same way. It counts every flop as its scan version, adds
+about 8% to the cells for placement repair and port buffers and about 0.6% of the core for taps
+at a 25 um tap distance, keeps the core 1.2 times wider than tall, and leaves a margin of 16
+sites and 4 rows round it.
+
+The macros stand with their pin edges toward the logic that uses them, each with a halo of
+1.08 x 0.54 um.
+
+=======================  ====================================================================
+Macros                   Place
+=======================  ====================================================================
+payload banks            in pairs at the west and east edges, each pair facing one 17.28 um channel that carries the write line, the read muxes and the hold buffers of both banks (room for five buffers on each of the 276 inputs)
+descriptor banks         in the north corners, pins toward the ingress writer
+heap register files      one column a heap, levels 5 to 7 from the bottom, between the inner payload banks half way up, so that the release logic and the egress below reach the roots; two heaps share a spine back to back
+=======================  ====================================================================
+
+The north pins are spread on M5 tracks over the logic and off the macro corners, with the
+ingress bus west of the clock pin, the reset and test pins beside it and the time and register
+buses east of it. The egress stream leaves on the south edge between the inner payload banks. No macro is rotated by 90 degrees, because its pins are on
+M4. The floorplan script finds the macros by master and orders them by instance name, so the
+payload banks 0 to 3, the descriptor banks 0 and 1 and the register files, three a heap with
+level 5 first, always take the same places. With ``HEAPS`` = 1 the register files drop to 702 um2, and the outline shrinks to match.
 
 Die size
 ~~~~~~~~
@@ -323,6 +342,22 @@ port's 365 ps plus the top's port buffer and wire), which leaves the partition 6
 is the first budget, and it is rebudgeted once from flat timing with extracted parasitics
 across both levels, with both budgets recorded.
 
+The scan ports keep their functional budget in every mode. On the partition every scan pin has
+273 ps like the other north pins. At the top, ``scan_in[4:0]`` and ``scan_out[4:0]`` are timed
+on ``clk`` with 273 ps, and ``scan_in[5]`` and ``scan_out[5]`` on ``pclk`` with 1.8 ns.
+
+The constraints have these exceptions, each for the reason given.
+
+==================================  ====================================================  ==========================================
+Paths                               Exception                                             Reason
+==================================  ====================================================  ==========================================
+clk to pclk and pclk to clk         max delay of 909 ps without clock latency, no hold    the bridge's words are held stable while its request crosses, so only the skew of the held word against its synchronized request matters
+rst_n and presetn                   max delay of one period of their own clock, no hold   asynchronous inputs that are synchronized before use
+==================================  ====================================================  ==========================================
+
+Every other path between ``clk`` and ``pclk`` is a fault, so the RTL keeps every crossing inside
+the APB bridge's synchronizers and held words.
+
 The heap's compare-and-swap path, from the registered child pair through the compare, select
 and write-data mux to the register file's setup, is about 790 ps at the slow corner (an
 estimate, from the register file's typical view), against 882 ps. Hold delay on this path goes
@@ -346,11 +381,13 @@ Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power onl
 Scan and clock gating
 ---------------------
 
-Full scan uses mux-D scan flops, put in by script after the floorplan and stitched by location
-after the first global placement. ASAP7's scan flop has only an inverted output, so every chain
+Full scan uses mux-D scan flops. After the floorplan a script swaps every flop for its scan
+version (``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``) with its scan enable on ``scan_en``, and
+after the first global placement it stitches the chains by location. ASAP7's scan flop has only an inverted output, so every chain
 inverts. A partition has four chains. At the top, chain c (0 to 3) runs through chain c of every
 partition from west to east, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
-flops. No chain mixes clock domains, and none ends on a synchronizer's first stage. Every clock
+flops. No chain mixes clock domains, and none ends on a synchronizer's first stage, which the
+stitch script finds by its instance name. Every clock
 gate is an integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
 ``test_mode``.
 
