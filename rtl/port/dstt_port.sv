@@ -240,7 +240,7 @@ module dstt_port
   // Descriptor banks, written and read together
   assign desc_write_done = desc_write & ~desc_read;
 
-  dstt_sram_256x64 u_desc_time (
+  dstt_sram_256x64 u_desc_bank0 (
     .clk          (clk),
     .chip_enable  (desc_read | desc_write),
     .write_enable (~desc_read & desc_write),
@@ -249,7 +249,7 @@ module dstt_port
     .read_data    (desc_time)
   );
 
-  dstt_sram_256x64 u_desc_info (
+  dstt_sram_256x64 u_desc_bank1 (
     .clk          (clk),
     .chip_enable  (desc_read | desc_write),
     .write_enable (~desc_read & desc_write),
