@@ -103,7 +103,15 @@ dict for {name value} $counts {
 foreach vt {LVT RVT SLVT} {
   puts $report [format "%-8s %.1f%%" ${vt}_pct [expr {100.0 * [dict get $counts $vt] / $standard}]]
 }
-puts $report [format "%-8s %.1f" wns_ps [worst_slack -max]]
-puts $report [format "%-8s %.1f" tns_ps [total_negative_slack -max]]
+
+# Take the worst slack of the layout estimate, which counts the buffers left to layout,
+# beside the slack by ideal clocks and bare wires
+set estimate [open $out/estimate.txt]
+set slacks [regexp -all -inline {is needed at [-0-9.]+, slack ([-0-9.]+)} [read $estimate]]
+close $estimate
+set worst [tcl::mathfunc::min {*}[lmap {match slack} $slacks { set slack }]]
+puts $report [format "%-8s %.1f" wns_ps $worst]
+puts $report [format "%-8s %.1f" ideal_wns_ps [worst_slack -max]]
+puts $report [format "%-8s %.1f" ideal_tns_ps [total_negative_slack -max]]
 close $report
-puts "synthesis: [dict get $counts cells] cells, [dict get $counts logic] logic, [dict get $counts flops] flops, worst slack [format %.1f [worst_slack -max]] ps"
+puts "synthesis: [dict get $counts cells] cells, [dict get $counts logic] logic, [dict get $counts flops] flops, estimated worst slack [format %.1f $worst] ps"
