@@ -105,10 +105,10 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
 set_false_path -hold -from [get_ports presetn]
 
 # Every path between clk and pclk belongs to the APB bridge: the request, the acknowledge
-# and the core reset state through two-flop synchronizers, and the address and data that
-# stay stable while the request is high. Bound each to one clk period, so that the held
-# words settle before the synchronized strobe samples them, and drop the hold checks
-# between the unrelated clocks.
+# and the core reset state through two-flop synchronizers, and the held address, write
+# data and read data, which stay stable while the handshake that carries them is high.
+# Bound each to one clk period, so that the held words settle before the synchronized
+# strobe samples them, and drop the hold checks between the unrelated clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
