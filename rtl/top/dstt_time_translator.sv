@@ -47,7 +47,6 @@ module dstt_time_translator
 
   // Multiplier pipeline
   logic signed [TIME_W-1:0] difference;
-  logic [31:0]              multiplier;
   logic signed [TIME_W-1:0] single;
   logic signed [65:0]       triple;
   logic signed [65:0]       negated;
@@ -58,7 +57,7 @@ module dstt_time_translator
   logic signed [79:0]       octet [2];
   logic signed [96:0]       total;
   logic [TIME_W-1:0]        scaled;
-  logic [TIME_W-1:0]        base [7:3];
+  logic [TIME_W-1:0]        base;
   logic [TIME_W-1:0]        result;
 
   // Register write strobes
@@ -99,11 +98,11 @@ module dstt_time_translator
     selected_deviation <= deviation[domain];
   end
 
-  // Take the difference and the deviation
+  // Take the difference and the term the product is added to; the operands stay put until
+  // the operation ends, so only the stages that need it are pipelined
   always_ff @(posedge clk) begin
     difference <= time_taken - selected_reference;
-    multiplier <= selected_deviation;
-    base[3] <= (kind_capture ? time_taken : '0) + selected_offset;
+    base <= (kind_capture ? time_taken : '0) + selected_offset;
   end
 
   // Form the multiples of the difference that a base-4 digit selects
@@ -111,8 +110,7 @@ module dstt_time_translator
     single <= difference;
     triple <= 66'(difference) + (66'(difference) <<< 1);
     negated <= '0 - 66'(difference);
-    digits <= multiplier;
-    base[4] <= base[3];
+    digits <= selected_deviation;
   end
 
   // Read the top digit as signed, from -2 to 1, so no sign correction is needed
@@ -138,21 +136,18 @@ module dstt_time_translator
     for (int k = 0; k < 8; k++) begin
       pair[k] <= 68'(row[2*k]) + (68'(row[2*k+1]) <<< 2);
     end
-    base[5] <= base[4];
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       quad[k] <= 72'(pair[2*k]) + (72'(pair[2*k+1]) <<< 4);
     end
-    base[6] <= base[5];
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       octet[k] <= 80'(quad[2*k]) + (80'(quad[2*k+1]) <<< 8);
     end
-    base[7] <= base[6];
   end
 
   always_ff @(posedge clk) begin
@@ -163,7 +158,7 @@ module dstt_time_translator
   assign scaled = TIME_W'(total >>> DEVIATION_FRACTION);
 
   always_ff @(posedge clk) begin
-    result <= base[7] + scaled;
+    result <= base + scaled;
   end
 
   // Write back at the end of the operation
