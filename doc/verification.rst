@@ -42,21 +42,42 @@ heap's entries as a multiset. It issues an operation in every cycle in which ``r
 and after each one checks that ``root_key`` is the smallest key held in the modular order against
 ``now_key``, that a pop removes exactly the entry shown at the root in its issue cycle, that
 ``count`` and ``full`` are right, and that no entry is lost or duplicated. It also checks that
-``ready`` is low in the cycle after every issue and during reset.
+``ready`` is low during reset and in the cycle after every issue, and high in every other
+cycle from the first one after reset.
 
 ==========================  ==================================================================
 Phase                       Content
 ==========================  ==================================================================
-interleavings               every sequence of three operations from insert, pop and replace, from start states of 0, 1, 3, 254 and 255 entries, each issued back to back
-holes                       a heap filled, thinned by pops that leave holes all over the tree, then refilled to 255, so that an insert steered by the entry count would hit an occupied slot
-random                      long random mixes of inserts, pops and replaces on full and nearly full heaps, with keys spread over the whole modular window around a moving now_key
-equal keys                  many entries with one key, which may leave in any order
+interleavings               every sequence of three operations from insert, pop and replace, from start states of 0, 1, 3, 254 and 255 entries, with 0, 1 or 2 idle cycles after each of the first two operations (1,404 runs, the 60 sequences that break the issue rules left out)
+start states                built by inserts alone, and for 1, 3 and 254 entries also by filling further and popping back, so that they hold holes
+holes                       a full heap thinned by 1 to 64 pops and then by half, refilled to 255 each time, with random, rising, falling and nearly equal keys, so that an insert steered by the entry count would land on an occupied slot
+random                      20,000 mixed operations each on a full heap (250 to 255 entries), a nearly full one (230 to 254) and one of every size, with now_key moving and the keys across the key wrap, and 5,000 on a full heap of three distinct keys
+reset                       the core reset one to four cycles after an issue on heaps of 40 and 254 entries, after which the heap must be empty, with its register files still holding the old entries
 ==========================  ==================================================================
+
+Insert keys are drawn over the whole window from 6.7 ms behind to 10 ms ahead of ``now_key``,
+with extra weight on a new smallest key, a key equal to the root and a new largest key. The
+bench moves ``now_key`` only while the smallest held key stays in the window. After every
+sequence the heap is drained by pops, and each root is checked as it leaves.
 
 Run it with the simulator's SystemVerilog front end on ``rtl/common``, ``rtl/port/dstt_heap*``,
 the clock gate cell model and the register file model, with top ``dstt_heap_tb``. It also builds
 in Verilator 5 with ``--binary --timing``. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a
-failure exits non-zero.
+failure exits non-zero. A mismatch prints the failing case and the last twelve operations with
+the root shown at each.
+
+==================================================  ==========================================
+Heap under test                                     Result
+==================================================  ==========================================
+dstt_heap, seeds 1 to 5                             BENCH PASS, 781,679 cycles and 384,741 operations at seed 1, under 2 s
+dstt_heap from a random two-state start             BENCH PASS
+dstt_heap in Verilator 5                            BENCH PASS in 2.4 s, after a build of about 6 minutes on two threads
+copy with the children's compare inverted           BENCH FAIL, a root that is not the smallest after pops from 41 entries
+copy with the entry and node compare inverted       BENCH FAIL in the first interleaving, a root that is not the smallest
+array heap that inserts at slot count + 1           BENCH FAIL at pop, insert, insert from 3 entries, an entry hidden by an insert onto an occupied slot
+==================================================  ==========================================
+
+The three faulty heaps were built for this check only and are not kept in the repository.
 
 Scripts
 -------

@@ -212,8 +212,8 @@ module dstt_heap_tb;
     end else if (!ready_seen) begin
       if (ready === 1'b1) begin
         ready_seen = 1'b1;
-      end else if (cycles_since_reset > 2) begin
-        fail($sformatf("ready still low %0d cycles after reset", cycles_since_reset));
+      end else if (cycles_since_reset > 0) begin
+        fail("ready low in the first cycle after reset");
       end
     end else if (issued_last) begin
       if (ready !== 1'b0) begin
