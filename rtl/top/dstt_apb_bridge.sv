@@ -74,7 +74,7 @@ module dstt_apb_bridge (
     .data_out ({ack_seen, core_up})
   );
 
-  // Run the APB side of the handshake
+  // Run the APB side of the handshake; a core reset seen before the end fails the access
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
@@ -98,22 +98,23 @@ module dstt_apb_bridge (
           end
         end
         APB_WAIT_ACK: begin
-          if (ack_seen) begin
-            apb_state <= APB_WAIT_IDLE;
-            req <= 1'b0;
-            apb_prdata <= held_rdata;
-          end else if (!core_up) begin
+          if (!core_up) begin
             apb_state <= APB_RESPOND;
             req <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= '0;
+          end else if (ack_seen) begin
+            apb_state <= APB_WAIT_IDLE;
+            req <= 1'b0;
+            apb_prdata <= held_rdata;
           end
         end
         APB_WAIT_IDLE: begin
-          if (!ack_seen) begin
+          if (!core_up | !ack_seen) begin
             apb_state <= APB_RESPOND;
             apb_pready <= 1'b1;
+            apb_pslverr <= !core_up;
           end
         end
         default: begin
