@@ -367,7 +367,7 @@ module dstt_top
     .port_cfg_rdata  (port_cfg_rdata)
   );
 
-  // Chain the partitions' scan chains west to east; the flow stitches chains 4 and 5
+  // Chain the partitions west to east, and leave chains 4 and 5 to the flow
   assign scan_chain[0] = scan_in[PORT_CHAINS-1:0];
   assign scan_out = {2'b00, scan_chain[PORTS]};
   assign top_unused = ^{scan_in[5:4], apb_paddr[1:0]};
