@@ -115,7 +115,7 @@ module dstt_buffer_manager
   assign link_next = link[link_cell];
 
   // Internal invariants
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> count_q != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) count_q <= (CELL_W + 1)'(CELLS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> count_q != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_q <= (CELL_W + 1)'(CELLS));
 
 endmodule

@@ -533,10 +533,10 @@ module dstt_egress
   assign ptp_corrected = ptp_corrected_q;
 
   // Internal invariants
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> room);
-  assert property (@(posedge clk) disable iff (!rst_n) accept & field_word |-> field_commit | entry_done[head_ptr]);
-  assert property (@(posedge clk) disable iff (!rst_n) |arrive_capture_q |-> entry_valid[arrive_frame_q] & entry_desc[arrive_frame_q]);
-  assert property (@(posedge clk) disable iff (!rst_n) desc_valid |-> desc_info.length >= LENGTH_W'(MIN_LENGTH));
-  assert property (@(posedge clk) disable iff (!rst_n) field_commit |-> entry_valid[head_ptr] & ~entry_done[head_ptr]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept & field_word |-> field_commit | entry_done[head_ptr]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |arrive_capture_q |-> entry_valid[arrive_frame_q] & entry_desc[arrive_frame_q]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) desc_valid |-> desc_info.length >= LENGTH_W'(MIN_LENGTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) field_commit |-> entry_valid[head_ptr] & ~entry_done[head_ptr]);
 
 endmodule

@@ -201,7 +201,7 @@ module dstt_port_ingress
     assign line_data[k] = data_q;
 
     // A bank is read at most every other cycle, so its line has left before the next one closes
-    assert property (@(posedge clk) disable iff (!rst_n) load |-> ~valid_q | line_done[k]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> ~valid_q | line_done[k]);
   end
 
   // Return the cells of a dropped frame
@@ -302,7 +302,7 @@ module dstt_port_ingress
   assign insert_key = insert_key_q;
 
   // Internal invariants
-  assert property (@(posedge clk) disable iff (!rst_n) end_accept |-> ~insert_wait_q & ~insert_pending_q & ~desc_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) end_accept |-> in_class < 2'(HEAPS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) end_accept |-> ~insert_wait_q & ~insert_pending_q & ~desc_valid_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) end_accept |-> in_class < 2'(HEAPS));
 
 endmodule

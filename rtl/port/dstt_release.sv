@@ -126,8 +126,8 @@ module dstt_release
   assign stale_drop = return_valid;
 
   // Internal invariants
-  assert property (@(posedge clk) disable iff (!rst_n) |(pop_late_q & ~heap_ready) == 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner));
-  assert property (@(posedge clk) disable iff (!rst_n) (pop_valid & ~root_valid) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |(pop_late_q & ~heap_ready) == 1'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(winner));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pop_valid & ~root_valid) == '0);
 
 endmodule
