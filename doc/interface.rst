@@ -125,7 +125,10 @@ correctionField     bytes 22 to 29 untagged, 26 to 33 tagged
 ==================  ==========================================================================
 
 A frame is a PTP event message (``ing_ptp``) when its EtherType is 0x88F7 and its messageType is
-0 to 3. Its domain is domainNumber[1:0].
+0 to 3. Its domain is domainNumber[1:0], and 0 for any other EtherType. A stripped frame of
+fewer than 6 bytes has destination MAC 0, and a tag is seen only when bytes 12 to 15 are all
+present. A modem frame of one word (8 bytes or fewer) leaves no word to send and is always
+dropped as unmatched.
 
 A MAC port sends the stripped frame with its own ``tkeep``. Every byte is as received, except the
 correction field of a PTP event message. Once a frame's first word is on the port, its words
@@ -164,18 +167,23 @@ partition   root more than 6.7 ms overdue                             DROP_STALE
 A partition checks its causes in the order of the table, so a frame with ``ing_drop`` counts
 only in DROP_INGRESS. A dropped frame's cells are returned. FRAMES_IN counts every modem frame
 (every word with ``s_axis_tlast``), drops included, and FRAMES_OUT counts every frame whose last
-word left the port. A frame without cells is discarded from the first word that found none, and
-the rest of it is not stored.
+word left the port. A frame without cells is discarded from the first word that found none, the
+rest of it is not stored, and the cells it holds are returned in the cycle after its last word.
+FRAMES_IN counts 2 cycles after the last word's transfer, and the top's drop counters when the
+frame's last word leaves the ingress queue.
 
-The trailer is bad when its ingress time is later than the top's registered 5G time in the cycle
-in which the trailer word is received.
+The trailer is bad when its ingress time I is greater than T, compared as unsigned 64-bit
+values, where T is ``t5g_time`` at the top's pins in the cycle in which the modem frame's last
+word is transferred.
 
 Release key
 ~~~~~~~~~~~
 
 The release time is R = I + (hold << 16) mod 2^64, where I is the ingress time and hold is the
-entry's STREAM_HOLD in nanoseconds, and its key is k = R[40:18]. The key is clamped against now,
-the key of the top's registered 5G time in the cycle in which the key is formed. With
+entry's STREAM_HOLD in nanoseconds, and its key is k = R[40:18]. The key is clamped against now =
+``t5g_time[40:18]`` at the top's pins 6 cycles before the cycle in which the frame's last word
+(``ing_last``) is at the partition's pins, which is 4 to 8 cycles after the last word's transfer
+on ``s_axis``. With
 d = (k - now) mod 2^23:
 
 =====================================  ======================
@@ -278,8 +286,8 @@ Address            Name              Access  Reset        Meaning
 0x020              CAPTURE           WO                   [1:0] domain to capture
 0x028, 0x02C       CAPTURE_5G_*      RO      0            5G time used by the last capture
 0x030, 0x034       CAPTURE_TSN_*     RO      0            TSN time of the last capture
-0x100 + 0x40 d     OFFSET_LO         RW      0            domain d offset [31:0], staged
-0x104 + 0x40 d     OFFSET_HI         RW      0            offset [63:32], a write commits the offset and sets ref
+0x100 + 0x40 d     OFFSET_LO         RW      0            domain d offset [31:0], a write is staged and a read gives the committed offset
+0x104 + 0x40 d     OFFSET_HI         RW      0            offset [63:32], a write commits the staged word with it and sets ref
 0x108 + 0x40 d     DEVIATION         RW      0            signed, 2^-40, a write folds the old rate into the offset first
 0x110, 0x114       REF_LO, REF_HI    RO      0            domain d reference, at + 0x40 d
 0x200 + 0x10 e     STREAM_MAC_LO     RW      0            entry e, [31:24] MAC byte 2 to [7:0] byte 5
@@ -332,7 +340,9 @@ cut by presetn                                                a write may or may
 ============================================================  ===========================================
 
 The handshake is left unfinished only by a reset of one side, because in normal operation an
-access completes only when its handshake is back to idle. An access that starts within 8 pclk
+access completes only when its handshake is back to idle. The core side serves an access in at
+most 20 clk cycles (a port window read takes about 15, a time domain write about 10, and every
+other access 3 or 4), so with the synchronizers an access completes within 16 pclk cycles. An access that starts within 8 pclk
 cycles after ``rst_n`` rises may complete either with the error or normally, and every later one
 completes normally. After the core leaves reset it ignores a request raised before that until it
 has seen the request low.
@@ -364,8 +374,8 @@ frame ends on a full heap while a pop of that class is due      order free: eith
 ingress write and release read on one payload bank              the read goes first and the write follows a cycle later, no data is lost, and the release bound covers it
 two roots due in one cycle                                      the lower class is sent first, and the other follows
 cell needed in the cycle in which cells are returned            order free: the returned cells may or may not serve it
-TIME_STEP write while traffic flows                             partition time takes the new advance within 64 cycles of the write, and either value may be used before
-EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition's register bus uses the new value, and a closer one may use either. The write reaches every partition before its APB access completes, so 64 clk cycles after ``apb_pready`` is always late enough.
+TIME_STEP write while traffic flows                             partition time takes the new advance 6 cycles after the register changes, which is before the APB access completes
+EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition's register bus uses the new value, and a closer one may use either value in each term (E uses L of cycle c, D uses L of cycle c - 2 and the deviation of cycle c - 1). The write reaches every partition before its APB access completes, so 64 clk cycles after ``apb_pready`` is always late enough.
 OFFSET write while traffic flows                                no effect on frames
 counter read in the cycle in which it counts                    the value before or after the count
 APB access during rst_n or presetn                              as in the APB bridge table

@@ -33,8 +33,23 @@ The sizing parameter is ``HEAPS`` in the package ``dstt_pkg``, the number of hel
 classes per port. It is planned at 3 and may be set to 1 or 2. The partition is instantiated
 with no parameter override, so every copy has the same ``HEAPS``. With ``HEAPS`` = 3 the
 design holds 90 SRAM macros and about 330,000 cells. After the first synthesis ``HEAPS`` is
-set to the value whose cell count lies nearest to the estimate, and one heap instead of three
-takes about 40% off a partition. Every unit is written for any ``HEAPS`` from 1 to 3.
+set to the value whose cell count lies nearest to the estimate. Every unit is written for any
+``HEAPS`` from 1 to 3.
+
+The first full-size synthesis at the slow corner gave these counts (estimates, before scan,
+clock tree and repair), so ``HEAPS`` stays at 3.
+
+=========  =================  ==========  =====================================
+Level      HEAPS              Cells       Cell and macro area (um2)
+=========  =================  ==========  =====================================
+dstt_port  1                  34,620      12,542
+dstt_port  2                  42,866      14,432
+dstt_port  3                  51,832      16,381
+dstt_top   3                  36,134      6,008, partitions not counted
+=========  =================  ==========  =====================================
+
+The top is about 6,000 cells over its estimate, almost all of them flops of the stream table,
+the band's pipeline stages and the time translator.
 
 The other sizes in ``dstt_pkg`` are fixed.
 
@@ -104,11 +119,41 @@ dstt_registers         Register file in the clk domain, and the forwarding of po
 
 A frame that the top drops only at its trailer (length or bad trailer) has already been
 broadcast, so its last word carries ``ing_drop``, and the partition returns its cells and counts
-it. An unmatched frame is never sent.
+it. An unmatched frame is never sent. The ingress queues the stripped words (8 deep, at most 7
+held) until its frame's lookup and end checks are in, so it never stalls. A frame's first word
+reaches the partition's pins 14 to 18 cycles after its transfer on ``s_axis`` and its last word
+10 to 14 cycles after, and ``ing_valid`` may show gaps inside a frame when the modem pauses
+within the frame's first 16 bytes.
+
+The core reset passes two synchronizer flops (``u_reset_sync``) and then the three band
+stages, so a partition's ``rst_n`` follows the top's pin after 6 clock edges, and the
+partition registers it once more. ``s_axis_tready`` is a twin of the top's synchronized reset
+and falls and rises 3 edges after ``rst_n``.
+
+Every bus to the partitions passes three band stages, each an instance of ``dstt_band_stage``
+that carries the reset bit, the ingress bus, the time and the register bus down, and the
+register bus's read data back. The band flops have no reset. Each stage clears the valid bits
+it carries while the reset bit is low.
+
+==========================  =====  ======================================================  ==========
+Stage                       Flops  Place                                                   Feeds
+==========================  =====  ======================================================  ==========
+u_band_hub                  321    channel between u_port1 and u_port2, x about 402 um     both sides
+u_band_west                 315    channel between u_port0 and u_port1, x about 219 um     feeds 0 to 2
+u_band_east                 315    channel between u_port3 and u_port4, x about 768 um     feeds 3 to 5
+u_band_feed0 to 5           311    above the centre of u_portN, x about 127 + 183 N um      u_portN
+==========================  =====  ======================================================  ==========
+
+The longest hops are from the west block to the hub (about 362 um) and from the hub to the
+east side (about 366 um), both within the 400 um a stage. The launch registers of the ingress
+bus, the register bus, the advanced time and the core reset stand at the west block's east
+edge. The MAC ports have no top register, and ``mac<n>_*`` connect to the partition's
+``m_axis_*`` through the port buffers alone.
 
 The time bus reaches every partition's time register ``TIME_LATENCY`` (6) cycles after the
-``t5g_time`` pins, through the top's input register, the advance register, three band stages
-and the partition's input register. The top adds ``TIME_LATENCY`` x ``TIME_STEP`` to the time it
+``t5g_time`` pins, through the top's input register, the advance register, the three band
+stages and the partition's input register. A new ``TIME_STEP`` reaches partition time 6 cycles
+after the register changes. The top adds ``TIME_LATENCY`` x ``TIME_STEP`` to the time it
 sends, where ``TIME_STEP`` is the nominal step register, so while the 5G time counts at its
 nominal rate every partition sees the time at the top's pins. The advance is never formed from
 the last measured difference, because that would multiply a step of the 5G time by six.
@@ -130,8 +175,23 @@ dstt_port_registers    Counters, egress latency and the copies of the four rate 
 
 The descriptor index is the frame's first cell, so the descriptor and the first payload line
 are read in the same cycle and no separate descriptor free list is needed. Descriptor bank 0
-holds the ingress time, and bank 1 holds the length, stream, class, last cell, PTP flag, domain
-and tag flag.
+holds the ingress time, and bank 1 holds the rest.
+
+==========  =========
+Bits        Field
+==========  =========
+[10:0]      length in bytes
+[15:11]     stream
+[17:16]     class
+[25:18]     last cell
+[26]        PTP event message
+[28:27]     domain
+[29]        tagged
+[34:30]     cell count
+==========  =========
+
+A frame that runs out of cells keeps the cells it holds until its last word and returns them in
+the cycle after it.
 
 Heap
 ~~~~
@@ -169,12 +229,33 @@ Release and egress
 
 A root is due when its key is not after the key of the partition time. Among due roots the
 lowest class wins. The next frame is popped while the current one is being sent, so due frames
-leave back to back. Release reads of the payload banks take priority over ingress writes, and
+leave back to back. A root is sent only while the egress holds fewer than two frames (the one on
+the port and the next), and the release picks at most one root every two cycles, whether to send
+it or to drop it as stale.
+
+=====  ==========================================================================
+Cycle  Step of a release
+=====  ==========================================================================
+0      the root is due with the egress free, the lowest class is picked and popped
+1      descriptor read and first payload line read issued
+2      descriptor out of its bank, the correction tracker starts on its ingress time
+3      line 0 out of its bank into the read-ahead ring
+4      word 0 offered to the skid buffer
+5      word 0 on m_axis
+=====  ==========================================================================
+
+An isolated frame leaves in 5 cycles. One bank conflict makes it 6, because the reader never
+reads one bank two cycles running. Release reads of the payload banks take priority over ingress writes, and
 the release latency bound of 6 cycles includes one such bank conflict. A root more than 6.7 ms
 overdue is popped, dropped and counted whether or not the MAC is ready.
 
 The correction unit computes the product of the residence time and the domain's deviation while
 the frame waits for the MAC, so after the first word only one three-input 64-bit add remains.
+Its pipeline runs every cycle on the frame that awaits its first transfer. The first stage forms
+T + L - I, the second multiplies six byte-wide pieces of the clamped residence by the deviation,
+and the third adds them. In the cycle after the first transfer the egress adds the field, the
+unscaled term of cycle c and the scaled term of cycle c - 2, and writes the field's first bytes
+from that sum straight into the skid buffer.
 The field lies at byte 22 (untagged) or 26 (tagged), so it can straddle two words and two lines,
 and the read-ahead makes both available. The egress holds the first word until the product is
 ready, and this wait lies within the release latency bound.
@@ -287,12 +368,14 @@ die height                                  185
 The die of about 1,130 x 185 um has an aspect ratio of 6.1. The channels between partitions
 are plain and must be at most 12 um wide, so 8 um leaves 4 um of margin on each. The west block
 of 40 x 177 um holds about 4,400 um2 of cells at 62%, close to the top's estimate of 30,000
-cells, and the band takes the bus registers.
+cells, and the band takes the bus registers. The trial synthesis gave the top 6,008 um2 of
+cells, of which the band's 2,817 flops sit in the band and the channels, so the west block's width is set again
+from that netlist.
 
 The band's pipeline stages hold at most 400 um of wire each. From the west block's east edge to
 the feed registers above the far partition (u_port5, centre at 1,042 um) is about 1,000 um, so
-three stages are needed. The third stage is the feed register above each partition, and every
-partition is reached through three stages, so all six see the same latency.
+three stages are needed. They are the hub, a side stage for each half of the row and the feed
+register above each partition, so all six partitions see the same latency.
 
 The outline is fixed at RTL freeze and is not declared yet. The trial netlist sets the real
 sizes.
@@ -360,7 +443,9 @@ the APB bridge's synchronizers and held words.
 
 The heap's compare-and-swap path, from the registered child pair through the compare, select
 and write-data mux to the register file's setup, is about 790 ps at the slow corner (an
-estimate, from the register file's typical view), against 882 ps. Hold delay on this path goes
+estimate, from the register file's typical view), against 882 ps. Trial synthesis put the path
+from the level 7 register file's read data to level 6's write data at 749 ps of the 778 ps
+available (an estimate). Hold delay on this path goes
 on the flop-sourced inputs of the write-data mux and never at a register file pin, because five
 hold buffers there (130 to 170 ps at SS) would push it past the period.
 
