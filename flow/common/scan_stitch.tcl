@@ -138,7 +138,7 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 
 # Never end a chain on the first stage of a synchronizer
-set sync_pattern {sync[^/]*/stage\[0\]|sync.*stage_reg\[0\]|u_sync.*stage\[0\]}
+set sync_pattern {sync[./]stage\[0\]}
 if {[info exists ::env(SCAN_SYNC_PATTERN)]} {
   set sync_pattern $::env(SCAN_SYNC_PATTERN)
 }

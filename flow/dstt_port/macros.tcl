@@ -56,7 +56,7 @@ if {[llength $payload] != 4 || [llength $descriptor] != 2 || [llength $heap_leve
 }
 
 # Pair the payload banks at the west and east edges
-# Each pair faces a shared channel that carries the write line, the read
+# Each pair faces one channel that carries the write line, the read
 # muxes and the hold buffers of both banks. At 17.28 um its rows keep 15 um
 # between the halos, enough for taps, and room for five buffers on each of
 # the 276 inputs.
