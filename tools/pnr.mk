@@ -24,7 +24,7 @@ PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME
   PORT_NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) \
   -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port
+.PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port views-port report-port
 
 floorplan: floorplan-port
 place: place-port
@@ -42,12 +42,30 @@ place-port: floorplan-port
 	$(PORT_FLOW) place
 	$(call pnr_def,$(PORT_RESULTS),3_place)
 
+# Write the placed partition's LEF and one timing view a corner, each corner
+# in a session of its own so no view takes another corner's delays
+PORT_VIEWS = $(PORT_WORK)/views
+views-port:
+	$(foreach corner,ss:WC ff:BC tt:TC,\
+	  TIMING_VIEW=1 $(PORT_FLOW) CORNER=$(lastword $(subst :, ,$(corner))) \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
+	  VIEW_SOURCE=3_place VIEW_SDC=$(abspath $(PORT_SDC)) VIEW_DIR=$(PORT_VIEWS) \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true
+
+# Report placed timing at the slow corner and a trial global route
+report-port:
+	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc run > /dev/null
+	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc run > /dev/null
+	@grep -h "^wns\|^tns\|^worst slack\|GRT-9010\|GRT-9011" $(PORT_WORK)/logs/asap7/dstt_port/base/3_place_*.log
+
 check-floorplan-port:
 	CHECK_LEVEL=port CHECK_DEF=$(PORT_RESULTS)/3_place.def CHECK_CONFIG=flow/dstt_port/config.mk \
 	  CHECK_LEFS="$(PNR_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 picture-port:
-	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,0.25)
+	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,0.2)
 
 # Write a stage's database as DEF beside it, for pictures and checks
 pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
@@ -56,4 +74,5 @@ pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
 # Draw a DEF at some microns a pixel
 pnr_picture = mkdir -p $(dir $(2)) && PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) \
   PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) -no_init -exit $(PNR_ROOT)/flow/common/picture.tcl
+  $(OPENROAD) -no_init -exit $(PNR_ROOT)/flow/common/picture.tcl && \
+  convert $(2) -resize 50% -colors 32 $(2)
