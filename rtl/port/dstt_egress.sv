@@ -82,7 +82,7 @@ module dstt_egress
   logic                    field_gate;
   logic                    bank_free;
   logic                    ring_space;
-  logic                    issue;
+  logic                    fetch;
   logic [2:0]              reserved;
   logic [1:0]              write_slot;
 
@@ -243,8 +243,8 @@ module dstt_egress
   assign bank_free = ~(read_valid_q & (read_bank_q == current_line[1:0]));
   assign ring_space = reserved != 3'(RING);
 
-  // Issue a line read once the descriptor tells where the frame ends
-  assign issue = reader_active & (current_line < 3 | current_desc) & field_gate & bank_free & ring_space;
+  // Fetch a line once the descriptor tells where the frame ends
+  assign fetch = reader_active & (current_line < 3 | current_desc) & field_gate & bank_free & ring_space;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,22 +253,22 @@ module dstt_egress
       read_valid_q <= 1'b0;
       write_slot <= '0;
     end else begin
-      reading <= reader_active & ~(issue & current_last);
-      if (issue & current_last) begin
+      reading <= reader_active & ~(fetch & current_last);
+      if (fetch & current_last) begin
         read_ptr <= ~read_ptr;
       end
-      read_valid_q <= issue;
-      if (issue) begin
+      read_valid_q <= fetch;
+      if (fetch) begin
         write_slot <= write_slot + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_line <= issue ? current_line + 1'b1 : current_line;
-    read_cell <= (issue & (current_line[1:0] == 2'd3)) ? next_cell_q : current_cell;
+    read_line <= fetch ? current_line + 1'b1 : current_line;
+    read_cell <= (fetch & (current_line[1:0] == 2'd3)) ? next_cell_q : current_cell;
     next_cell_q <= link_next;
-    if (issue) begin
+    if (fetch) begin
       read_bank_q <= current_line[1:0];
       read_row_q <= current_cell;
       read_slot_q <= write_slot;
@@ -347,13 +347,13 @@ module dstt_egress
     end
   end
 
-  // Count reserved ring slots from issue to consume
+  // Count reserved ring slots from fetch to consume
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
       ring_filled <= '0;
     end else begin
-      reserved <= reserved + 3'(issue) - 3'(consume);
+      reserved <= reserved + 3'(fetch) - 3'(consume);
       for (int slot = 0; slot < RING; slot++) begin
         if (arrive_valid_q && arrive_slot_q == 2'(slot)) begin
           ring_filled[slot] <= 1'b1;
