@@ -48,6 +48,7 @@ cycle from the first one after reset.
 ==========================  ==================================================================
 Phase                       Content
 ==========================  ==================================================================
+review cases                the failing cases of the design review (insert 15 then pop on root 10 with children 20 and 30, insert then pop on one entry, a pop's hole followed by two inserts, replaces on a full heap)
 interleavings               every sequence of three operations from insert, pop and replace, from start states of 0, 1, 3, 254 and 255 entries, with 0, 1 or 2 idle cycles after each of the first two operations (1,404 runs, the 60 sequences that break the issue rules left out)
 start states                built by inserts alone, and for 1, 3 and 254 entries also by filling further and popping back, so that they hold holes
 holes                       a full heap thinned by 1 to 64 pops and then by half, refilled to 255 each time, with random, rising, falling and nearly equal keys, so that an insert steered by the entry count would land on an occupied slot
@@ -69,12 +70,12 @@ the root shown at each.
 ==================================================  ==========================================
 Heap under test                                     Result
 ==================================================  ==========================================
-dstt_heap, seeds 1 to 5                             BENCH PASS, 781,679 cycles and 384,741 operations at seed 1, under 2 s
+dstt_heap, seeds 1 to 5                             BENCH PASS, 782,869 cycles and 385,311 operations at seed 1, under 2 s
 dstt_heap from a random two-state start             BENCH PASS
 dstt_heap in Verilator 5                            BENCH PASS in 2.4 s, after a build of about 6 minutes on two threads
-copy with the children's compare inverted           BENCH FAIL, a root that is not the smallest after pops from 41 entries
-copy with the entry and node compare inverted       BENCH FAIL in the first interleaving, a root that is not the smallest
-array heap that inserts at slot count + 1           BENCH FAIL at pop, insert, insert from 3 entries, an entry hidden by an insert onto an occupied slot
+copy with the children's compare inverted           BENCH FAIL in the review case of replaces on a full heap, a root that is not the smallest
+copy with the entry and node compare inverted       BENCH FAIL in the first review case, a root that is not the smallest
+array heap that inserts at slot count + 1           BENCH FAIL in the review case of a pop's hole followed by two inserts, an entry overwritten by an insert onto an occupied slot, and again at pop, insert, insert from 3 entries
 ==================================================  ==========================================
 
 The three faulty heaps were built for this check only and are not kept in the repository.

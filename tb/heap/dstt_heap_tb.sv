@@ -596,11 +596,60 @@ module dstt_heap_tb;
     end
   endtask
 
+  // Insert one entry with a key given relative to now
+  task automatic insert_at(input int offset);
+    issue(INSERT, key_at(offset));
+  endtask
+
+  // Replay the failing cases of the design review
+  task automatic review_cases();
+    context_name = "insert 15 then pop, on root 10 with children 20 and 30";
+    reset_heap(KEY_W'($urandom()));
+    insert_at(10);
+    insert_at(20);
+    insert_at(30);
+    insert_at(15);
+    issue(POP, '0);
+    drain();
+
+    context_name = "insert then pop on a one-entry heap";
+    reset_heap(KEY_W'($urandom()));
+    insert_at(10);
+    insert_at(5);
+    issue(POP, '0);
+    idle(8);
+    drain();
+
+    context_name = "pop leaves a hole, then inserts that a count would steer onto an entry";
+    reset_heap(KEY_W'($urandom()));
+    insert_at(10);
+    insert_at(20);
+    insert_at(30);
+    issue(POP, '0);
+    insert_at(40);
+    insert_at(50);
+    drain();
+
+    context_name = "replace on a full heap with a new smallest key";
+    reset_heap(KEY_W'(KEY_RANGE - 100));
+    for (int i = 0; i < CAPACITY; i++) begin
+      insert_at(1000 + 16 * i);
+    end
+    issue(REPLACE, key_at(-500));
+    issue(REPLACE, key_at(1000 + 16 * CAPACITY));
+    drain();
+  endtask
+
   initial begin
     $display("heap test: %0d entries, %0d-bit keys", CAPACITY, KEY_W);
 
-    $display("phase 1: interleavings of three operations");
-    interleavings();
+    $display("phase 0: failing cases of the design review");
+    review_cases();
+
+    if (errors <= ERROR_LIMIT) begin
+      $display("phase 1: interleavings of three operations");
+      interleavings();
+    end
 
     if (errors <= ERROR_LIMIT) begin
       $display("phase 2: holes left by pops, then refill");
