@@ -183,8 +183,7 @@ The release time is R = I + (hold << 16) mod 2^64, where I is the ingress time a
 entry's STREAM_HOLD in nanoseconds, and its key is k = R[40:18]. The key is clamped against now =
 ``t5g_time[40:18]`` at the top's pins 6 cycles before the cycle in which the frame's last word
 (``ing_last``) is at the partition's pins, which is 4 to 8 cycles after the last word's transfer
-on ``s_axis``. With
-d = (k - now) mod 2^23:
+on ``s_axis``. With d = (k - now) mod 2^23:
 
 =====================================  ======================
 Case                                   Key sent (ing_key)
@@ -236,8 +235,8 @@ field out                 field in + (E - I) + S, mod 2^64
 
 The field is the 8-byte correctionField, big-endian, in the same Q48.16 ns units. Against the
 exact (E - I) x (1 + dev) the result is off by (T(c) - T(c - 2)) x dev plus the rounding of S,
-which is under 4 ps for deviations of magnitude below 2^-9 (1,953 ppm). The rewrite adds no cycle, and PTP_CORRECTED counts each
-rewritten frame.
+which is under 4 ps for deviations of magnitude below 2^-9 (1,953 ppm). The rewrite adds no
+cycle, and PTP_CORRECTED counts each rewritten frame.
 
 Time
 ----
