@@ -24,6 +24,8 @@ module dstt_time_translator
   output logic [TIME_W-1:0] capture_tsn
 );
 
+  localparam logic [96:0] SIGN_CONSTANT = -(97'h55555555 << 66);
+
   // Domain registers
   logic [31:0]       offset_stage [DOMAINS];
   logic [TIME_W-1:0] offset [DOMAINS];
@@ -38,7 +40,7 @@ module dstt_time_translator
   logic [1:0]        domain;
   logic [31:0]       data;
   logic [TIME_W-1:0] time_taken;
-  logic [9:1]        step;
+  logic [7:1]        step;
 
   logic [31:0]       selected_stage;
   logic [TIME_W-1:0] selected_offset;
@@ -52,9 +54,14 @@ module dstt_time_translator
   logic signed [65:0]       negated;
   logic [31:0]              digits;
   logic signed [65:0]       row [16];
-  logic signed [67:0]       pair [8];
-  logic signed [71:0]       quad [4];
-  logic signed [79:0]       octet [2];
+  logic [96:0]              tree0 [17];
+  logic [96:0]              tree1 [12];
+  logic [96:0]              tree2 [8];
+  logic [96:0]              tree3 [6];
+  logic [96:0]              partial [6];
+  logic [96:0]              tree4 [4];
+  logic [96:0]              tree5 [3];
+  logic [96:0]              tree6 [2];
   logic signed [96:0]       total;
   logic [TIME_W-1:0]        scaled;
   logic [TIME_W-1:0]        base;
@@ -66,6 +73,15 @@ module dstt_time_translator
   logic              fold_write;
   logic              capture_write;
   logic              capture_clock;
+
+  // Full adders across a word, modulo 2^97
+  function automatic logic [96:0] sum3(input logic [96:0] a, input logic [96:0] b, input logic [96:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [96:0] carry3(input logic [96:0] a, input logic [96:0] b, input logic [96:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // Take the operation and the 5G time it uses
   always_ff @(posedge clk) begin
@@ -85,8 +101,8 @@ module dstt_time_translator
       step <= '0;
       op_done <= 1'b0;
     end else begin
-      step <= {step[8:1], op_offset_low | op_offset_high | op_deviation | op_capture};
-      op_done <= (step[2] & (kind_stage | kind_commit)) | (step[9] & (kind_fold | kind_capture));
+      step <= {step[6:1], op_offset_low | op_offset_high | op_deviation | op_capture};
+      op_done <= (step[2] & (kind_stage | kind_commit)) | (step[7] & (kind_fold | kind_capture));
     end
   end
 
@@ -98,8 +114,8 @@ module dstt_time_translator
     selected_deviation <= deviation[domain];
   end
 
-  // Take the difference and the term the product is added to; the operands stay put until
-  // the operation ends, so only the stages that need it are pipelined
+  // Take the difference and the term the product is added to. The operands stay put until
+  // the operation ends, so only the multiplier's own stages are pipelined.
   always_ff @(posedge clk) begin
     difference <= time_taken - selected_reference;
     base <= (kind_capture ? time_taken : '0) + selected_offset;
@@ -131,27 +147,51 @@ module dstt_time_translator
     endcase
   end
 
-  // Add the rows in a tree of two-input adders, one level a cycle
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      pair[k] <= 68'(row[2*k]) + (68'(row[2*k+1]) <<< 2);
+  // Reduce the rows to six in carry-save form. Each row's sign goes in as its inverse one
+  // place above the row, and one constant row takes back what that adds, so no row needs
+  // sign extension.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      tree0[j] = 97'({~row[j][65], row[j]}) << (2 * j);
     end
+    tree0[16] = SIGN_CONSTANT;
+    for (int g = 0; g < 5; g++) begin
+      tree1[2*g] = sum3(tree0[3*g], tree0[3*g+1], tree0[3*g+2]);
+      tree1[2*g+1] = carry3(tree0[3*g], tree0[3*g+1], tree0[3*g+2]);
+    end
+    tree1[10] = tree0[15];
+    tree1[11] = tree0[16];
+    for (int g = 0; g < 4; g++) begin
+      tree2[2*g] = sum3(tree1[3*g], tree1[3*g+1], tree1[3*g+2]);
+      tree2[2*g+1] = carry3(tree1[3*g], tree1[3*g+1], tree1[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      tree3[2*g] = sum3(tree2[3*g], tree2[3*g+1], tree2[3*g+2]);
+      tree3[2*g+1] = carry3(tree2[3*g], tree2[3*g+1], tree2[3*g+2]);
+    end
+    tree3[4] = tree2[6];
+    tree3[5] = tree2[7];
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      quad[k] <= 72'(pair[2*k]) + (72'(pair[2*k+1]) <<< 4);
+    partial <= tree3;
+  end
+
+  // Reduce the six to two and add them
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      tree4[2*g] = sum3(partial[3*g], partial[3*g+1], partial[3*g+2]);
+      tree4[2*g+1] = carry3(partial[3*g], partial[3*g+1], partial[3*g+2]);
     end
+    tree5[0] = sum3(tree4[0], tree4[1], tree4[2]);
+    tree5[1] = carry3(tree4[0], tree4[1], tree4[2]);
+    tree5[2] = tree4[3];
+    tree6[0] = sum3(tree5[0], tree5[1], tree5[2]);
+    tree6[1] = carry3(tree5[0], tree5[1], tree5[2]);
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      octet[k] <= 80'(quad[2*k]) + (80'(quad[2*k+1]) <<< 8);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    total <= 97'(octet[0]) + (97'(octet[1]) <<< 16);
+    total <= tree6[0] + tree6[1];
   end
 
   // Drop the 40 fraction bits, rounding toward minus infinity
@@ -164,8 +204,8 @@ module dstt_time_translator
   // Write back at the end of the operation
   assign stage_write = step[2] & kind_stage;
   assign commit_write = step[2] & kind_commit;
-  assign fold_write = step[9] & kind_fold;
-  assign capture_write = step[9] & kind_capture;
+  assign fold_write = step[7] & kind_fold;
+  assign capture_write = step[7] & kind_capture;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     logic              chosen;
