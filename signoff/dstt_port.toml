@@ -1,0 +1,84 @@
+# Port partition sign-off
+include = "signoff/dstt_port.limits.toml"
+design = "designs/dstt_port.json"
+patience = 3
+
+[files]
+synth = "build/synth/port/dstt_port.v"
+def = "build/pnr/port/final/dstt_port.def"
+gds = "build/pnr/port/final/dstt_port.gds"
+
+# Modes from one constraint file
+[[mode]]
+name = "func"
+sdc = ["constraints/dstt_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dstt_port.sdc"]
+
+# First partition budget: 30% of the period to the top on the north pins
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "t5g_time*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+output_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+output_ns = [0.0, 0.273]
+
+# First partition budget: the MAC budget plus the top's port buffer on the south pins
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.273]
+output_ns = [0.0, 0.273]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Memories behind their wrappers
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
