@@ -271,12 +271,19 @@ package dstt_model_pkg;
   function automatic time_t corrected_field(time_t field_in, time_t time_first, time_t time_early,
                                             logic [31:0] egress_latency, time_t ingress,
                                             deviation_t deviation);
-    time_t latency;
+    return corrected_field_split(field_in, time_first, time_early, egress_latency,
+                                 egress_latency, ingress, deviation);
+  endfunction
+
+  // Allow the egress time and the residence to see different EGRESS_LATENCY values
+  function automatic time_t corrected_field_split(time_t field_in, time_t time_first,
+                                                  time_t time_early, logic [31:0] latency_first,
+                                                  logic [31:0] latency_early, time_t ingress,
+                                                  deviation_t deviation);
     time_t egress;
     time_t scaled;
-    latency = {32'd0, egress_latency};
-    egress = time_first + latency;
-    scaled = scale(residence(time_early, latency, ingress), deviation);
+    egress = time_first + {32'd0, latency_first};
+    scaled = scale(residence(time_early, {32'd0, latency_early}, ingress), deviation);
     return field_in + (egress - ingress) + scaled;
   endfunction
 
