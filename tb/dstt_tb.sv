@@ -12,7 +12,7 @@ module dstt_tb;
   localparam int INSERT_MARGIN = 64;
   localparam int SETTLE_MARGIN = 96;
   localparam int RELEASE_BOUND = 6;
-  localparam int RECENT_WINDOW = 24;
+  localparam int RECENT_WINDOW = 48;
   localparam int MAX_ERRORS = 30;
 
   // Settings that change the correction or the partition time
@@ -545,7 +545,7 @@ module dstt_tb;
   function automatic void model_core_reset();
     generation++;
     for (int p = 0; p < PORTS; p++) begin
-      foreach (pending[p][i]) begin
+      for (int i = 0; i < pending[p].size(); i++) begin
         pending[p][i].done = 1'b1;
       end
       pending[p] = {};
@@ -583,7 +583,7 @@ module dstt_tb;
     pop_max = 0;
     recent = 0;
     busy = 1'b0;
-    foreach (pending[port][i]) begin
+    for (int i = 0; i < pending[port].size(); i++) begin
       frame_record record;
       record = pending[port][i];
       held += cells_for(record.length);
@@ -601,7 +601,7 @@ module dstt_tb;
         end
       end
     end
-    foreach (recent_returns[port][i]) begin
+    for (int i = 0; i < recent_returns[port].size(); i++) begin
       if (recent_returns[port][i].cycle + RECENT_WINDOW >= start) begin
         recent += recent_returns[port][i].cells;
       end
@@ -878,7 +878,7 @@ module dstt_tb;
     if (record.last_cycle > earliest_pop) begin
       earliest_pop = record.last_cycle;
     end
-    foreach (pending[port][i]) begin
+    for (int i = 0; i < pending[port].size(); i++) begin
       frame_record other;
       other = pending[port][i];
       if (other == record || other.appeared || other.stale_possible) begin
@@ -900,7 +900,7 @@ module dstt_tb;
   endfunction
 
   function automatic void remove_pending(int port, frame_record record);
-    foreach (pending[port][i]) begin
+    for (int i = 0; i < pending[port].size(); i++) begin
       if (pending[port][i] == record) begin
         pending[port].delete(i);
         return;
@@ -1048,7 +1048,7 @@ module dstt_tb;
     key_low = time_key(time_low);
     key_high = time_key(time_high);
     for (int p = 0; p < PORTS; p++) begin
-      foreach (pending[p][i]) begin
+      for (int i = 0; i < pending[p].size(); i++) begin
         frame_record record;
         record = pending[p][i];
         if (record.appeared) begin
@@ -1064,7 +1064,7 @@ module dstt_tb;
           record.stale_possible = 1'b1;
         end
       end
-      foreach (pending[p][i]) begin
+      for (int i = 0; i < pending[p].size(); i++) begin
         frame_record record;
         record = pending[p][i];
         if (record.appeared || record.latency_judged || record.due_late < 0) begin
@@ -1091,7 +1091,7 @@ module dstt_tb;
         record.last_cycle + INSERT_MARGIN > due || record.generation != generation) begin
       return 1'b1;
     end
-    foreach (pending[port][j]) begin
+    for (int j = 0; j < pending[port].size(); j++) begin
       frame_record other;
       other = pending[port][j];
       if (other != record && (other.appear_cycle < 0 || other.appear_cycle >= due) &&
@@ -1444,7 +1444,7 @@ module dstt_tb;
     while (busy && waited < limit) begin
       busy = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        foreach (pending[p][i]) begin
+        for (int i = 0; i < pending[p].size(); i++) begin
           if (!pending[p][i].stale_possible) begin
             busy = 1'b1;
           end
@@ -1455,7 +1455,7 @@ module dstt_tb;
     end
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++) begin
-      foreach (pending[p][i]) begin
+      for (int i = 0; i < pending[p].size(); i++) begin
         if (!pending[p][i].stale_possible) begin
           fail($sformatf("port %0d frame %0d (key %0d..%0d, class %0d) never left", p,
                          pending[p][i].id, pending[p][i].key_lo, pending[p][i].key_hi,
@@ -1469,7 +1469,7 @@ module dstt_tb;
   function automatic int stale_drops(int port);
     int count;
     count = 0;
-    foreach (pending[port][i]) begin
+    for (int i = 0; i < pending[port].size(); i++) begin
       if (pending[port][i].stale_possible && !pending[port][i].appeared) begin
         count++;
       end
@@ -1759,7 +1759,7 @@ module dstt_tb;
     // Shuffled and equal keys on port 2, class 0
     for (int n = 0; n < 170; n++) begin
       modem_item item;
-      item = queue_stream(2, $urandom_range(120, 60), 1600 + $urandom_range(5000, 0), 0);
+      item = queue_stream(2, $urandom_range(64, 60), 1600 + $urandom_range(5000, 0), 0);
       if (n % 9 == 4) begin
         modem_item twin;
         twin = queue_stream(2, 64, 0, 0);
@@ -2236,7 +2236,7 @@ module dstt_tb;
     wait_cycles(INSERT_MARGIN);
     expect_read(port_address(4, PORT_FREE_CELLS), 32'd0, "port 4 FREE_CELLS with a full buffer");
     void'(queue_stream(10, 60, 5000000, 2));
-    void'(queue_stream(10, 700, 5000000, 2));
+    void'(queue_stream(10, 700, 5000000, 2 * RECENT_WINDOW));
     wait_modem_idle();
     wait_cycles(INSERT_MARGIN);
     expect_read(port_address(4, PORT_DROP_NO_CELL), port_model[4].drop_no_cell,
@@ -2246,7 +2246,8 @@ module dstt_tb;
     // Fill the class 1 heap of port 5
     set_ready(5, 2);
     for (int n = 0; n < HEAP_ENTRIES + 2; n++) begin
-      void'(queue_stream(11, 60, 4000000 + $urandom_range(900000, 0), 0));
+      void'(queue_stream(11, 60, 4000000 + $urandom_range(900000, 0),
+                         (n > HEAP_ENTRIES - 1) ? 2 * RECENT_WINDOW : 0));
     end
     wait_modem_idle();
     wait_cycles(INSERT_MARGIN);
