@@ -45,11 +45,11 @@ Level      HEAPS              Cells       Cell and macro area (um2)
 dstt_port  1                  34,620      12,542
 dstt_port  2                  42,866      14,432
 dstt_port  3                  51,832      16,381
-dstt_top   3                  36,134      6,008, partitions not counted
+dstt_top   3                  33,625      5,706, partitions not counted
 =========  =================  ==========  =====================================
 
-The top is about 6,000 cells over its estimate, almost all of them flops of the stream table,
-the band's pipeline stages and the time translator.
+The top is about 3,600 cells over its estimate. A third of its cells are flops, of the stream
+table, the band's pipeline stages and the time translator.
 
 The other sizes in ``dstt_pkg`` are fixed.
 
@@ -368,7 +368,7 @@ die height                                  185
 The die of about 1,130 x 185 um has an aspect ratio of 6.1. The channels between partitions
 are plain and must be at most 12 um wide, so 8 um leaves 4 um of margin on each. The west block
 of 40 x 177 um holds about 4,400 um2 of cells at 62%, close to the top's estimate of 30,000
-cells, and the band takes the bus registers. The trial synthesis gave the top 6,008 um2 of
+cells, and the band takes the bus registers. The trial synthesis gave the top 5,706 um2 of
 cells, of which the band's 2,817 flops sit in the band and the channels, so the west block's width is set again
 from that netlist.
 
