@@ -274,13 +274,13 @@ module dstt_heap
     logic               read_enable;
     logic [5:0]         read_address;
     logic [63:0]        read_data;
-    logic [5:0]         write_address;
-    logic [63:0]        write_data;
-    logic [63:0]        write_mask;
-    logic               forward_clk;
+    logic [5:0]         node_address;
+    logic               pending_clk;
+    logic               pending;
+    logic [5:0]         pending_address;
+    logic               pending_right;
+    logic [ENTRY_W-1:0] pending_entry;
     logic               forward_hit;
-    logic               forward_right;
-    logic [ENTRY_W-1:0] forward_entry;
 
     // Read the next pair of a sift two levels up
     assign sift_read = stage_active[level-2] & ~stage_insert[level-2];
@@ -298,50 +298,59 @@ module dstt_heap
       assign read_address = sift_address;
     end
 
-    // Write one half of the word, address and mask straight from flops
-    assign write_address = 6'(stage_offset[level] >> 1);
-    assign write_data = {1'b1, write_entry[level], 1'b1, write_entry[level]};
-    assign write_mask = stage_offset[level][0] ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}};
+    // Register the node write, so every write pin of the register file is driven by a flop
+    assign node_address = 6'(stage_offset[level] >> 1);
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= 1'b0;
+      end else begin
+        pending <= stage_active[level];
+      end
+    end
+
+    dstt_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (stage_active[level]),
+      .test_enable (test_mode),
+      .clk_gated   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      pending_address <= node_address;
+      pending_right <= stage_offset[level][0];
+      pending_entry <= write_entry[level];
+    end
+
+    // Write one half of the word
     dstt_rf_64x64 u_ram (
       .clk           (clk),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data),
-      .write_enable  (stage_active[level]),
-      .write_address (write_address),
-      .write_data    (write_data),
-      .write_mask    (write_mask)
+      .write_enable  (pending),
+      .write_address (pending_address),
+      .write_data    ({1'b1, pending_entry, 1'b1, pending_entry}),
+      .write_mask    (pending_right ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}})
     );
 
-    // Capture a write to the word being read, because the read returns the old word
+    // Forward a write that lands in this cycle or the next one, because the read returns the old word.
+    // The pending flops still hold that write in the cycle after the read.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         forward_hit <= 1'b0;
       end else begin
-        forward_hit <= stage_active[level] & sift_read & (write_address == sift_address);
+        forward_hit <= read_enable & (pending & pending_address == read_address | stage_active[level] & node_address == read_address);
       end
     end
 
-    dstt_clock_gate u_forward_gate (
-      .clk         (clk),
-      .enable      (stage_active[level]),
-      .test_enable (test_mode),
-      .clk_gated   (forward_clk)
-    );
-
-    always_ff @(posedge forward_clk) begin
-      forward_right <= stage_offset[level][0];
-      forward_entry <= write_entry[level];
-    end
-
     // Merge the forwarded half into the pair
-    assign pair_left[level] = forward_hit & ~forward_right ? forward_entry : read_data[ENTRY_W-1:0];
-    assign pair_right[level] = forward_hit & forward_right ? forward_entry : read_data[HALF_W+ENTRY_W-1:HALF_W];
+    assign pair_left[level] = forward_hit & ~pending_right ? pending_entry : read_data[ENTRY_W-1:0];
+    assign pair_right[level] = forward_hit & pending_right ? pending_entry : read_data[HALF_W+ENTRY_W-1:HALF_W];
 
     // Pass on the mark bit of each half, which only the assertions read
-    assign mark_left[level] = forward_hit & ~forward_right | read_data[HALF_W-1];
-    assign mark_right[level] = forward_hit & forward_right | read_data[2*HALF_W-1];
+    assign mark_left[level] = forward_hit & ~pending_right | read_data[HALF_W-1];
+    assign mark_right[level] = forward_hit & pending_right | read_data[2*HALF_W-1];
   end
 
   // Drive the outputs from flops
