@@ -74,7 +74,7 @@ module dstt_apb_bridge (
     .data_out ({ack_seen, core_up})
   );
 
-  // Run the APB side of the handshake; a core reset seen before the end fails the access
+  // Run the APB side of the handshake, failing an access that sees the core reset first
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
