@@ -9,8 +9,8 @@ module dstt_top
   input  logic              presetn,
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic [5:0]        scan_in,
-  output logic [5:0]        scan_out,
+  input  logic [TOP_CHAINS-1:0] scan_in,
+  output logic [TOP_CHAINS-1:0] scan_out,
 
   // Modem stream
   input  logic [63:0]       s_axis_tdata,
@@ -369,8 +369,8 @@ module dstt_top
 
   // Chain the partitions west to east, and leave chains 4 and 5 to the flow
   assign scan_chain[0] = scan_in[PORT_CHAINS-1:0];
-  assign scan_out = {2'b00, scan_chain[PORTS]};
-  assign top_unused = ^{scan_in[5:4], apb_paddr[1:0]};
+  assign scan_out = {(TOP_CHAINS - PORT_CHAINS)'(0), scan_chain[PORTS]};
+  assign top_unused = ^{scan_in[TOP_CHAINS-1:PORT_CHAINS], apb_paddr[1:0]};
 
   // Partitions, west to east
   dstt_port u_port0 (
