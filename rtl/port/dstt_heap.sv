@@ -25,9 +25,9 @@ module dstt_heap
   localparam int RAM_LEVEL = HEAP_FLOP_LEVELS;
   localparam int HALF_W = 32;
 
-  // Nodes are numbered from 1 in breadth-first order
-  logic [ENTRY_W-1:0]     tree_entry    [1:FLOP_NODES];
-  logic [HEAP_LEVELS-1:0] subtree_count [1:HEAP_ENTRIES];
+  // Nodes are numbered from 1 in breadth-first order, and index 0 is a constant
+  logic [ENTRY_W-1:0]     tree_entry    [FLOP_NODES+1];
+  logic [HEAP_LEVELS-1:0] subtree_count [HEAP_ENTRIES+1];
 
   // Child pairs read from the register files, forwarding applied
   logic [ENTRY_W-1:0] pair_left  [RAM_LEVEL:LAST];
@@ -135,13 +135,13 @@ module dstt_heap
     assign left = {node, 1'b0};
     assign right = {node, 1'b1};
 
-    assign node_count[level] = subtree_count[node];
-    assign left_count = subtree_count[left];
-    assign right_count = subtree_count[right];
+    assign node_count[level] = subtree_count[HEAP_LEVELS'(node)];
+    assign left_count = subtree_count[HEAP_LEVELS'(left)];
+    assign right_count = subtree_count[HEAP_LEVELS'(right)];
 
     // Fetch the node from flops or from the pair read one cycle earlier
     if (level < RAM_LEVEL) begin : g_node_flop
-      assign node_entry = tree_entry[node];
+      assign node_entry = tree_entry[HEAP_FLOP_LEVELS'(node)];
     end else begin : g_node_ram
       logic node_mark;
 
@@ -149,20 +149,20 @@ module dstt_heap
       assign node_mark = stage_offset[level][0] ? mark_right[level] : mark_left[level];
 
       // Check that an occupied node read back carries the mark of a write
-      assert property (@(posedge clk) disable iff (!rst_n) stage_active[level] & stage_insert[level] & node_count[level] != '0 |-> node_mark);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & stage_insert[level] & node_count[level] != '0 |-> node_mark);
     end
 
     // Fetch the children the same way
     if (level + 1 < RAM_LEVEL) begin : g_child_flop
-      assign left_entry = tree_entry[left];
-      assign right_entry = tree_entry[right];
+      assign left_entry = tree_entry[HEAP_FLOP_LEVELS'(left)];
+      assign right_entry = tree_entry[HEAP_FLOP_LEVELS'(right)];
     end else begin : g_child_ram
       assign left_entry = pair_left[level+1];
       assign right_entry = pair_right[level+1];
 
       // Check that occupied children read back carry the mark of a write
-      assert property (@(posedge clk) disable iff (!rst_n) stage_active[level] & ~stage_insert[level] & left_count != '0 |-> mark_left[level+1]);
-      assert property (@(posedge clk) disable iff (!rst_n) stage_active[level] & ~stage_insert[level] & right_count != '0 |-> mark_right[level+1]);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & left_count != '0 |-> mark_left[level+1]);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & right_count != '0 |-> mark_right[level+1]);
     end
 
     dstt_heap_stage #(
@@ -193,6 +193,8 @@ module dstt_heap
   assign child[LAST] = 1'b0;
 
   // Count up for an insert and down for a pop on the path
+  assign subtree_count[0] = '0;
+
   for (genvar level = 0; level < HEAP_LEVELS; level++) begin : g_count
     localparam int COUNT_W = HEAP_LEVELS - level;
     logic count_clk;
@@ -244,6 +246,7 @@ module dstt_heap
     end
   end
 
+  assign tree_entry[0] = '0;
   assign tree_entry[1] = root_entry;
 
   // Write the flop levels below the root
@@ -361,8 +364,8 @@ module dstt_heap
   assign full = full_q;
 
   // Usage rules
-  assert property (@(posedge clk) disable iff (!rst_n) issue & pop_valid |-> root_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) issue & insert_valid & ~pop_valid |-> ~full_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & pop_valid |-> root_valid_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & insert_valid & ~pop_valid |-> ~full_q);
 
   // Keep a new key within half the key range of every queued key, which lie from KEY_STALE before now_key to KEY_AHEAD_MAX after it
   localparam logic [KEY_W-1:0] WINDOW_LOW = KEY_AHEAD_MAX - KEY_W'(2 ** (KEY_W - 1)) + 1'b1;
@@ -372,18 +375,18 @@ module dstt_heap
 
   assign window_position = insert_key - now_key - WINDOW_LOW;
 
-  assert property (@(posedge clk) disable iff (!rst_n) issue & insert_valid |-> window_position <= WINDOW_SPAN);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & insert_valid |-> window_position <= WINDOW_SPAN);
 
   // Internal counts
-  assert property (@(posedge clk) disable iff (!rst_n) root_valid_q == (count != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) full_q == (count == 8'(HEAP_ENTRIES)));
-  assert property (@(posedge clk) disable iff (!rst_n) stage_active[LAST] & stage_insert[LAST] |-> node_count[LAST] == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) root_valid_q == (count != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) full_q == (count == 8'(HEAP_ENTRIES)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[LAST] & stage_insert[LAST] |-> node_count[LAST] == '0);
 
   for (genvar level = 0; level < HEAP_LEVELS; level++) begin : g_check
     localparam logic [HEAP_LEVELS-1:0] NODE_FULL = HEAP_LEVELS'(2 ** (HEAP_LEVELS - level) - 1);
 
-    assert property (@(posedge clk) disable iff (!rst_n) stage_active[level] & stage_insert[level] |-> node_count[level] != NODE_FULL);
-    assert property (@(posedge clk) disable iff (!rst_n) stage_active[level] & ~stage_insert[level] |-> node_count[level] != '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & stage_insert[level] |-> node_count[level] != NODE_FULL);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] |-> node_count[level] != '0);
   end
 
 endmodule
