@@ -1,11 +1,18 @@
 # Placed timing report
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+read_sdc $::env(REPORT_SDC)
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Summarize setup and hold at the slow corner
-puts "report: setup and hold at the slow corner, placement parasitics"
+puts "report: setup and hold at the slow corner in mode $::env(SIGNOFF_MODE), placement parasitics"
 report_wns
 report_tns
 report_worst_slack -min
@@ -25,7 +32,9 @@ foreach macro $heap_macros {
   report_checks -path_delay max -to [get_pins -of_objects $macro -filter "direction == input"] \
     -format end -group_path_count 1
 }
-set first [lindex $heap_macros 0]
-puts "report: compare-and-swap paths of [get_full_name $first]"
-report_checks -path_delay max -from [get_pins -of_objects $first -filter "direction == output"]
-report_checks -path_delay max -to [get_pins -of_objects $first -filter "direction == input"]
+if {[llength $heap_macros] > 0} {
+  set first [lindex $heap_macros 0]
+  puts "report: compare-and-swap paths of [get_full_name $first]"
+  report_checks -path_delay max -from [get_pins -of_objects $first -filter "direction == output"]
+  report_checks -path_delay max -to [get_pins -of_objects $first -filter "direction == input"]
+}

@@ -46,17 +46,29 @@ proc clock_flops {block port_name} {
 }
 
 # Order flops along columns 10 um wide, up one column and down the next
-proc snake_order {flops dbu} {
+# A domain with one chain runs out east through the lower half of its flops
+# and back west through the upper half, so that it ends beside its start.
+proc snake_order {flops dbu return_path} {
+  set heights {}
+  foreach inst $flops {
+    lappend heights [lindex [$inst getLocation] 1]
+  }
+  set middle [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set column [expr {int($x / (10.0 * $dbu))}]
+    set half 0
+    if {$return_path && $y >= $middle} {
+      set half 1
+      set column [expr {-$column}]
+    }
     set along [expr {$column % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $column $along $inst]
+    lappend keyed [list $half $column $along $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
   }
   return $ordered
 }
@@ -145,9 +157,9 @@ if {[info exists ::env(SCAN_SYNC_PATTERN)]} {
 
 set total 0
 dict for {clock chains} $chains_by_clock {
-  set flops [snake_order [clock_flops $block $clock] $dbu]
-  set count [llength $flops]
   set chain_count [llength $chains]
+  set flops [snake_order [clock_flops $block $clock] $dbu [expr {$chain_count == 1}]]
+  set count [llength $flops]
   puts "scan: $count scan flops on $clock, split over $chain_count chains"
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $chains $chain] scan_in scan_out

@@ -44,6 +44,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
                      {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,8 @@
+# Top level layer resistance
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the power-only layers the extraction rules' resistance
+# The platform leaves M8 and M9 at zero, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
