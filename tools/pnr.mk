@@ -54,8 +54,8 @@ views-port:
 
 # Report placed timing at the slow corner and a trial global route
 report-port:
-	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing \
-	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc run > /dev/null
+	SIGNOFF_MODE=func $(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing REPORT_ODB=3_place.odb REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
 	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
 	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc run > /dev/null
 	@grep -h "^wns\|^tns\|^worst slack\|GRT-9010\|GRT-9011" $(PORT_WORK)/logs/asap7/dstt_port/base/3_place_*.log
@@ -71,8 +71,52 @@ picture-port:
 pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/common/write_def.tcl
 
-# Draw a DEF at some microns a pixel
-pnr_picture = mkdir -p $(dir $(2)) && PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) \
-  PICTURE_RESOLUTION=$(3) PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
+# Draw a DEF at some microns a pixel, from a list of LEFs
+pnr_picture_with = mkdir -p $(dir $(3)) && PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(3)) \
+  PICTURE_RESOLUTION=$(4) PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -exit $(PNR_ROOT)/flow/common/picture.tcl && \
-  convert $(2) -resize 50% -colors 32 $(2)
+  convert $(3) -resize 50% -colors 32 $(3)
+pnr_picture = $(call pnr_picture_with,$(PNR_LEFS),$(1),$(2),$(3))
+
+# Top level, with the placed partition's abstract
+TOP_NETLIST ?= build/synth/top/dstt_top.v
+TOP_SDC ?= constraints/dstt_top.sdc
+TOP_WORK = $(PNR_BUILD)/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/dstt_top/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(PORT_VIEWS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_LEFS = $(PNR_LEFS) $(PORT_VIEWS)/dstt_port.lef
+
+.PHONY: floorplan-top place-top top-inputs check-floorplan-top picture-top report-top
+
+floorplan: floorplan-top
+place: place-top
+
+top-inputs:
+	@test -f $(PORT_VIEWS)/dstt_port.lef || $(MAKE) --no-print-directory views-port
+	@mkdir -p $(TOP_RESULTS)
+	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+floorplan-top: top-inputs
+	$(TOP_FLOW) floorplan
+	$(call pnr_def,$(TOP_RESULTS),2_floorplan)
+
+place-top: floorplan-top
+	$(TOP_FLOW) place
+	$(call pnr_def,$(TOP_RESULTS),3_place)
+
+report-top:
+	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing REPORT_ODB=3_place.odb REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
+	$(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc run > /dev/null
+	@grep -h "^wns\|^tns\|^worst slack\|GRT-9010\|GRT-9011" $(TOP_WORK)/logs/asap7/dstt_top/base/3_place_*.log
+
+check-floorplan-top:
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_CONFIG=flow/dstt_top/config.mk \
+	  CHECK_LEFS="$(TOP_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+picture-top:
+	$(call pnr_picture_with,$(TOP_LEFS),$(TOP_RESULTS)/3_place.def,doc/images/dstt_top.png,0.5)
