@@ -1185,56 +1185,100 @@ module dstt_tb;
   longint apb_start_cycle = 0;
   longint apb_end_cycle = 0;
 
+  // Requests to the APB master and their outcomes, by ticket
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    bit          cut;
+    longint      start;
+    longint      finish;
+  } apb_result_t;
+
+  apb_request_t apb_requests [$];
+  apb_result_t apb_results [$];
+  apb_request_t apb_current;
+  int apb_issued = 0;
+  int apb_completed = 0;
+  int apb_state = 0;
+  int apb_waits = 0;
+  longint apb_current_start = 0;
+
+  function automatic void apb_complete(logic [31:0] data, bit error, bit cut);
+    apb_results.push_back('{data: data, error: error, cut: cut, start: apb_current_start,
+                            finish: cycle});
+    apb_completed++;
+    apb_state = 0;
+    apb_select <= 1'b0;
+    apb_enable <= 1'b0;
+  endfunction
+
+  // Master: setup, access until pready, one idle cycle between transfers
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_state != 0) begin
+        apb_complete('0, 1'b0, 1'b1);
+      end
+      apb_select <= 1'b0;
+      apb_enable <= 1'b0;
+    end else if (apb_state == 1) begin
+      apb_enable <= 1'b1;
+      apb_state = 2;
+      apb_waits = 0;
+    end else if (apb_state == 2) begin
+      if (apb_pready === 1'b1) begin
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+          fail($sformatf("apb_pslverr unknown at address %03h", apb_current.address));
+        end
+        apb_complete(apb_prdata, apb_pslverr === 1'b1, 1'b0);
+      end else begin
+        if (apb_pready !== 1'b0) begin
+          fail($sformatf("apb_pready unknown at address %03h", apb_current.address));
+        end
+        apb_waits++;
+        if (apb_waits == 16 && core_high > 200) begin
+          fail($sformatf("APB access to %03h takes more than 16 pclk cycles",
+                         apb_current.address));
+        end
+        if (apb_waits > 400) begin
+          fail($sformatf("APB access to %03h never completes", apb_current.address));
+          apb_complete('0, 1'b1, 1'b0);
+        end
+      end
+    end else if (apb_requests.size() > 0) begin
+      apb_current = apb_requests.pop_front();
+      apb_select <= 1'b1;
+      apb_enable <= 1'b0;
+      apb_write_reg <= apb_current.write;
+      apb_address_reg <= apb_current.address;
+      apb_data_reg <= apb_current.write ? apb_current.data : 32'($urandom());
+      apb_current_start = cycle;
+      apb_state = 1;
+    end
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] data, output logic [31:0] read_data,
                               output bit error, output bit cut);
-    int waits;
-    waits = 0;
-    read_data = '0;
-    error = 1'b0;
-    cut = 1'b0;
-    @(posedge pclk);
-    apb_select <= 1'b1;
-    apb_enable <= 1'b0;
-    apb_write_reg <= write;
-    apb_address_reg <= address;
-    apb_data_reg <= write ? data : 32'($urandom());
-    apb_start_cycle = cycle;
-    @(posedge pclk);
-    if (!presetn) begin
-      cut = 1'b1;
-    end else begin
-      apb_enable <= 1'b1;
-      forever begin
-        @(posedge pclk);
-        if (!presetn) begin
-          cut = 1'b1;
-          break;
-        end
-        if (apb_pready === 1'b1) begin
-          read_data = apb_prdata;
-          error = (apb_pslverr === 1'b1);
-          if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
-            fail($sformatf("apb_pslverr unknown at address %03h", address));
-          end
-          break;
-        end
-        if (apb_pready !== 1'b0) begin
-          fail($sformatf("apb_pready unknown at address %03h", address));
-        end
-        waits++;
-        if (waits == 16 && core_high > 200 && apb_low == 0) begin
-          fail($sformatf("APB access to %03h takes more than 16 pclk cycles", address));
-        end
-        if (waits > 400) begin
-          fail($sformatf("APB access to %03h never completes", address));
-          break;
-        end
-      end
+    apb_result_t result;
+    int ticket;
+    apb_issued++;
+    ticket = apb_issued;
+    apb_requests.push_back('{write: write, address: address, data: data});
+    while (apb_completed < ticket) begin
+      @(negedge pclk);
     end
-    apb_select <= 1'b0;
-    apb_enable <= 1'b0;
-    apb_end_cycle = cycle;
+    result = apb_results.pop_front();
+    read_data = result.data;
+    error = result.error;
+    cut = result.cut;
+    apb_start_cycle = result.start;
+    apb_end_cycle = result.finish;
   endtask
 
   // Apply a completed stream table write to the model
@@ -1435,7 +1479,7 @@ module dstt_tb;
   endtask
 
   // Wait until every frame the model expects has left
-  task automatic drain(int limit = 50000);
+  task automatic drain_body(int limit);
     int waited;
     bit busy;
     wait_modem_idle();
@@ -1491,7 +1535,7 @@ module dstt_tb;
   endfunction
 
   // Compare every counter with the model
-  task automatic check_counters();
+  task automatic check_counters_body();
     settle_stale();
     expect_read(ADDR_FRAMES_IN, top_model.frames_in, "FRAMES_IN");
     expect_read(ADDR_DROP_UNMATCHED, top_model.drop_unmatched, "DROP_UNMATCHED");
@@ -1561,7 +1605,7 @@ module dstt_tb;
   endtask
 
   // Wait until an access completes without error after a core reset
-  task automatic wait_core_ready();
+  task automatic wait_core_ready_body();
     logic [31:0] data;
     bit error;
     bit cut;
@@ -1585,8 +1629,15 @@ module dstt_tb;
       return;
     end
     finished = 1'b1;
-    note($sformatf("%0d frames and %0d corrections checked, %0d errors", frames_checked,
-                   ptp_checked, errors));
+    begin
+      int releases;
+      releases = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        releases += latency_checked[p];
+      end
+      note($sformatf("%0d frames, %0d corrections and %0d release bounds checked, %0d errors",
+                     frames_checked, ptp_checked, releases, errors));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1598,11 +1649,7 @@ module dstt_tb;
   // Common setup of a run
   int default_holds [3] = '{1500, 900, 2500};
 
-  task automatic standard_setup();
-    standard_setup_holds(default_holds);
-  endtask
-
-  task automatic standard_setup_holds(int holds [3]);
+  task automatic setup_body(int holds [3]);
     setup_streams(holds);
     write_deviation(0, 32'sd109951163);
     write_deviation(1, -32'sd54975581);
@@ -1611,6 +1658,68 @@ module dstt_tb;
     write_latency(1, 32'h000A_8000);
     write_latency(3, 32'd123456789);
     write_latency(5, 32'd1);
+  endtask
+
+  // Shared sequences run in one process, so that each is built once
+  typedef enum int {
+    SERVICE_SETUP,
+    SERVICE_DRAIN,
+    SERVICE_COUNTERS,
+    SERVICE_CORE_READY
+  } service_e;
+
+  service_e service_queue [$];
+  int service_holds [3];
+  int service_limit = 50000;
+  int service_issued = 0;
+  int service_done = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      while (service_queue.size() > 0) begin
+        case (service_queue.pop_front())
+          SERVICE_SETUP: setup_body(service_holds);
+          SERVICE_DRAIN: drain_body(service_limit);
+          SERVICE_COUNTERS: check_counters_body();
+          default: wait_core_ready_body();
+        endcase
+        service_done++;
+      end
+    end
+  end
+
+  task automatic call_service(service_e which);
+    int ticket;
+    service_issued++;
+    ticket = service_issued;
+    service_queue.push_back(which);
+    while (service_done < ticket) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic standard_setup();
+    service_holds = default_holds;
+    call_service(SERVICE_SETUP);
+  endtask
+
+  task automatic standard_setup_holds(int holds [3]);
+    service_holds = holds;
+    call_service(SERVICE_SETUP);
+  endtask
+
+  task automatic drain(int limit = 50000);
+    service_limit = limit;
+    call_service(SERVICE_DRAIN);
+  endtask
+
+  task automatic check_counters();
+    call_service(SERVICE_COUNTERS);
+  endtask
+
+  task automatic wait_core_ready();
+    call_service(SERVICE_CORE_READY);
   endtask
 
   // Runs
@@ -1877,6 +1986,15 @@ module dstt_tb;
     end
   endtask
 
+  function automatic bit mac_busy();
+    for (int p = 0; p < PORTS; p++) begin
+      if (mac_in_frame[p]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // rst_n alone in mid-traffic and across APB transfers
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1889,7 +2007,7 @@ module dstt_tb;
     for (int round = 0; round < 3; round++) begin
       queue_mixed(30);
       wait_cycles(900 + 250 * round);
-      while (modem_current == null || modem_index < 3) begin
+      while (modem_current == null || modem_index < 3 || !mac_busy()) begin
         @(posedge clk);
       end
       note($sformatf("core reset %0d in mid-frame", round));
@@ -2481,6 +2599,8 @@ module dstt_tb;
   end
 
   // Main sequence
+  bit bench_ready = 1'b0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2516,21 +2636,100 @@ module dstt_tb;
     note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
     power_up();
     note("out of reset");
-    case (test_name)
-      "workload": run_workload();
-      "gptp": run_gptp();
-      "heap_order": run_heap_order();
-      "late_stall": run_late_stall();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "both_resets": run_both_resets();
-      "deviation": run_deviation();
-      "errors": run_errors();
-      "time_step": run_time_step();
-      "registers": run_registers();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "gptp", "heap_order", "late_stall", "core_reset", "apb_reset", "both_resets", "deviation", "errors", "time_step", "registers"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    bench_ready = 1'b1;
+  end
+
+  // One process a run, so that each builds on its own
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "gptp") begin
+      run_gptp();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "heap_order") begin
+      run_heap_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "late_stall") begin
+      run_late_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "both_resets") begin
+      run_both_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "deviation") begin
+      run_deviation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "time_step") begin
+      run_time_step();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
   end
 
 endmodule
