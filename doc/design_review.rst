@@ -58,8 +58,10 @@ through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbe
      - Five hold buffers at a heap register file's input (130 to 170 ps at SS) push the
        one-cycle compare-and-swap path from about 790 ps to over 909 ps.
      - high
-     - Hold delay goes on the flop-sourced inputs of the write-data mux, never at a register
-       file pin, and the path is budgeted at SS.
+     - The path ends at pending-write flops that drive the register file's write pins a cycle
+       later, with forwarding from the pending write, so hold buffers at those pins are off the
+       path. Hold delay for the one compare-driven pin (``raddr_in[0]``) goes on the flops that
+       feed its mux. The path is budgeted at SS.
      - placed and routed timing of the heap levels' paths, run record
    * - R7
      - With one source point a bump at 50 um, the top's drop read 2.7%, above a 2.0% share,

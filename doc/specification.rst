@@ -204,10 +204,16 @@ and a node is valid when its count is not zero.
 
 An operation is an insert, a pop, or both at once (a replace, in which the root is popped and
 the new entry takes its place). A heap starts one operation every two cycles, and an operation
-moves down one level a cycle. In each cycle it compares the node with the registered child pair,
+issued in cycle c is at level k in cycle c + k. ``ready`` is low during reset and in the cycle
+after an issue. Level 0 takes the request inputs directly, so ``insert_*`` and ``pop_valid``
+must arrive within about 350 ps of the clock edge. The root outputs come from flops and read 0
+after reset. In each cycle it compares the node with the registered child pair,
 writes the node and addresses the read of the chosen child's pair, so the register file's own
-output is the next level's registered pair. Operations stay two levels apart, and the write of
-the operation ahead is forwarded into the read of the one behind.
+output is the next level's registered pair. Operations stay two levels apart. A register file
+write is held in a pending-write register for one cycle, and a read forwards from a write that
+lands in the same cycle or the next one, because the register file returns the old word. A
+register file word holds the left child in bits 30:0 and the right child in bits 62:32, and
+bits 31 and 63 are marks that only assertions read.
 
 =========  ================================================================================
 Operation  Path
@@ -219,8 +225,10 @@ replace    Sifts the new entry down from the root. The counts do not change.
 
 A heap is never refilled from its last slot and never steered by its entry count, because pops
 leave holes anywhere in the tree, and an insert steered that way can land on an occupied slot.
-Keys are compared by their signed 23-bit difference, which gives a total order while every
-queued key lies within half the key range (16.78 ms) of every other. The clamp at the top and
+Keys are compared by the sign of their 23-bit difference (a - b), not against ``now_key``,
+which gives a total order while every queued key lies within half the key range (16.78 ms) of
+every other. ``now_key`` feeds only an assertion that every inserted key lies in the widest
+window that keeps this true. The clamp at the top and
 the stale drop keep every key within 10 ms ahead of and 6.7 ms behind the current time, which
 is 16.7 ms in all. Equal keys leave in any order.
 
@@ -441,13 +449,16 @@ rst_n and presetn                   max delay of one period of their own clock, 
 Every other path between ``clk`` and ``pclk`` is a fault, so the RTL keeps every crossing inside
 the APB bridge's synchronizers and held words.
 
-The heap's compare-and-swap path, from the registered child pair through the compare, select
-and write-data mux to the register file's setup, is about 790 ps at the slow corner (an
-estimate, from the register file's typical view), against 882 ps. Trial synthesis put the path
-from the level 7 register file's read data to level 6's write data at 749 ps of the 778 ps
-available (an estimate). Hold delay on this path goes
-on the flop-sourced inputs of the write-data mux and never at a register file pin, because five
-hold buffers there (130 to 170 ps at SS) would push it past the period.
+The heap's compare-and-swap path runs from the register file's output (218 ps plus the 10%
+derate, 240 ps) through the forwarding mux, whose selects come from flops, three 23-bit compares
+in parallel, the child select and the write-data mux, and ends at the level's pending-write
+flops, not at the register file. Those flops drive every write pin of the register file a cycle
+later, so hold buffers at those pins never lie on the compare path. Five hold buffers there
+(130 to 170 ps at SS) would otherwise push the path past the period. The one compare-driven
+register file input is ``raddr_in[0]`` (the sift's choice), and its hold delay goes on the flop
+outputs that feed the read-address mux, never at the pin. Trial synthesis of the heap alone at
+SS gave 8,069 cells and met 909 ps, and a build for speed met 676 ps (estimates, from the
+register file's typical view).
 
 Power
 -----

@@ -75,10 +75,12 @@ dstt_heap from a random two-state start             BENCH PASS
 dstt_heap in Verilator 5                            BENCH PASS in 2.4 s, after a build of about 6 minutes on two threads
 copy with the children's compare inverted           BENCH FAIL in the review case of replaces on a full heap, a root that is not the smallest
 copy with the entry and node compare inverted       BENCH FAIL in the first review case, a root that is not the smallest
+copy without forwarding of the pending write        BENCH FAIL in the review case of replaces on a full heap, a root with unknown contents
+copy without forwarding of the same-cycle write     BENCH FAIL in the same case, a root that is not held
 array heap that inserts at slot count + 1           BENCH FAIL in the review case of a pop's hole followed by two inserts, an entry overwritten by an insert onto an occupied slot (without the review cases, the interleavings find it at pop, insert, insert from 3 entries)
 ==================================================  ==========================================
 
-The three faulty heaps were built for this check only and are not kept in the repository.
+The five faulty heaps were built for this check only and are not kept in the repository.
 
 Scripts
 -------
