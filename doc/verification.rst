@@ -85,14 +85,24 @@ The five faulty heaps were built for this check only and are not kept in the rep
 Scripts
 -------
 
+The project's checks beyond sign-off run with ``make checks``, which lists every check that
+failed, or one at a time by their targets.
+
 ======================  ==========================================================================
-Script                  What it checks
+Target                  What it checks
 ======================  ==========================================================================
-scan shift              shifts a pattern through every chain of the routed netlist in mode shift and expects it back inverted after the chain's length
-four-state reset        simulates the netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset
-flat timing             setup and hold across both levels with extracted parasitics at SS and FF, in all six partition placements, for the budget and its rebudget
-targets                 the Vt mix (SLVT at most 25% of cells), utilization per partition (62%), channel widths (at most 12 um) and, where the constraints limit clock path slew, that slew at every clock tree pin
+scan-shift-port         shifts a pattern through every chain of the stitched partition netlist in mode shift and expects it back inverted after the chain's length
+scan-shift-top          the same through the top's six chains, each running through all six partitions
+check-reset-x           simulates the top's RTL and netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset
+check-floorplan-port    the placed design and the flow's settings against the floorplan and scan targets (routing layers, utilization, macro orientation, halos and gaps, pin edges, chains), and the same at the top with check-floorplan-top
+check-flow-port, -top   the flow at its latest stage: unconstrained endpoints, constraints that match nothing, supply pins off their nets, unplaced cells, unrouted nets, and the worst slacks against the pending list
+check-vt                the Vt mix of both levels, SLVT at most 25% of cells
+check-channels          the plain channels between partitions, at most 12 um
+check-ir-sum            the static IR drops of both levels together against 3% per rail
 ======================  ==========================================================================
+
+Flat timing across both levels with extracted parasitics at SS and FF, in all six partition
+placements, checks the partition budget and its rebudget.
 
 Sign-off also runs the testbench on the RTL and netlists, coverage and mutants, equivalence,
 clock-domain crossings, timing, the power grid and IR drop, DRC and LVS.
