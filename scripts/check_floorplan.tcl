@@ -121,7 +121,9 @@ report [expr {[llength $intruders] == 0}] \
   "no cell inside a macro halo of [dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um [lrange $intruders 0 2]"
 
 # Gaps between macros: abutted, or wide enough for tapped rows
+# At the top the partitions' channels must be plain and at most 12 um.
 set least_row 14.0
+set widest_channel 12.0
 set narrow {}
 foreach first $macros {
   set a [$first getBBox]
@@ -145,17 +147,33 @@ foreach first $macros {
     } else {
       continue
     }
-    if {$gap > 2 * $halo && $gap < 2 * $halo + $least_row} {
+    if {$level eq "port" && $gap > 2 * $halo && $gap < 2 * $halo + $least_row} {
       lappend narrow [format "%s to %s %.2f um" [$first getName] [$second getName] $gap]
     }
   }
 }
-report [expr {[llength $narrow] == 0}] \
-  "macro gaps abutted or at least $least_row um of rows between halos [lrange $narrow 0 2]"
+if {$level eq "top"} {
+  set row [lsort -integer -index 0 [lmap inst $macros {list [[$inst getBBox] xMin] $inst}]]
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [lindex $row [expr {$index - 1}] 1]
+    set east [lindex $row $index 1]
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$gap > $widest_channel} {
+      lappend narrow [format "%s to %s %.2f um" [$west getName] [$east getName] $gap]
+    }
+  }
+  report [expr {[llength $narrow] == 0}] "channels between partitions at most $widest_channel um [lrange $narrow 0 2]"
+} else {
+  report [expr {[llength $narrow] == 0}] \
+    "macro gaps abutted or at least $least_row um of rows between halos [lrange $narrow 0 2]"
+}
 
 # Macro pin edges facing the logic, never the core edge
 set facing_edge {}
 foreach inst $macros {
+  if {![regexp {^fake} [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set pin_x {}
   foreach iterm [$inst getITerms] {

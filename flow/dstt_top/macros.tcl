@@ -223,16 +223,22 @@ proc open_spans {lx ux openings} {
   lappend spans [list $from $ux]
   return $spans
 }
-set fences {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    if {[$box yMax] > $band_ly * $dbu && [$box xMin] >= $row_x * $dbu} {
-      lappend fences [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+# Block the band in two layers, the feed stages' lower third and the rest
+set layers [list [list $band_ly $feed_uy] [list $feed_uy $core_uy]]
+foreach layer $layers {
+  lassign $layer layer_ly layer_uy
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box yMin] < $layer_uy * $dbu - 1 && [$box yMax] > $layer_ly * $dbu + 1
+          && [$box xMin] >= $row_x * $dbu} {
+        lappend fences [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+      }
     }
   }
-}
-foreach span [open_spans $row_x $core_ux $fences] {
-  soft_blockage $block {*}[lindex $span 0] $band_ly [lindex $span 1] $core_uy
+  foreach span [open_spans $row_x $core_ux $fences] {
+    soft_blockage $block {*}[lindex $span 0] $layer_ly [lindex $span 1] $layer_uy
+  }
 }
 set egress_windows {}
 foreach inst $partitions {
