@@ -12,8 +12,12 @@ PNR_LEFS := $(PNR_LEF)/asap7_tech_1x_201209.lef $(PNR_LEF)/asap7sc7p5t_28_L_1x_2
   $(PNR_LEF)/fakeram_256x128.lef $(PNR_LEF)/fakeram_256x64.lef $(PNR_LEF)/fakeregfile_64x64.lef
 
 # The stock flow on the router and placer, one stage folder a level
+# Timing repair after placement closes every end that can meet, since the
+# flow's constraints time the top's scan outputs in one core period, which no
+# placement meets.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PROJECT_ROOT=$(PNR_ROOT)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PROJECT_ROOT=$(PNR_ROOT) \
+  POST_DETAIL_PLACE_TCL=$(PNR_ROOT)/tools/hooks/place_repair.tcl
 
 # Port partition
 PORT_NETLIST ?= build/synth/port/dstt_port.v
@@ -65,17 +69,18 @@ check-floorplan-port:
 	  CHECK_LEFS="$(PNR_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 picture-port:
-	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,0.2)
+	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,50%)
 
 # Write a stage's database as DEF beside it, for pictures and checks
 pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/common/write_def.tcl
 
-# Draw a DEF at some microns a pixel, from a list of LEFs
+# Draw a DEF from a list of LEFs at 0.2 um a pixel, fine enough to show the
+# cells, then shrink the picture to a share of that
 pnr_picture_with = mkdir -p $(dir $(3)) && PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(3)) \
-  PICTURE_RESOLUTION=$(4) PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
+  PICTURE_RESOLUTION=0.2 PICTURE_HIDDEN_LAYERS="" QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -exit $(PNR_ROOT)/flow/common/picture.tcl && \
-  convert $(3) -resize 50% -colors 32 $(3)
+  convert $(3) -resize $(4) -colors 32 $(3)
 pnr_picture = $(call pnr_picture_with,$(PNR_LEFS),$(1),$(2),$(3))
 
 # Top level, with the placed partition's abstract
@@ -119,4 +124,4 @@ check-floorplan-top:
 	  CHECK_LEFS="$(TOP_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 picture-top:
-	$(call pnr_picture_with,$(TOP_LEFS),$(TOP_RESULTS)/3_place.def,doc/images/dstt_top.png,0.5)
+	$(call pnr_picture_with,$(TOP_LEFS),$(TOP_RESULTS)/3_place.def,doc/images/dstt_top.png,25%)
