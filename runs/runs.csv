@@ -4,3 +4,7 @@ synth,dstt_port,synth_trial_heaps2,1.3,0,,,,14432.5,42866,HEAPS=2 trial; not kep
 synth,dstt_port,synth_trial_heaps1,11.6,0,,,,12541.9,34620,HEAPS=1 trial; not kept
 synth,dstt_top,synth_trial,15.7,0,,,,5705.6,33625,partition as a black box; estimate at SS with ideal clocks
 place,dstt_port,port_place_1,27.0,0,9.0,7,,17591,56314,placement parasitics at SS with ideal clocks; overflow is gcell edges of a trial global route; cells without taps
+place,dstt_port,port_place_2,30.7,0,9.0,8,,17591,56314,new netlist; setup repair after detailed placement; placement parasitics at SS with ideal clocks; overflow is gcell edges of a trial global route
+place,dstt_top,top_place_1,-1557,-2455010,,,,,,band 19.44 um; band registers fenced by name only; flow constraints; west block logic spread along the band
+place,dstt_top,top_place_2,-1714,-288172,,,,,,func; band fences with their own gates; west stage beside the hub; 16% of the die over routing capacity
+place,dstt_top,top_place_3,-661,-1850,19.7,238,,189183,42368,func; band 30.24 um; only scan_out[0..3] miss; worst other end +2.05 ps; area includes the six partitions; cells without taps
