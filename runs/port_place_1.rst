@@ -54,7 +54,10 @@ Timing
 Placed setup at SS meets, with the scan flops, clock gates, 5% derate and 27 ps of setup
 uncertainty in place. The worst path runs through the correction tracker's scaled
 residence adder (``u_egress.u_correction.part_q[0][31]`` to ``scaled_q[26]``, +27.0 ps).
-The heaps' worst is the root entry of heap 0 at +33 ps.
+The heaps' worst is the root entry of heap 0 at +33 ps. A second run, on the netlist
+synthesized again and with setup repair after detailed placement, gave +30.7 ps at
+``u_egress.u_correction.part_q[0][44]`` and the same placement otherwise; the heap
+figures below are from that run.
 
 ::
 
@@ -62,18 +65,24 @@ The heaps' worst is the root entry of heap 0 at +33 ps.
   tns max 0.00
   worst slack min 8.99
 
-The compare-and-swap paths into and out of every heap register file meet with 94 ps or
-more. The worst of them runs from ``g_heap[0].u_heap.g_ram[5]`` read data (240 ps with
-the derate) through 14 cells to its own write data (``wdata_in[16]``, +119 ps), and from
-the stage 5 offset flop to the same pin (+93 ps).
+The compare-and-swap paths into and out of every heap register file meet with 85 ps or
+more. The worst out of one runs from ``g_heap[0].u_heap.g_ram[5]`` read data (240 ps with
+the derate) through the compare to its own write data (``wdata_in[22]``, +119 ps), and the
+worst into one from the stage 5 offset flop to the same pin (+85 ps).
 
-======= ========================= ============================
-Heap    Worst path out (ps)       Worst path in (ps)
-======= ========================= ============================
-0       +103.9 (level 7)          +93.2 (level 5 write data)
-1       +106.2 (level 7)          +102.8 (level 5 write data)
-2       +102.3 (level 7)          +93.9 (level 5 write data)
-======= ========================= ============================
+======= ======= ============================== ==============================
+Heap    Level   Worst path out (ps)            Worst path in (ps)
+======= ======= ============================== ==============================
+0       5       +119.1 to own write data       +85.5 write data
+0       6       +112.5 to own write data       +104.3 write data
+0       7       +104.6 to level 6 forward      +219.2 read address
+1       5       +114.0 to own write data       +110.8 write data
+1       6       +110.3 to level 6 forward      +112.7 write data
+1       7       +106.8 to level 6 forward      +173.6 read address
+2       5       +119.4 to own write data       +96.6 write data
+2       6       +127.7 to level 6 forward      +104.7 write data
+2       7       +104.7 to level 6 write data   +118.5 read address
+======= ======= ============================== ==============================
 
 Scan
 ----
