@@ -72,7 +72,7 @@ Heap under test                                     Result
 ==================================================  ==========================================
 dstt_heap, seeds 1 to 5                             BENCH PASS, 782,869 cycles and 385,311 operations at seed 1, under 2 s
 dstt_heap from a random two-state start             BENCH PASS
-dstt_heap in Verilator 5                            BENCH PASS in 2.4 s, after a build of about 6 minutes on two threads
+dstt_heap in Verilator 5                            BENCH PASS in 3.6 s, after a build of about 6 minutes on two threads
 copy with the children's compare inverted           BENCH FAIL in the review case of replaces on a full heap, a root that is not the smallest
 copy with the entry and node compare inverted       BENCH FAIL in the first review case, a root that is not the smallest
 copy without forwarding of the pending write        BENCH FAIL in the review case of replaces on a full heap, a root with unknown contents
