@@ -47,7 +47,9 @@ place-port: floorplan-port
 	$(call pnr_def,$(PORT_RESULTS),3_place)
 
 # Write the placed partition's LEF and one timing view a corner, each corner
-# in a session of its own so no view takes another corner's delays
+# in a session of its own so no view takes another corner's delays. The top
+# and its sign-off read them from final/, where the routed partition's views
+# will replace them.
 PORT_VIEWS = $(PORT_WORK)/views
 views-port:
 	$(foreach corner,ss:WC ff:BC tt:TC,\
@@ -55,6 +57,10 @@ views-port:
 	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
 	  VIEW_SOURCE=3_place VIEW_SDC=$(abspath $(PORT_SDC)) VIEW_DIR=$(PORT_VIEWS) \
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true
+	@mkdir -p $(PORT_WORK)/final
+	cp $(PORT_VIEWS)/dstt_port.lef $(PORT_WORK)/final/dstt_port.lef
+	$(foreach corner,SS FF TT,cp $(PORT_VIEWS)/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib \
+	  $(PORT_WORK)/final/dstt_port_$(corner).lib &&) true
 
 # Report placed timing at the slow corner and a trial global route
 report-port:
