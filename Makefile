@@ -58,3 +58,4 @@ route:
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include scripts/checks.mk
