@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top eqcheck eqcheck-port eqcheck-top floorplan place route
+.PHONY: all lint synth synth-port synth-top eqcheck eqcheck-port eqcheck-top floorplan place route ci
 
 all: synth
 
@@ -50,6 +50,10 @@ synth-top: $(TOP_NETLIST)
 eqcheck: eqcheck-port eqcheck-top
 eqcheck-port: prove-port
 eqcheck-top: prove-top
+
+# Continuous integration: sign-off front checks, the flow at full size and own checks
+ci:
+	bash scripts/ci.sh
 
 # Layout stages, filled in by the layout include
 floorplan:
