@@ -88,6 +88,14 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$apb -max 1800 [get_ports {scan_out[5]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[5]}]
 
+# The scan outputs carry data only in shift mode, where the tester strobes them at
+# 100 MHz. Outside it they follow the last flop of each chain, which is ordinary state,
+# and chains 0 to 3 end in u_port5, 1.2 mm from their pins. Drop their setup checks in
+# the functional and flow modes, and keep the hold checks.
+if {$mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # Test controls, timed only where no mode holds them
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 273 [get_ports {scan_en test_mode}]
