@@ -1,7 +1,7 @@
 Kariba-DSTT integration notes
 =============================
 
-Kariba-DSTT is a hard block of about 1,130 x 185 um that sits between the modem's user-plane
+Kariba-DSTT is a hard block of about 1,239 x 197 um (at its first placement) that sits between the modem's user-plane
 block to the north and the Ethernet MAC block to the south. It is handed over as one top GDS that
 places one partition GDS six times. The ports, registers and behaviour are given in the interface
 description (Kariba-DSTT interface), and the floorplan and clocking in the specification
@@ -103,8 +103,8 @@ Power
 -----
 
 The block's static IR drop is shared as 0.5% inside a partition and 2.5% at the top, 3% per rail
-in all. It expects bumps no more than 50 um apart on each rail over the whole die, connected to
-its M8 and M9 straps. The SRAM powers used for IR analysis (3.0, 1.8 and 1.2 mW for the three
+in all. It expects bumps no more than 50 um apart on each rail over the whole die, on its M9 supply
+pins, whose straps are 1.6 um wide with each rail's 50 um apart. The SRAM powers used for IR analysis (3.0, 1.8 and 1.2 mW for the three
 macro types) are estimates.
 
 Scan

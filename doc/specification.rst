@@ -135,19 +135,23 @@ that carries the reset bit, the ingress bus, the time and the register bus down,
 register bus's read data back. The band flops have no reset. Each stage clears the valid bits
 it carries while the reset bit is low.
 
-==========================  =====  ======================================================  ==========
-Stage                       Flops  Place                                                   Feeds
-==========================  =====  ======================================================  ==========
-u_band_hub                  321    channel between u_port1 and u_port2, x about 402 um     both sides
-u_band_west                 315    channel between u_port0 and u_port1, x about 219 um     feeds 0 to 2
-u_band_east                 315    channel between u_port3 and u_port4, x about 768 um     feeds 3 to 5
-u_band_feed0 to 5           311    above the centre of u_portN, x about 127 + 183 N um      u_portN
-==========================  =====  ======================================================  ==========
+==========================  =====  ==============================================================
+Stage                       Flops  Place
+==========================  =====  ==============================================================
+u_band_hub                  321    over the channel between u_port1 and u_port2, x about 448 um
+u_band_west                 315    beside the hub, 15 um west of it, and feeds u_port0 to u_port2
+u_band_east                 315    over the channel between u_port3 and u_port4, x about 845 um, and feeds u_port3 to u_port5
+u_band_feed0 to 5           311    along the pins of u_portN in the band's lower third
+==========================  =====  ==============================================================
 
-The longest hops are from the west block to the hub (about 362 um) and from the hub to the
-east side (about 366 um), both within the 400 um a stage. The launch registers of the ingress
-bus, the register bus, the advanced time and the core reset stand at the west block's east
-edge. The MAC ports have no top register, and ``mac<n>_*`` connect to the partition's
+The west side stage stands beside the hub rather than over the channel after u_port0, because
+there it made the band carry three copies of the bus above u_port1. Each stage's fence also
+takes the gates that feed its registers or are fed by them alone. The longest hops are from
+the west block to the hub and from the hub to the east side stage, each about 400 um at the
+first placement, which is the limit of a stage.
+
+The launch registers of the ingress bus, the register bus, the advanced time and the core
+reset stand at the west block's east edge. The MAC ports have no top register, and ``mac<n>_*`` connect to the partition's
 ``m_axis_*`` through the port buffers alone.
 
 The time bus reaches every partition's time register ``TIME_LATENCY`` (6) cycles after the
@@ -354,39 +358,45 @@ level 5 first, always take the same places. With ``HEAPS`` = 1 the register file
 Die size
 ~~~~~~~~
 
-==========================================  ==========
-Width item                                  um
-==========================================  ==========
-west block (APB, stream table, time)        40
-six partitions, 6 x 175                     1,050
-five channels, 5 x 8                        40
-die width                                   1,130
-==========================================  ==========
+The plan's die follows from the partition size and the limits on the channels and the band.
+The first placement of both levels, from the trial netlists, came out larger, because the
+partition's macro columns needed more height and the band needed more tracks.
 
-==========================================  ==========
-Height item                                 um
-==========================================  ==========
-partition                                   153
-north band                                  20
-south strip                                 4
-die edge, 2 x 4                             8
-die height                                  185
-==========================================  ==========
+==========================================  ============  ==========================
+Width item (um)                             Plan          First placement
+==========================================  ============  ==========================
+west block and its channel                  40            54.43
+six partitions                              6 x 175       6 x 190.08
+five channels                               5 x 8         5 x 8.64
+east edge                                   0             0.86
+die width                                   1,130         1,238.98
+==========================================  ============  ==========================
 
-The die of about 1,130 x 185 um has an aspect ratio of 6.1. The channels between partitions
-are plain and must be at most 12 um wide, so 8 um leaves 4 um of margin on each. The west block
-of 40 x 177 um holds about 4,400 um2 of cells at 62%, close to the top's estimate of 30,000
-cells, and the band takes the bus registers. The trial synthesis gave the top 5,706 um2 of
-cells, of which the band's 2,817 flops sit in the band and the channels, so the west block's width is set again
-from that netlist.
+==========================================  ============  ==========================
+Height item (um)                            Plan          First placement
+==========================================  ============  ==========================
+die edge and south strip                    4 + 4         5.40
+partition                                   153           159.84
+north band                                  20            30.24
+die edge                                    4             1.08
+die height                                  185           196.56
+==========================================  ============  ==========================
+
+The placed die of 1,239 x 197 um has an aspect ratio of 6.3. The placed partition's core is
+188.35 x 157.68 um inside a die of 190.08 x 159.84 um, with 60.1% of it used after placement.
+The channels between partitions are plain and must be at most 12 um wide, so 8.64 um leaves
+3.36 um of margin. The band grew from 20 um to 30.24 um, because no horizontal signal layer is
+free over the partitions and up to about 800 nets run side by side in it, and the band of
+19.44 um tried first overflowed. The west block holds the APB bridge, the register file, the
+stream table and the time translator. The trial synthesis gave the top 5,706 um2 of cells, of
+which the band's 2,817 flops sit in the band.
 
 The band's pipeline stages hold at most 400 um of wire each. From the west block's east edge to
-the feed registers above the far partition (u_port5, centre at 1,042 um) is about 1,000 um, so
-three stages are needed. They are the hub, a side stage for each half of the row and the feed
-register above each partition, so all six partitions see the same latency.
+the feed registers above the far partition (u_port5, centre at about 1,143 um) is about 1,100
+um, so three stages are needed. They are the hub, a side stage for each half of the row and the
+feed register above each partition, so all six partitions see the same latency.
 
-The outline is fixed at RTL freeze and is not declared yet. The trial netlist sets the real
-sizes.
+The outline is fixed at RTL freeze and is not declared yet.
 
 Pins
 ~~~~
@@ -465,12 +475,23 @@ Power
 
 The static IR drop limit of 3% per rail is shared out as 0.5% inside a partition and 2.5% at
 the top, because the drops of the two levels add. A partition's grid has rails on M1 and M2 and
-straps on M5 and M6 crossing every macro, and its supply pins are its M6 straps. The top's grid
-adds M7 straps over the whole die, joined to each partition's M6 pins, and M8 and M9 straps fed
-from bumps no more than 50 um apart on each rail, which is about 23 columns by 4 rows a rail on
-this die. Sign-off gets each bump as points along the M9 straps under its pad, because a single
-point a bump overstates the drop by about half. IR analysis counts the SRAMs at 3.0 mW
-(256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port), which are estimates.
+straps on M5 and M6 crossing every macro, and its supply pins are its M6 straps.
+
+=========  ================================================================================
+Layer      Top grid
+=========  ================================================================================
+M1, M2     rails in the top's own rows
+M5, M6     straps over the top's own rows
+M7         straps 0.544 um wide at a 10.8 um pitch over the whole die, joined to every partition's M6 pins
+M8, M9     straps 1.6 um wide, each rail's 50 um apart and VDD 25 um from VSS, fed from the bumps
+M9         the supply pins
+=========  ================================================================================
+
+The bumps stand no more than 50 um apart on each rail, which is about 25 columns by 4 rows a
+rail on the placed die. Sign-off gets each bump as points along the M9 straps of its rail,
+50 um apart, because a single point a bump overstates the drop by about half. IR analysis
+counts the SRAMs at 3.0 mW (256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port), which are
+estimates.
 
 Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power only.
 
@@ -478,13 +499,22 @@ Scan and clock gating
 ---------------------
 
 Full scan uses mux-D scan flops. After the floorplan a script swaps every flop for its scan
-version (``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``) with its scan enable on ``scan_en``, and
-after the first global placement it stitches the chains by location. ASAP7's scan flop has only an inverted output, so every chain
-inverts. A partition has four chains. At the top, chain c (0 to 3) runs through chain c of every
-partition from west to east, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
-flops. No chain mixes clock domains, and none ends on a synchronizer's first stage, which the
-stitch script finds by its instance name. Every clock
-gate is an integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
+version (``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``) with its scan enable on ``scan_en``,
+and after the first global placement it stitches the chains by location. ASAP7's scan flop has
+only an inverted output, so every chain inverts. No chain mixes clock domains, and none ends on
+a synchronizer's first stage, which the stitch script finds by its instance name.
+
+=======  =============================================  ====================================
+Chain    Contents                                       Flops at first placement
+=======  =============================================  ====================================
+0 to 3   chain c of u_port0 to u_port5, west to east    2,651 or 2,652 a partition, about 15,900 in all
+4        the top's clk flops                            11,398
+5        the top's pclk flops                           86
+=======  =============================================  ====================================
+
+Chains 4 and 5 run out east and back, so they end next to their pins on the west edge. A shift
+of the longest chain takes about 15,900 cycles, 159 us at 100 MHz. Every clock gate is an
+integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
 ``test_mode``.
 
 Verification approach
