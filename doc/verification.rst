@@ -34,6 +34,10 @@ time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Chec
 registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge.
 ============  ==================================================================================
 
+All eleven runs pass on the committed RTL in the simulator, in 2 to 4 s each. Their logs still
+show the heap's count assertions firing in the first 6 cycles after power-up, while the
+partition's reset is unknown, and that item stands in the testbench's pending list.
+
 Heap unit test
 --------------
 
