@@ -61,5 +61,6 @@ place:
 route:
 
 include tools/tools.mk
+include tools/sim.mk
 -include tools/pnr.mk
 -include scripts/checks.mk

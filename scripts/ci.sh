@@ -25,6 +25,9 @@ step() {
   fi
 }
 
+# Run the bench and the heap unit test in the simulator
+step "simulation: bench runs and heap unit test" make test
+
 # Check the front end with the sign-off command at both levels
 step "sign-off lock, design and bench: dstt_port" \
   signoff run signoff/dstt_port.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_dstt_port
