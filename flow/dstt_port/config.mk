@@ -48,3 +48,24 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
                      {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
 export SKIP_REPORT_METRICS = 1
+
+# Corners from the clock tree on: slow for setup, fast for hold, with the
+# macros' typical view in both
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The tree's step skips its own repair, because the port budgets move with
+# the tree: the hook reads the constraints again once the tree stands, then
+# repairs setup and hold.
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/dstt_port.sdc
+export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Repair margins, in ps
+# Hold inside a partition reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10

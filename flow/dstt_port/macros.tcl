@@ -76,9 +76,12 @@ place_at [lindex $descriptor 1] [expr {$core_ux - $descriptor_width}] \
 # Stack each heap's levels 5 to 7 in a column, level 5 at the bottom
 # The columns stand between the inner payload banks, half way up, so the
 # release logic and the egress below them reach the roots. Two heaps share a
-# spine back to back, and each column faces a logic strip of its own.
+# spine back to back, and each column faces a logic strip of its own. The
+# spine keeps four sites between the two columns, because abutted register
+# files leave their obstructions closer than the metal spacing rule.
 set heaps [expr {[llength $heap_levels] / 3}]
 lassign [macro_size [lindex $heap_levels 0]] level_width level_height
+set spine_gap 0.216
 set span_lx [expr {$core_lx + 2 * $bank_width + $channel}]
 set span_ux [expr {$core_ux - 2 * $bank_width - $channel}]
 set column_y [expr {$core_ly + ($core_uy - $core_ly - 3 * $level_height) / 2}]
@@ -87,14 +90,14 @@ switch $heaps {
     set columns [list [list [expr {($span_lx + $span_ux - $level_width) / 2}] R0]]
   }
   2 {
-    set spine_x [expr {($span_lx + $span_ux) / 2 - $level_width}]
-    set columns [list [list $spine_x R0] [list [expr {$spine_x + $level_width}] MY]]
+    set spine_x [expr {($span_lx + $span_ux - $spine_gap) / 2 - $level_width}]
+    set columns [list [list $spine_x R0] [list [expr {$spine_x + $level_width + $spine_gap}] MY]]
   }
   3 {
-    set strip [expr {($span_ux - $span_lx - 3 * $level_width) / 3}]
+    set strip [expr {($span_ux - $span_lx - 3 * $level_width - $spine_gap) / 3}]
     set spine_x [expr {$span_lx + $strip}]
-    set columns [list [list $spine_x R0] [list [expr {$spine_x + $level_width}] MY] \
-      [list [expr {$spine_x + 2 * $level_width + $strip}] MY]]
+    set columns [list [list $spine_x R0] [list [expr {$spine_x + $level_width + $spine_gap}] MY] \
+      [list [expr {$spine_x + 2 * $level_width + $spine_gap + $strip}] MY]]
   }
   default {
     error "macros: no column plan for $heaps heaps"

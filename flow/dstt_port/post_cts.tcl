@@ -1,0 +1,5 @@
+# Partition clock tree completion
+
+source $::env(COMMON_FLOW_DIR)/cts_finish.tcl
+source $::env(PORT_FLOW_DIR)/heap_paths.tcl
+source $::env(COMMON_FLOW_DIR)/cts_repair.tcl
