@@ -26,17 +26,26 @@ PORT_WORK = $(PNR_BUILD)/port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/dstt_port/base
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME=$(PORT_WORK) \
   PORT_NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) \
+  CONSTRAINTS_SDC=$(abspath $(PORT_SDC)) CTS_ARGS="$(PORT_CTS_ARGS)" \
   -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
+
+# The router's tree builder: LVT buffers, 60 ps at the register clock pins
+# and a bound on skew, since it otherwise spends skew on timing
+PORT_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 25
 
 .PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port views-port report-port
 
 floorplan: floorplan-port
 place: place-port
 
+# Copy the inputs, and drop every stage built from older ones
 port-inputs:
 	@mkdir -p $(PORT_RESULTS)
-	@cmp -s $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v || cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
-	@cmp -s $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc || cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	@cmp -s $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v || \
+	  { cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v && $(call pnr_restart,$(PORT_RESULTS)); }
+	@cmp -s $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc || \
+	  { cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc && $(call pnr_restart,$(PORT_RESULTS)); }
 
 floorplan-port: port-inputs
 	$(PORT_FLOW) floorplan
@@ -74,8 +83,14 @@ check-floorplan-port:
 	CHECK_LEVEL=port CHECK_DEF=$(PORT_RESULTS)/3_place.def CHECK_CONFIG=flow/dstt_port/config.mk \
 	  CHECK_LEFS="$(PNR_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# Draw the routed partition once it exists, else the placed one
 picture-port:
-	$(call pnr_picture,$(PORT_RESULTS)/3_place.def,doc/images/dstt_port.png,50%)
+	$(call pnr_picture,$(firstword $(wildcard $(PORT_WORK)/final/dstt_port.def) $(PORT_RESULTS)/3_place.def),\
+	  doc/images/dstt_port.png,50%)
+
+# Remove a level's stage results, so the flow starts again from its inputs
+pnr_restart = rm -f $(1)/1_synth.* $(1)/[2-6]_*.odb $(1)/[2-6]_*.sdc $(1)/[2-6]_*.def \
+  $(1)/6_final.* $(1)/route.guide && echo "layout: inputs changed, stages in $(1) removed"
 
 # Write a stage's database as DEF beside it, for pictures and checks
 pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
@@ -131,3 +146,52 @@ check-floorplan-top:
 
 picture-top:
 	$(call pnr_picture_with,$(TOP_LEFS),$(TOP_RESULTS)/3_place.def,doc/images/dstt_top.png,25%)
+
+# Partition clock tree, routing and hand-off views
+.PHONY: cts-port grt-port route-port final-port
+cts: cts-port
+route: route-port
+
+cts-port: place-port
+	$(PORT_FLOW) cts
+	$(call pnr_def,$(PORT_RESULTS),4_cts)
+
+grt-port: cts-port
+	$(PORT_FLOW) grt
+	$(call pnr_def,$(PORT_RESULTS),5_1_grt)
+
+route-port: grt-port
+	$(PORT_FLOW) route
+	$(call pnr_def,$(PORT_RESULTS),5_route)
+
+# Fill, the merged GDS, and the hand-off views from the routed partition
+# Each corner's view is written in a session of its own from extracted wires.
+PORT_FINAL = $(PORT_WORK)/final
+final-port: route-port
+	$(PORT_FLOW) finish
+	$(foreach corner,ss:WC ff:BC tt:TC,\
+	  TIMING_VIEW=1 $(PORT_FLOW) CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(firstword $(subst :, ,$(corner))) \
+	  VIEW_SOURCE=6_final VIEW_EXTRACTED=1 VIEW_SDC=$(abspath $(PORT_SDC)) VIEW_DIR=$(PORT_WORK)/views_routed \
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true
+	@mkdir -p $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/dstt_port.def
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/dstt_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_FINAL)/dstt_port.v
+	cp $(PORT_WORK)/views_routed/dstt_port.lef $(PORT_FINAL)/dstt_port.lef
+	$(foreach corner,SS FF TT,cp $(PORT_WORK)/views_routed/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib \
+	  $(PORT_FINAL)/dstt_port_$(corner).lib &&) true
+	@grep -h "^views:" $(PORT_WORK)/logs/asap7/dstt_port/base/6_views_*.log
+
+# Report timing at both corners in the functional mode after global routing
+# and, with extracted wires, on the final partition
+.PHONY: report-route-port
+report-route-port:
+	SIGNOFF_MODE=func $(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_timing REPORT_ODB=5_1_grt.odb REPORT_PARASITICS=global_routing \
+	  REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
+	SIGNOFF_MODE=func $(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted \
+	  REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
+	@grep -h "^report:\|^worst slack\|^tns\|^heap:" $(PORT_WORK)/logs/asap7/dstt_port/base/5_1_grt_timing.log \
+	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log
