@@ -12,7 +12,8 @@ reset and the targets that sign-off does not measure.
 Top testbench
 -------------
 
-Every run is selected with ``+test=NAME``, and the runs together take under 40 seconds. In every
+Every run is selected with ``+test=NAME`` and has a seed of its own, and the runs together take
+under 40 seconds. ``make test-bench`` runs all eleven. In every
 run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
 each release against the due rule and the 6-cycle release bound measured from the time at the
 top's pins, every counter against the model, and that no cell leaks (FREE_CELLS back at 256 when
@@ -65,9 +66,10 @@ with extra weight on a new smallest key, a key equal to the root and a new large
 bench moves ``now_key`` only while the smallest held key stays in the window. After every
 sequence the heap is drained by pops, and each root is checked as it leaves.
 
-Run it with the simulator's SystemVerilog front end on ``rtl/common``, ``rtl/port/dstt_heap*``,
-the clock gate cell model and the register file model, with top ``dstt_heap_tb``. It also builds
-in Verilator 5 with ``--binary --timing``. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a
+Run it with ``make test-heap``, which simulates ``rtl/common``, the heap, the cell and memory
+models and the test with top ``dstt_heap_tb`` at seed 1 and keeps the log in ``build/sim``.
+``make test`` runs it with every run of the top testbench. It also builds in Verilator 5 with
+``--binary --timing``. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a
 failure exits non-zero. A mismatch prints the failing case and the last twelve operations with
 the root shown at each.
 
