@@ -60,6 +60,29 @@ foreach lib $::env(FLOW_FAST_LIBS) {
 read_def $::env(FLOW_DEF)
 set block [ord::get_db_block]
 
+# Load the wires ahead of the constraints
+# The port delays count from the mean clock arrival at the registers, which the
+# constraints measure on the built tree as they are read.
+source $::env(FLOW_RC)
+set wires "none"
+if {$routed && $stage eq "6_final" && [file exists $::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+  set wires "from [file tail $::env(FLOW_SPEF)]"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)} message]} {
+    report 0 "no parasitics from the routed layout: $message"
+    finish
+  }
+  set wires "extracted"
+} elseif {$placed} {
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+if {$clocked} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints, catching every warning they raise
 sta::redirect_string_begin
 set sdc_error ""
@@ -228,18 +251,6 @@ if {$routed} {
   skip "unrouted nets and router DRC" "not routed yet"
 }
 
-# Estimate the wires, or extract them once routed
-source $::env(FLOW_RC)
-if {$routed} {
-  if {[catch {extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)} message]} {
-    report 0 "no parasitics from the routed layout: $message"
-    finish
-  }
-  set wires "extracted"
-} else {
-  estimate_parasitics -placement
-  set wires "estimated from placement"
-}
 if {!$clocked} {
   puts "flow: note  clocks are ideal before the clock tree"
 }

@@ -128,6 +128,7 @@ define check_flow
 	  FLOW_SDC=$(or $(CHECK_FLOW_SDC),constraints/$(2).sdc) FLOW_LEFS="$(3)" FLOW_LIBS="$(4)" FLOW_FAST_LIBS="$(5)" \
 	  FLOW_LOGS=build/pnr/$(1)/logs/asap7/$(2)/base \
 	  FLOW_DRC=build/pnr/$(1)/reports/asap7/$(2)/base/5_route_drc.rpt \
+	  FLOW_SPEF=$(call layout_results,$(1),$(2))/6_final.spef \
 	  PLATFORM_DIR=$(CHECK_KIT) FLOW_RC=$(strip $(6)) FLOW_RC_RULES=$(CHECK_KIT)/rcx_patterns.rules FLOW_PENDING=$(CHECK_PENDING) \
 	  $(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_flow.tcl \
 	  > $(CHECKS)/flow/$(2).log 2>&1; \
