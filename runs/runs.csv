@@ -8,3 +8,4 @@ place,dstt_port,port_place_2,30.7,0,9.0,8,,17591,56314,new netlist; setup repair
 place,dstt_top,top_place_1,-1557,-2455010,,,,,,band 19.44 um; band registers fenced by name only; flow constraints; west block logic spread along the band
 place,dstt_top,top_place_2,-1714,-288172,,,,,,func; band fences with their own gates; west stage beside the hub; 16% of the die over routing capacity
 place,dstt_top,top_place_3,-661,-1850,19.7,238,,189183,42368,func; band 30.24 um; only scan_out[0..3] miss; worst other end +2.05 ps; area includes the six partitions; cells without taps
+place,dstt_top,top_place_4,-27.0,-42.1,3.5,177,,,,func; scan outputs dropped from setup outside shift; worst path in the time translator's multiplier
