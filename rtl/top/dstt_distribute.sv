@@ -100,7 +100,7 @@ module dstt_distribute
     cfg_write, cfg_addr, cfg_wdata
   };
 
-  // Hub stage at the channel between port 1 and port 2
+  // Hub stage, above port 1 and port 2
   dstt_band_stage #(
     .VALID_W (2 * PORTS),
     .DATA_W  (DATA_W)
