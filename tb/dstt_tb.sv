@@ -2677,10 +2677,13 @@ module dstt_tb;
     check_counters();
   endtask
 
-  // Watchdog
+  // Watchdog at about three times a run's length
   initial begin
     longint limit_ns;
-    limit_ns = 400000;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_ns = (name == "registers") ? 90000 : 50000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(real'(limit_ns));
     fail($sformatf("watchdog after %0d ns", limit_ns));
