@@ -1514,8 +1514,8 @@ module dstt_tb;
     return {8'h02, 8'h1A, 8'h2B, 8'h3C, 8'h00, 8'(entry)};
   endfunction
 
-  // Standard table: ports 0..5 in each class, tagged copies, two drop entries and a duplicate
-  // Table sizes: 0 ports in classes 0 and 1, 1 all classes, 2 also drop and shadow entries
+  // Stream table: size 0 has every port in classes 0 and 1, size 1 adds class 2 and a tagged
+  // twin of entry 0, size 2 adds the two drop entries and a shadow of entry 2
   int table_size = 19;
 
   task automatic setup_streams(int hold_ns [3], int size);
