@@ -2145,6 +2145,10 @@ module dstt_tb;
       expect_read(port_address(3, PORT_DEV + 2), 32'd0, "DEV2 after the core reset");
       apb_write_plain(stream_address(31, 12), 32'd0);
       setup(default_holds, 0, 1'b0);
+
+      // Check that frames after the reset leave whole
+      queue_mixed(8, 600);
+      drain();
     end
 
     // Sweep the reset over the cycles of an APB transfer
