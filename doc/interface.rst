@@ -339,7 +339,9 @@ cut by presetn                                                a write may or may
 ============================================================  ===========================================
 
 The handshake is left unfinished only by a reset of one side, because in normal operation an
-access completes only when its handshake is back to idle. The core side serves an access in at
+access completes only when its handshake is back to idle. A ``presetn`` of at least its minimum
+length gives the core side time to finish, so the first access after it completes without an
+error while the core is out of reset. The core side serves an access in at
 most 20 clk cycles (a port window read takes about 15, a time domain write about 10, and every
 other access 3 or 4), so with the synchronizers an access completes within 16 pclk cycles. An access that starts within 8 pclk
 cycles after ``rst_n`` rises may complete either with the error or normally, and every later one
