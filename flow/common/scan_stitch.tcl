@@ -46,25 +46,23 @@ proc clock_flops {block port_name} {
 }
 
 # Order flops along columns 10 um wide, up one column and down the next
-# A domain with one chain runs out east through the lower half of its flops
-# and back west through the upper half, so that it ends beside its start.
+# A domain with one chain runs out east through the even columns and back
+# west through the odd ones, so that it ends beside its start. Splitting the
+# flops by height instead left one link across the whole die at the turn,
+# where the flops of the lower half ended far west of the upper half's start.
 proc snake_order {flops dbu return_path} {
-  set heights {}
-  foreach inst $flops {
-    lappend heights [lindex [$inst getLocation] 1]
-  }
-  set middle [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set column [expr {int($x / (10.0 * $dbu))}]
     set half 0
-    if {$return_path && $y >= $middle} {
-      set half 1
-      set column [expr {-$column}]
+    set rank $column
+    if {$return_path} {
+      set half [expr {$column % 2}]
+      set rank [expr {$half ? -($column / 2) : $column / 2}]
     }
-    set along [expr {$column % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $half $column $along $inst]
+    set along [expr {$rank % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $half $rank $along $inst]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {

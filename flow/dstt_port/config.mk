@@ -59,7 +59,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The tree's step skips its own repair, because the port budgets move with
 # the tree: the hook reads the constraints again once the tree stands, then
 # repairs setup and hold.
-export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_prepare.tcl
+export PRE_CTS_TCL = $(PORT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/dstt_port.sdc

@@ -1,5 +1,6 @@
 # Partition clock tree completion
 
+source $::env(PORT_FLOW_DIR)/memory_clocks.tcl
 source $::env(COMMON_FLOW_DIR)/cts_finish.tcl
 source $::env(PORT_FLOW_DIR)/heap_paths.tcl
 source $::env(COMMON_FLOW_DIR)/cts_repair.tcl

@@ -4,20 +4,23 @@ export DESIGN_NAME = dstt_top
 export DESIGN_NICKNAME = dstt_top
 export PLATFORM = asap7
 
-# Design inputs, with the placed partition's abstract
+# Design inputs, with the partition's abstract and views as copied for this build
 export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/dstt_top
 export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
 export TOP_NETLIST ?= $(PROJECT_ROOT)/build/synth/top/dstt_top.v
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/dstt_top.sdc
-export PORT_VIEWS ?= $(PROJECT_ROOT)/build/pnr/port/views
+export PORT_VIEWS ?= $(PROJECT_ROOT)/build/pnr/top/partition
+export PORT_FINAL ?= $(PROJECT_ROOT)/build/pnr/port/final
 
 # Libraries: LVT first, so flops, clock buffers, taps and fillers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PORT_VIEWS)/dstt_port.lef
-export ADDITIONAL_LIBS = $(PORT_VIEWS)/dstt_port_ss.lib
+export ADDITIONAL_LIBS = $(PORT_VIEWS)/dstt_port_SS.lib
+export ADDITIONAL_GDS = $(PORT_FINAL)/dstt_port.gds
+export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Floorplan
@@ -49,3 +52,32 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] pclk}
 export SKIP_REPORT_METRICS = 1
+
+# Corners from the clock tree on, each with the partition's own view
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/dstt_port_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/dstt_port_FF.lib
+
+# Clock tree
+# The tree's step skips its own repair, because the port budgets move with
+# the tree: the hook reads the constraints again once the tree stands, then
+# repairs setup and hold.
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/dstt_top.sdc
+
+# Partition clock delay cells, and the delay of one at the slow corner in ps
+export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PARTITION_CLOCK_STEP = 26
+
+# Time the top in the functional mode from the tree on
+# The flow's copy of the constraints leaves the scan enable free and times it
+# in one core period from the west edge to every partition, 1.2 mm away, which
+# no layout meets. Repair then gives up on every end, and the functional
+# paths stay open. Scan data paths are timed in the functional mode too.
+export CONSTRAINTS_MODE = func
+
+# Repair margins, in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
