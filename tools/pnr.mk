@@ -33,6 +33,7 @@ PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME
 # and a bound on skew, since it otherwise spends skew on timing
 PORT_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 25
+TOP_CTS_ARGS = $(PORT_CTS_ARGS)
 
 .PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port views-port report-port
 
@@ -57,19 +58,23 @@ place-port: floorplan-port
 
 # Write the placed partition's LEF and one timing view a corner, each corner
 # in a session of its own so no view takes another corner's delays. The top
-# and its sign-off read them from final/, where the routed partition's views
-# will replace them.
+# and its sign-off read them from final/ until the routed partition's views
+# take their place there.
 PORT_VIEWS = $(PORT_WORK)/views
 views-port:
 	$(foreach corner,ss:WC ff:BC tt:TC,\
-	  TIMING_VIEW=1 $(PORT_FLOW) CORNER=$(lastword $(subst :, ,$(corner))) \
+	  TIMING_VIEW=1 $(PORT_FLOW) CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
 	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
 	  VIEW_SOURCE=3_place VIEW_SDC=$(abspath $(PORT_SDC)) VIEW_DIR=$(PORT_VIEWS) \
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true
 	@mkdir -p $(PORT_WORK)/final
-	cp $(PORT_VIEWS)/dstt_port.lef $(PORT_WORK)/final/dstt_port.lef
-	$(foreach corner,SS FF TT,cp $(PORT_VIEWS)/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib \
-	  $(PORT_WORK)/final/dstt_port_$(corner).lib &&) true
+	@if [ -f $(PORT_WORK)/final/dstt_port.gds ]; then \
+	  echo "views: final/ holds the routed partition's views, placed ones left in $(PORT_VIEWS)"; \
+	else \
+	  cp $(PORT_VIEWS)/dstt_port.lef $(PORT_WORK)/final/dstt_port.lef && \
+	  $(foreach corner,SS FF TT,cp $(PORT_VIEWS)/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib \
+	    $(PORT_WORK)/final/dstt_port_$(corner).lib &&) true; \
+	fi
 
 # Report placed timing at the slow corner and a trial global route
 report-port:
@@ -109,21 +114,31 @@ TOP_NETLIST ?= build/synth/top/dstt_top.v
 TOP_SDC ?= constraints/dstt_top.sdc
 TOP_WORK = $(PNR_BUILD)/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dstt_top/base
+TOP_PARTITION = $(TOP_WORK)/partition
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
-  TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(PORT_VIEWS) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
+  PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-TOP_LEFS = $(PNR_LEFS) $(PORT_VIEWS)/dstt_port.lef
+TOP_LEFS = $(PNR_LEFS) $(TOP_PARTITION)/dstt_port.lef
 
 .PHONY: floorplan-top place-top top-inputs check-floorplan-top picture-top report-top
 
 floorplan: floorplan-top
 place: place-top
 
+# Copy the inputs and the partition's abstract and views, and drop every stage
+# built from older ones
 top-inputs:
-	@test -f $(PORT_VIEWS)/dstt_port.lef || $(MAKE) --no-print-directory views-port
-	@mkdir -p $(TOP_RESULTS)
-	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@test -f $(PORT_FINAL)/dstt_port.lef || $(MAKE) --no-print-directory views-port
+	@mkdir -p $(TOP_RESULTS) $(TOP_PARTITION)
+	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || \
+	  { cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && $(call pnr_restart,$(TOP_RESULTS)); }
+	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || \
+	  { cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(call pnr_restart,$(TOP_RESULTS)); }
+	@for view in dstt_port.lef dstt_port_SS.lib dstt_port_FF.lib dstt_port_TT.lib; do \
+	  cmp -s $(PORT_FINAL)/$$view $(TOP_PARTITION)/$$view || \
+	  { cp $(PORT_FINAL)/$$view $(TOP_PARTITION)/$$view && $(call pnr_restart,$(TOP_RESULTS)); } || exit 1; \
+	done
 
 floorplan-top: top-inputs
 	$(TOP_FLOW) floorplan
@@ -144,8 +159,10 @@ check-floorplan-top:
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_CONFIG=flow/dstt_top/config.mk \
 	  CHECK_LEFS="$(TOP_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# Draw the routed top once it exists, else the placed one
 picture-top:
-	$(call pnr_picture_with,$(TOP_LEFS),$(TOP_RESULTS)/3_place.def,doc/images/dstt_top.png,25%)
+	$(call pnr_picture_with,$(TOP_LEFS),$(firstword $(wildcard $(TOP_WORK)/final/dstt_top.def) \
+	  $(TOP_RESULTS)/3_place.def),doc/images/dstt_top.png,25%)
 
 # Partition clock tree, routing and hand-off views
 .PHONY: cts-port grt-port route-port final-port
@@ -195,3 +212,39 @@ report-route-port:
 	  REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns\|^heap:" $(PORT_WORK)/logs/asap7/dstt_port/base/5_1_grt_timing.log \
 	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log
+
+# Top level clock tree, routing and hand-off
+.PHONY: cts-top grt-top route-top final-top report-route-top
+cts: cts-top
+route: route-top
+
+cts-top: place-top
+	$(TOP_FLOW) cts
+	$(call pnr_def,$(TOP_RESULTS),4_cts)
+
+grt-top: cts-top
+	$(TOP_FLOW) grt
+	$(call pnr_def,$(TOP_RESULTS),5_1_grt)
+
+route-top: grt-top
+	$(TOP_FLOW) route
+	$(call pnr_def,$(TOP_RESULTS),5_route)
+
+# Fill and the GDS, with the one partition GDS merged into all six places
+TOP_FINAL = $(TOP_WORK)/final
+final-top: route-top
+	$(TOP_FLOW) finish
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dstt_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/dstt_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dstt_top.v
+
+report-route-top:
+	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_timing REPORT_ODB=5_1_grt.odb REPORT_PARASITICS=global_routing \
+	  REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
+	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted \
+	  REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
+	@grep -h "^report:\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/dstt_top/base/5_1_grt_timing.log \
+	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log
