@@ -125,14 +125,6 @@ module dstt_tb;
     end
   end
 
-  always @(negedge pclk) begin
-    apb_select = apb_select_next;
-    apb_enable = apb_enable_next;
-    apb_write_reg = apb_write_reg_next;
-    apb_address_reg = apb_address_reg_next;
-    apb_data_reg = apb_data_reg_next;
-  end
-
   // Reset the modem and the MACs with rst_n, and the APB master with presetn
   assign s_axis_tvalid = modem_valid & rst_n;
   assign s_axis_tdata = modem_data;
@@ -1302,7 +1294,7 @@ module dstt_tb;
     apb_enable_next = 1'b0;
   endfunction
 
-  // Master: setup, access until pready, one idle cycle between transfers
+  // Master: setup, then access until pready
   always @(posedge pclk) begin
     if (!presetn) begin
       if (apb_state != 0) begin
@@ -1334,7 +1326,12 @@ module dstt_tb;
           apb_complete('0, 1'b1, 1'b0);
         end
       end
-    end else if (apb_requests.size() > 0) begin
+    end
+  end
+
+  // Start the next transfer at the falling edge, so that it follows the last without a gap
+  always @(negedge pclk) begin
+    if (presetn && apb_state == 0 && apb_requests.size() > 0) begin
       apb_current = apb_requests.pop_front();
       apb_select_next = 1'b1;
       apb_enable_next = 1'b0;
@@ -1344,6 +1341,11 @@ module dstt_tb;
       apb_current_start = cycle;
       apb_state = 1;
     end
+    apb_select = apb_select_next;
+    apb_enable = apb_enable_next;
+    apb_write_reg = apb_write_reg_next;
+    apb_address_reg = apb_address_reg_next;
+    apb_data_reg = apb_data_reg_next;
   end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address,
@@ -1355,7 +1357,8 @@ module dstt_tb;
     ticket = apb_issued;
     apb_requests.push_back('{write: write, address: address, data: data});
     while (apb_completed < ticket) begin
-      @(negedge pclk);
+      @(posedge pclk);
+      #(0.5);
     end
     result = apb_results.pop_front();
     read_data = result.data;
@@ -2179,6 +2182,8 @@ module dstt_tb;
     logic [31:0] data;
     bit error;
     bit cut;
+    int cut_count;
+    cut_count = 0;
     setup(default_holds, 0, 1'b0);
     counters_full = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
@@ -2194,7 +2199,7 @@ module dstt_tb;
         end
       end
       begin
-        for (int offset = 0; offset < 17; offset++) begin
+        for (int offset = 0; offset < 21; offset++) begin
           logic [31:0] old_value;
           logic [31:0] new_value;
           bit write_cut;
@@ -2212,13 +2217,16 @@ module dstt_tb;
             end
             begin
               @(posedge pclk);
-              #(0.3 + 1.55 * offset);
+              #(0.3 + 2.0 * offset);
               presetn = 1'b0;
               repeat (APB_RESET_CYCLES) @(posedge pclk);
               #(0.5);
               presetn = 1'b1;
             end
           join
+          if (cut) begin
+            cut_count++;
+          end
 
           // First access after presetn
           apb_transfer(1'b0, stream_address(31, 12), '0, data, error, cut);
@@ -2233,8 +2241,14 @@ module dstt_tb;
                       $sformatf("entry 31 after presetn at offset %0d", offset));
           expect_read(ADDR_ID, ID_VALUE, "ID after presetn");
           if (offset % 8 == 0) begin
-            note($sformatf("presetn at offset %0d ns done", offset));
+            note($sformatf("presetn %0d ns into a transfer done", 2 * offset));
           end
+        end
+
+        // Check that the sweep reached past the end of the transfer
+        note($sformatf("presetn cut %0d of 21 transfers", cut_count));
+        if (cut_count == 0 || cut_count == 21) begin
+          fail("presetn sweep does not span the transfer");
         end
       end
     join
@@ -2259,7 +2273,7 @@ module dstt_tb;
         apb_transfer(1'b1, stream_address(31, 12), 32'h0000_6000, data, error, cut);
         begin
           @(posedge pclk);
-          #(0.4 + 2.45 * offset);
+          #(0.4 + 4.1 * offset);
           presetn = 1'b0;
           if (offset % 3 == 0) begin
             rst_n = 1'b0;
