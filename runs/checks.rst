@@ -7,9 +7,8 @@ Each is a make target, prints what it checks and its figure, and exits non-zero 
 on a missing input and on a line it cannot read. Their outputs go to ``build/checks/``.
 ``make checks`` runs all of them and lists the ones that failed.
 
-This record gives each check's first run on the design as it stood (synthesized netlists
-of both levels, and both levels placed with scan stitched), and a bad input that each was
-seen to fail on.
+This record gives each check's results on the design as it stood, and a bad input that
+each was seen to fail on.
 
 Checks
 ------
@@ -100,43 +99,52 @@ random pattern into every chain at once, and compares 256 bits at each ``scan_ou
 with the pattern delayed by exactly the chain's length and inverted where the chain
 inverts.
 
-First run
----------
+Results
+-------
+
+The checks ran twice: first with both levels placed, then with both levels through their
+final stage. The top was being laid out again while the second run read it, so its
+figures are those of its first routed run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 72
+   :widths: 18 41 41
 
    * - Target
-     - Result
-     - Figure
+     - Placed
+     - Routed
    * - ``check-vt``
-     - pass
-     - netlists 0.0% (port) and 0.0% (top), placed 7.1% (port, 4,005 of 56,299) and 9.1%
-       (top, 3,835 of 42,368)
+     - pass: netlists 0.0% (port) and 0.0% (top), 7.1% (port, 4,005 of 56,299) and
+       9.1% (top, 3,835 of 42,368)
+     - pass: 4.8% (port, 2,967 of 61,261) and 3.9% (top, 1,662 of 42,182, placed)
    * - ``check-reset-x``
-     - fail
-     - every ``mac<n>_tlast`` unknown in all 403 cycles, on the RTL and on the netlists
+     - fail: every ``mac<n>_tlast`` unknown in all 403 cycles, on the RTL and on the
+       netlists
+     - the same
    * - ``check-channels``
-     - fail
-     - all five channels 8.64 um, but 32 and 46 logic cells in the channels
+     - fail: five channels of 8.64 um, with 32 and 46 logic cells in the channels
        ``u_port1``/``u_port2`` and ``u_port3``/``u_port4``
+     - fail: five channels of 6.912 um, with 17, 17, 15 and 1 logic cells in the
+       channels after ``u_port0``, ``u_port1``, ``u_port3`` and ``u_port4``
    * - ``check-ir-sum``
-     - fail
-     - no sign-off report with an ``ir`` check yet
+     - fail: no sign-off report with an ``ir`` check
+     - the same
    * - ``check-flow-port``
-     - fail
-     - 8 supply pins open, setup +30.7 ps at SS
+     - fail: 8 supply pins open, setup +30.7 ps at SS
+     - pass: 63,613 nets routed, no router marker, setup +20.0 ps at SS, hold +15.8 ps
+       at SS and +6.8 ps at FF
    * - ``check-flow-top``
-     - fail
-     - 2 unconstrained endpoints, 4 supply pins open, setup -672.5 ps at SS
+     - fail: 2 unconstrained endpoints, 4 supply pins open, setup -672.5 ps at SS
+     - fail: 2 unconstrained endpoints, ``u_port5`` outside the core, 5 overlaps in
+       ``check_placement``, setup -2,690 ps and hold -2,933 ps at SS
    * - ``scan-shift-port``
-     - pass
-     - chains of 2,651, 2,651, 2,651 and 2,652 flops, the last one not inverting
+     - pass: chains of 2,651, 2,651, 2,651 and 2,652 flops
+     - pass: chains of 2,686, 2,687, 2,687 and 2,687 flops, with 30, 32, 28 and 4
+       inverters added by the flow
    * - ``scan-shift-top``
-     - pass
-     - four chains of 15,906 or 15,912 flops through the six partitions, 11,398 on
-       ``clk`` and 86 on ``pclk``
+     - pass: four chains of 15,906 or 15,912 flops through the six partitions, 11,398
+       on ``clk`` and 86 on ``pclk``
+     - pass: four chains of 16,116 or 16,122 flops, and the same two of the top's own
 
 The ``mac<n>_tlast`` outputs come from the skid buffer's data register, which has no reset
 and loads the egress's word in every idle cycle, and the egress's last bit is unknown
@@ -148,20 +156,30 @@ of that fix, both runs pass::
   reset-x: 403 clk and 91 pclk cycles checked after reset
   reset-x: PASS  no control output unknown after reset
 
-The logic in the top's channels is repair buffers (``load_slew*``, ``rebuffer*``) put
-next to the band's hub and east stages. The channels need placement blockages.
+The logic in the top's channels is repair buffers (``load_slew*``, ``rebuffer*``) put next
+to the band stages, and in the routed run one clock buffer (``clkbuf_16_15_0_clk``). The
+channels need placement blockages.
 
-The open supply pins on both levels belong to the buffers that the scan stitch adds on
-``scan_out`` (``scan_out_buffer_scan_out_N_``). They are created after the flow has joined
-the supplies, so they need a global connect::
+In the placed run the supply pins of the buffers that the scan stitch adds on
+``scan_out`` were open on both levels, because the buffers are made after the flow joins
+the supplies. The final stage joins them::
 
   flow: FAIL  121780 supply pins on their nets (8 open) scan_out_buffer_scan_out_0_/VDD ...
+  flow: pass  276118 supply pins on their nets (0 open)
 
-At the top, the two first stages of the reset synchronizers (``u_reset_sync`` and
-``u_apb_bridge.u_apb_reset_sync``) have no constraint at their D pins, and the worst setup
-paths run on ``scan_en`` and ``test_mode`` into the partitions (-672.5 ps at ``u_port5``).
-The flow's copy of the constraints times both at the functional period, and they carry
-no buffer tree across the die yet.
+At the top, the first stages of the two reset synchronizers (``u_reset_sync`` and
+``u_apb_bridge.u_apb_reset_sync``) have no constraint at their D pins. In the placed run
+the worst setup paths ran on ``scan_en`` and ``test_mode`` into the partitions (-672.5 ps
+at ``u_port5``), which the flow's copy of the constraints times at the functional period.
+In the routed run ``u_port5`` reaches x = 1229.472 um on a die 1228.608 um wide, and the
+worst paths all run through the clock pin of ``u_port3``. With the parasitics of
+``6_final.spef`` its clock net takes 1,854 ps at the leaf buffer and 1,384 ps of wire::
+
+  1854.47 2310.04 ^ clkbuf_leaf_3_clk/Y (BUFx6f_ASAP7_75t_L)
+  1383.54 3693.58 ^ u_port3/clk (dstt_port)
+
+The flow's own final report, with wires estimated from placement, gives -9.8 ps, so the
+routed clock net of ``u_port3`` needs a look.
 
 Seen to fail
 ------------
@@ -223,8 +241,8 @@ second column set on the command line.
 Not checked yet
 ---------------
 
-No level is routed, so the unrouted-net and router DRC items, the extraction of routed
-wires and the hold slack after the clock tree have not run on a real layout. They print
-as skipped with the reason. The IR sum waits for full sign-off runs of both levels.
+The extraction of routed wires has run only on a placed layout, because both final
+stages bring their own parasitics. The IR sum waits for full sign-off runs of both
+levels.
 ``scan-shift-top`` and ``check-flow-top`` have not seen a bad input of their own, and
 they share their code with the partition's targets.
