@@ -2368,7 +2368,7 @@ module dstt_tb;
             fail($sformatf("domain %0d time steps by %0d units at a deviation write (bound %0d)",
                            domain, step, bound));
           end
-          if (n % 2 == 1) begin
+          if (n >= DOMAINS) begin
             write_offset(domain, {$urandom(), $urandom()});
             check_capture(domain, tsn_after, time_after);
             write_latency($urandom_range(5, 0), $urandom());
