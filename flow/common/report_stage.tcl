@@ -11,7 +11,11 @@ set_propagated_clock [all_clocks]
 # Annotate each corner with the stage's parasitics
 # Routed stages are extracted once and the file is read for each corner, so
 # the fast corner does not take the slow corner's annotation.
-set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "default"}]
+# A session without corners has one, named by the flow's CORNER
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : ""}]
+proc corner_args {corner} {
+  return [expr {$corner eq "" ? {} : [list -corner $corner]}]
+}
 switch $::env(REPORT_PARASITICS) {
   placement {
     estimate_parasitics -placement
@@ -24,6 +28,9 @@ switch $::env(REPORT_PARASITICS) {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/[file rootname $::env(REPORT_ODB)].spef
     write_spef $spef
+    if {$corners eq ""} {
+      read_spef $spef
+    }
     foreach corner $corners {
       read_spef -corner $corner $spef
     }
@@ -33,7 +40,7 @@ switch $::env(REPORT_PARASITICS) {
 # Summarize setup and hold at each corner
 proc worst_slack_at {corner kind} {
   set worst ""
-  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $kind {*}[corner_args $corner] -group_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -42,16 +49,30 @@ proc worst_slack_at {corner kind} {
   return $worst
 }
 puts "report: mode $::env(SIGNOFF_MODE), $::env(REPORT_PARASITICS) parasitics"
-foreach corner $corners {
-  puts [format "report: corner %s setup %.2f ps, hold %.2f ps" $corner \
+foreach corner [expr {$corners eq "" ? [list ""] : $corners}] {
+  set name [expr {$corner eq "" ? $::env(CORNER) : $corner}]
+  puts [format "report: corner %s setup %.2f ps, hold %.2f ps" $name \
     [worst_slack_at $corner max] [worst_slack_at $corner min]]
 }
+
+# Find the largest slew at a register clock pin, macros included
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "report: largest register clock pin slew %.1f ps at %s, over the corners loaded" \
+  $worst_slew $worst_pin]
 report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner $corners {
-  report_clock_skew -corner $corner
-  report_clock_latency -corner $corner
+foreach corner [expr {$corners eq "" ? [list ""] : $corners}] {
+  report_clock_skew {*}[corner_args $corner]
+  report_clock_latency {*}[corner_args $corner]
 }
 report_checks -path_delay max -fields {slew cap input_pins fanout} -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
@@ -72,24 +93,26 @@ proc level_registers {heap level} {
 }
 set heaps [llength [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]
 set heaps [expr {$heaps / 3}]
-set slow [lindex $corners 0]
-set fast [lindex $corners end]
-puts [format "heap: %-5s %-5s %-10s %-10s %-10s %s" heap level setup_$slow setup_$fast hold_$fast "worst setup path at $slow"]
-for {set heap 0} {$heap < $heaps} {incr heap} {
-  for {set level 0} {$level < 8} {incr level} {
-    set ends [level_registers $heap $level]
-    if {[llength $ends] == 0} {
-      puts "heap: $heap $level no write registers found"
-      continue
-    }
-    set figures {}
-    foreach {corner kind} [list $slow max $fast max $fast min] {
-      set path [find_timing_paths -to $ends -path_delay $kind -corner $corner -group_path_count 1]
-      lappend figures [format "%.1f" [get_property $path slack]]
-      if {$corner eq $slow && $kind eq "max"} {
-        set route "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+if {$heaps > 0 && $corners ne ""} {
+  set slow [lindex $corners 0]
+  set fast [lindex $corners end]
+  puts [format "heap: %-5s %-5s %-10s %-10s %-10s %s" heap level setup_$slow setup_$fast hold_$fast "worst setup path at $slow"]
+  for {set heap 0} {$heap < $heaps} {incr heap} {
+    for {set level 0} {$level < 8} {incr level} {
+      set ends [level_registers $heap $level]
+      if {[llength $ends] == 0} {
+        puts "heap: $heap $level no write registers found"
+        continue
       }
+      set figures {}
+      foreach {corner kind} [list $slow max $fast max $fast min] {
+        set path [find_timing_paths -to $ends -path_delay $kind -corner $corner -group_path_count 1]
+        lappend figures [format "%.1f" [get_property $path slack]]
+        if {$corner eq $slow && $kind eq "max"} {
+          set route "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+      }
+      puts [format "heap: %-5s %-5s %-10s %-10s %-10s %s" $heap $level {*}$figures $route]
     }
-    puts [format "heap: %-5s %-5s %-10s %-10s %-10s %s" $heap $level {*}$figures $route]
   }
 }
