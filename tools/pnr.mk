@@ -118,6 +118,7 @@ TOP_PARTITION = $(TOP_WORK)/partition
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
   PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LEFS = $(PNR_LEFS) $(TOP_PARTITION)/dstt_port.lef
 
@@ -210,8 +211,11 @@ report-route-port:
 	SIGNOFF_MODE=func $(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted \
 	  REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
+	SIGNOFF_MODE=func $(PORT_FLOW) CORNERS= CORNER=TC RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_final_timing_tt REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted \
+	  REPORT_SDC=$(abspath $(PORT_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns\|^heap:" $(PORT_WORK)/logs/asap7/dstt_port/base/5_1_grt_timing.log \
-	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log
+	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing_tt.log
 
 # Top level clock tree, routing and hand-off
 .PHONY: cts-top grt-top route-top final-top report-route-top
@@ -246,5 +250,8 @@ report-route-top:
 	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=6_final_timing REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted \
 	  REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
+	SIGNOFF_MODE=func $(TOP_FLOW) CORNERS= CORNER=TC ADDITIONAL_LIBS=$(TOP_PARTITION)/dstt_port_TT.lib \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_final_timing_tt \
+	  REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/dstt_top/base/5_1_grt_timing.log \
-	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log
+	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing_tt.log
