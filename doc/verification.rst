@@ -35,9 +35,14 @@ time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Chec
 registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge.
 ============  ==================================================================================
 
-All eleven runs pass on the committed RTL in the simulator, in 2 to 4 s each. Their logs still
-show the heap's count assertions firing in the first 6 cycles after power-up, while the
-partition's reset is unknown, and that item stands in the testbench's pending list.
+All eleven runs pass on the committed RTL in the simulator (2 to 4 s each, ``make test``) and
+in Verilator as the sign-off command builds it, from its default start of zeros. One weakness
+is known and listed here, not in the pending list, because no sign-off item fails on it. From
+a random or all-ones two-state start, the port assertions in ``dstt_buffer_manager`` and
+``dstt_egress`` can fire in the first cycles, before the reset reaches the partition. The
+band flops that carry the reset to the partitions have no reset of their own, so
+``disable iff (rst_n !== 1'b1)`` cannot hold those checks off while the reset bit starts at 1.
+Netlist simulation is not affected, because synthesis drops the assertions.
 
 Heap unit test
 --------------
