@@ -25,6 +25,15 @@ step() {
   fi
 }
 
+# Start the mutant check of the top, which draws over both levels' RTL, beside the rest
+mutant_log=build/ci_mutants.log
+mkdir -p build
+echo "== step: sign-off mutants: dstt_top (in the background, log $mutant_log)"
+mutant_start=$SECONDS
+(signoff run signoff/dstt_top.toml --only mutants -j 6 --out build/signoff/ci_mutants > "$mutant_log" 2>&1
+ echo $? > build/ci_mutants.status) &
+mutant_pid=$!
+
 # Run the bench and the heap unit test in the simulator
 step "simulation: bench runs and heap unit test" make test
 
@@ -57,6 +66,18 @@ step "equivalence of both levels" make eqcheck
 
 # Run the project's own checks that need no sign-off report
 step "own checks" make checks
+
+# Collect the mutant check
+wait "$mutant_pid"
+cat "$mutant_log"
+if [ "$(cat build/ci_mutants.status 2> /dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "== pass: sign-off mutants: dstt_top ($((SECONDS - mutant_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("sign-off mutants: dstt_top")
+  echo "== FAIL: sign-off mutants: dstt_top ($((SECONDS - mutant_start)) s)"
+fi
 
 echo
 for name in "${failures[@]}"; do
