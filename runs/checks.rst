@@ -62,7 +62,9 @@ out ``ir``, fails.
 
 **Layout flow.** The check reads the newest of ``final/NAME.def``, ``6_final``,
 ``5_route``, ``4_cts``, ``3_place`` and ``2_floorplan`` with the SS Liberty of every Vt
-and the FF Liberty for hold. It runs only what the stage has:
+and the FF Liberty for hold. It reads the level's constraints as the flow does: the
+flow's copy before the clock tree, and the functional mode from the tree on
+(``CHECK_FLOW_MODE`` sets another). It runs only what the stage has:
 
 =============================================== ================================
 Item                                            From stage
@@ -103,8 +105,8 @@ Results
 -------
 
 The checks ran twice: first with both levels placed, then with both levels through their
-final stage. The top was being laid out again while the second run read it, so its
-figures are those of its first routed run.
+final stage. The top was laid out again while the second run read it, and its next routed run, read
+in the functional mode, gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +137,9 @@ figures are those of its first routed run.
        at SS and +6.8 ps at FF
    * - ``check-flow-top``
      - fail: 2 unconstrained endpoints, 4 supply pins open, setup -672.5 ps at SS
-     - fail: 2 unconstrained endpoints, ``u_port5`` outside the core, 5 overlaps in
-       ``check_placement``, setup -2,690 ps and hold -2,933 ps at SS
+     - fail: 2 unconstrained endpoints, ``u_port5`` outside the core, a decap cell
+       under each of ``u_port0`` to ``u_port4`` in ``check_placement``, setup -2,690 ps
+       and hold -2,933 ps at SS
    * - ``scan-shift-port``
      - pass: chains of 2,651, 2,651, 2,651 and 2,652 flops
      - pass: chains of 2,686, 2,687, 2,687 and 2,687 flops, with 30, 32, 28 and 4
@@ -171,8 +174,9 @@ At the top, the first stages of the two reset synchronizers (``u_reset_sync`` an
 ``u_apb_bridge.u_apb_reset_sync``) have no constraint at their D pins. In the placed run
 the worst setup paths ran on ``scan_en`` and ``test_mode`` into the partitions (-672.5 ps
 at ``u_port5``), which the flow's copy of the constraints times at the functional period.
-In the routed run ``u_port5`` reaches x = 1229.472 um on a die 1228.608 um wide, and the
-worst paths all run through the clock pin of ``u_port3``. With the parasitics of
+In the routed run ``u_port5`` reaches x = 1229.472 um on a die 1228.608 um wide, the
+fill step put a ``DECAPx10`` in row 607 under each of the other partitions, and the worst
+paths all run through the clock pin of ``u_port3``. With the parasitics of
 ``6_final.spef`` its clock net takes 1,854 ps at the leaf buffer and 1,384 ps of wire::
 
   1854.47 2310.04 ^ clkbuf_leaf_3_clk/Y (BUFx6f_ASAP7_75t_L)

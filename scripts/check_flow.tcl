@@ -44,7 +44,8 @@ if {$stage_index < 0} {
 set placed [expr {$stage_index >= 1}]
 set clocked [expr {$stage_index >= 2}]
 set routed [expr {$stage_index >= 3}]
-puts "flow: $level at stage $stage from $::env(FLOW_DEF)"
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+puts "flow: $level at stage $stage from $::env(FLOW_DEF), constraints in mode $mode"
 
 # Read the libraries and the layout
 foreach lef $::env(FLOW_LEFS) {

@@ -118,13 +118,17 @@ check-ir-sum:
 	$(CHECK_PYTHON) scripts/check_ir_sum.py $(CHECK_IR_REPORTS) 2>&1 | tee $(CHECKS)/ir_sum.log
 
 # Layout flow of a level at its latest stage: folder, design, LEFs, slow and fast Liberty, wire RC
-# CHECK_FLOW_DEF and CHECK_FLOW_SDC take another layout or constraint file.
+# CHECK_FLOW_DEF and CHECK_FLOW_SDC take another layout or constraint file. The
+# constraints are the flow's copy before the clock tree and the functional mode from
+# it on, as the flow times them.
 flow_def = $(or $(CHECK_FLOW_DEF),$(call latest_def,$(1),$(2)))
+flow_mode = $(or $(CHECK_FLOW_MODE),$(if $(filter 4_cts 5_route 6_final,$(call def_stage,$(1))),func))
 define check_flow
 	@mkdir -p $(CHECKS)/flow
 	@if [ -z "$(call flow_def,$(1),$(2))" ]; then \
 	  echo "flow: FAIL  no layout of $(2) under build/pnr/$(1)"; exit 1; fi
-	@FLOW_LEVEL=$(2) FLOW_DEF=$(call flow_def,$(1),$(2)) FLOW_STAGE=$(call def_stage,$(call flow_def,$(1),$(2))) \
+	@$(if $(call flow_mode,$(call flow_def,$(1),$(2))),SIGNOFF_MODE=$(call flow_mode,$(call flow_def,$(1),$(2)))) \
+	  FLOW_LEVEL=$(2) FLOW_DEF=$(call flow_def,$(1),$(2)) FLOW_STAGE=$(call def_stage,$(call flow_def,$(1),$(2))) \
 	  FLOW_SDC=$(or $(CHECK_FLOW_SDC),constraints/$(2).sdc) FLOW_LEFS="$(3)" FLOW_LIBS="$(4)" FLOW_FAST_LIBS="$(5)" \
 	  FLOW_LOGS=build/pnr/$(1)/logs/asap7/$(2)/base \
 	  FLOW_DRC=build/pnr/$(1)/reports/asap7/$(2)/base/5_route_drc.rpt \
