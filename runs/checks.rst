@@ -5,7 +5,11 @@ The sign-off command judges most of the targets of Kariba-DSTT. The checks below
 the ones it does not measure, for both hardened levels (``dstt_port`` and ``dstt_top``).
 Each is a make target, prints what it checks and its figure, and exits non-zero on a miss,
 on a missing input and on a line it cannot read. Their outputs go to ``build/checks/``.
-``make checks`` runs all of them and lists the ones that failed.
+``make checks`` runs all but ``check-ir-sum``, which needs the sign-off command's
+reports and runs after it, and lists the ones that failed. A failing check whose target
+name stands as a row in ``signoff/pending``, followed by its figure and cause (for example
+``check-channels  33 repair buffers in the channels``), is reported as pending instead,
+and a row under a check that passes fails until you remove it.
 
 This record gives each check's results on the design as it stood, and a bad input that
 each was seen to fail on.

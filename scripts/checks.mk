@@ -9,16 +9,25 @@ CHECK_PENDING ?= signoff/pending
 
 -include tools/checks.mk
 
-CHECK_TARGETS := check-vt check-reset-x check-channels check-ir-sum check-flow-port check-flow-top \
+CHECK_TARGETS := check-vt check-reset-x check-channels check-flow-port check-flow-top \
                  scan-shift-port scan-shift-top
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-ir-sum
 
-# Run every check, and list the ones that failed
+# Run every check that needs no sign-off report, and list the ones that failed
+# A failing check whose target name stands as a row in the pending list is
+# reported as pending, and a row under a passing check fails until removed.
 checks:
 	@failed=""; \
 	for target in $(CHECK_TARGETS); do \
 	  echo "checks: $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  listed=$$(grep -E "^$$target( |$$)" $(CHECK_PENDING) 2> /dev/null); \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    if [ -n "$$listed" ]; then echo "checks: FAIL  $$target passes but is still pending"; failed="$$failed $$target"; fi; \
+	  elif [ -n "$$listed" ]; then \
+	    echo "checks: pending  $$listed"; \
+	  else \
+	    failed="$$failed $$target"; \
+	  fi; \
 	done; \
 	echo "checks: failed:$${failed:- none}"; \
 	test -z "$$failed"
