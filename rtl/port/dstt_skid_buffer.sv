@@ -19,6 +19,7 @@ module dstt_skid_buffer #(
   logic             skid_valid_q;
   logic [WIDTH-1:0] skid_data_q;
   logic             out_load;
+  logic             out_data_load;
   logic             skid_load;
   logic             out_clk;
   logic             skid_clk;
@@ -29,6 +30,10 @@ module dstt_skid_buffer #(
   // Refill the output when it is empty or being taken, else park the word
   assign out_load = ~out_valid_q | out_ready;
   assign skid_load = ~out_load & in_valid & ~skid_valid_q;
+
+  // Load the output word only with a word, and clear it in reset, so that no sideband bit
+  // is unknown while the output is idle
+  assign out_data_load = (out_load & (skid_valid_q | in_valid)) | ~rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,13 +49,17 @@ module dstt_skid_buffer #(
 
   dstt_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_data_load),
     .test_enable (test_mode),
     .clk_gated   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : in_data;
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else begin
+      out_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
   end
 
   dstt_clock_gate u_skid_gate (
