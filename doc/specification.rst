@@ -445,7 +445,8 @@ across both levels, with both budgets recorded.
 
 The scan ports keep their functional budget in every mode. On the partition every scan pin has
 273 ps like the other north pins. At the top, ``scan_in[4:0]`` and ``scan_out[4:0]`` are timed
-on ``clk`` with 273 ps, and ``scan_in[5]`` and ``scan_out[5]`` on ``pclk`` with 1.8 ns.
+on ``clk`` with 273 ps, and ``scan_in[5]`` and ``scan_out[5]`` on ``pclk`` with 1.8 ns. The top's
+scan outputs have no setup check outside the mode ``shift`` (see the exceptions below).
 
 The constraints have these exceptions, each for the reason given.
 
@@ -454,6 +455,7 @@ Paths                               Exception                                   
 ==================================  ====================================================  ==========================================
 clk to pclk and pclk to clk         max delay of 909 ps without clock latency, no hold    the bridge's words are held stable while its request crosses, so only the skew of the held word against its synchronized request matters
 rst_n and presetn                   max delay of one period of their own clock, no hold   asynchronous inputs that are synchronized before use
+to the top's scan_out ports         no setup check in the modes func and flow             the outputs carry data only in shift mode, where the tester strobes them at 100 MHz; chains 0 to 3 end in u_port5, 1.2 mm from their pins
 ==================================  ====================================================  ==========================================
 
 Every other path between ``clk`` and ``pclk`` is a fault, so the RTL keeps every crossing inside
