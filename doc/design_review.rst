@@ -62,7 +62,7 @@ through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbe
        later, with forwarding from the pending write, so hold buffers at those pins are off the
        path. Hold delay for the one compare-driven pin (``raddr_in[0]``) goes on the flops that
        feed its mux. The path is budgeted at SS.
-     - placed and routed timing of the heap levels' paths, run record
+     - placed and routed timing of the heap levels' paths, run record (Routed partition, section Heap compare paths)
    * - R7
      - With one source point a bump at 50 um, the top's drop read 2.7%, above a 2.0% share,
        while a partition's own drop was about 0.2%.

@@ -415,12 +415,18 @@ partition m_axis_*                              partition south
 Clocking and budgets
 --------------------
 
-``clk`` enters at the west edge and runs on a buffered trunk along the band to a balanced tree
-whose leaves are the six partition clock pins and the band's register groups. The top balances
-its own registers against each partition's internal clock latency, taken from the partition's
-timing view. Inside a partition the SRAM clock pins are on the register tree, not on a tree of
-their own. The tree meets a 60 ps clock pin slew at the typical corner, and any clock path slew
-limit in the constraints is met at the slow corner. ``pclk`` has a small tree in the west block.
+``clk`` enters at the west edge and runs on a buffered trunk along the band to the row's centre,
+and the tree fans out both ways from there to the six partition clock pins and the band's
+register groups. The tree builder balances the partitions by the internal latency of their
+timing views, and a script then measures each partition's registers against the top's mean
+arrival and pads the clock pin of any partition that leads (all within 13 ps at SS at the first
+route). ``pclk`` has a small tree in the west block.
+
+Inside a partition the tree uses LVT buffers (``BUFx4f`` to ``BUFx16f``) built for a 60 ps slew
+and 25 ps of skew. The memories' clock pins are taken off the net before the tree is built, and
+each is driven by a ``BUFx12f`` at its pin, fed from the input of the nearest ungated leaf
+buffer, so that the memories hang on the register tree and a gated leaf never clocks a memory.
+Any clock path slew limit in the constraints is met at the slow corner.
 
 The top's port budgets are given in the functional mode, counted from the mean clock arrival at
 the registers, with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.
@@ -442,6 +448,12 @@ port's 365 ps plus the top's port buffer and wire), which leaves the partition 6
 482 ps of the 882 ps left after uncertainty. One constraint set holds in all six placements. It
 is the first budget, and it is rebudgeted once from flat timing with extracted parasitics
 across both levels, with both budgets recorded.
+
+The first routed top misses hold at FF by 2.1 to 10.5 ps on five ``mac<n>_tready`` inputs
+into the partitions. The 5% derate on both clock paths costs about 40 ps there, which the 35 ps
+that the south budget leaves for the port buffer and wire does not cover. For u_port1 and
+u_port5 the setup slack at SS and the hold slack at FF add up to less than zero, so no buffer
+mends both, and the south pins are the first item of the rebudget.
 
 The scan ports keep their functional budget in every mode. On the partition every scan pin has
 273 ps like the other north pins. At the top, ``scan_in[4:0]`` and ``scan_out[4:0]`` are timed
