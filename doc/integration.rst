@@ -1,11 +1,12 @@
 Kariba-DSTT integration notes
 =============================
 
-Kariba-DSTT is a hard block of about 1,239 x 197 um (at its first placement) that sits between the modem's user-plane
-block to the north and the Ethernet MAC block to the south. It is handed over as one top GDS that
-places one partition GDS six times. The ports, registers and behaviour are given in the interface
-description (Kariba-DSTT interface), and the floorplan and clocking in the specification
-(Kariba-DSTT specification). This note gives what you need to place and connect it.
+Kariba-DSTT is a hard block of about 1,229 x 197 um (at its first route) that sits between the
+modem's user-plane block to the north and the Ethernet MAC block to the south. It is handed over
+as one top GDS that places one partition GDS six times. The ports, registers and behaviour are
+given in the interface description (Kariba-DSTT interface), and the floorplan and clocking in
+the specification (Kariba-DSTT specification). This note gives what you need to place and
+connect it.
 
 Hand-off views
 --------------

@@ -138,17 +138,17 @@ it carries while the reset bit is low.
 ==========================  =====  ==============================================================
 Stage                       Flops  Place
 ==========================  =====  ==============================================================
-u_band_hub                  321    over the channel between u_port1 and u_port2, x about 448 um
+u_band_hub                  321    over the channel between u_port1 and u_port2, x about 444 um
 u_band_west                 315    beside the hub, 15 um west of it, and feeds u_port0 to u_port2
-u_band_east                 315    over the channel between u_port3 and u_port4, x about 845 um, and feeds u_port3 to u_port5
+u_band_east                 315    over the channel between u_port3 and u_port4, x about 838 um, and feeds u_port3 to u_port5
 u_band_feed0 to 5           311    along the pins of u_portN in the band's lower third
 ==========================  =====  ==============================================================
 
 The west side stage stands beside the hub rather than over the channel after u_port0, because
 there it made the band carry three copies of the bus above u_port1. Each stage's fence also
 takes the gates that feed its registers or are fed by them alone. The longest hops are from
-the west block to the hub and from the hub to the east side stage, each about 400 um at the
-first placement, which is the limit of a stage.
+the west block to the hub and from the hub to the east side stage, each about 395 um in the
+first routed layout, just within the limit of a stage.
 
 The launch registers of the ingress bus, the register bus, the advanced time and the core
 reset stand at the west block's east edge. The MAC ports have no top register, and ``mac<n>_*`` connect to the partition's
@@ -359,21 +359,21 @@ Die size
 ~~~~~~~~
 
 The plan's die follows from the partition size and the limits on the channels and the band.
-The first placement of both levels, from the trial netlists, came out larger, because the
-partition's macro columns needed more height and the band needed more tracks.
+The first routed layout of both levels came out larger, because the partition's macro columns
+needed more height and the band needed more tracks.
 
 ==========================================  ============  ==========================
-Width item (um)                             Plan          First placement
+Width item (um)                             Plan          First route
 ==========================================  ============  ==========================
 west block and its channel                  40            54.43
-six partitions                              6 x 175       6 x 190.08
+six partitions                              6 x 175       6 x 188.35
 five channels                               5 x 8         5 x 8.64
 east edge                                   0             0.86
-die width                                   1,130         1,238.98
+die width                                   1,130         1,228.61
 ==========================================  ============  ==========================
 
 ==========================================  ============  ==========================
-Height item (um)                            Plan          First placement
+Height item (um)                            Plan          First route
 ==========================================  ============  ==========================
 die edge and south strip                    4 + 4         5.40
 partition                                   153           159.84
@@ -382,8 +382,9 @@ die edge                                    4             1.08
 die height                                  185           196.56
 ==========================================  ============  ==========================
 
-The placed die of 1,239 x 197 um has an aspect ratio of 6.3. The placed partition's core is
-188.35 x 157.68 um inside a die of 190.08 x 159.84 um, with 60.1% of it used after placement.
+The routed die of 1,229 x 197 um has an aspect ratio of 6.25, and the routed partition's die is
+188.35 x 159.84 um. At its first placement the partition's core was 188.35 x 157.68 um inside a
+die of 190.08 x 159.84 um, with 60.1% of it used.
 The channels between partitions are plain and must be at most 12 um wide, so 8.64 um leaves
 3.36 um of margin. The band grew from 20 um to 30.24 um, because no horizontal signal layer is
 free over the partitions and up to about 800 nets run side by side in it, and the band of
@@ -392,7 +393,7 @@ stream table and the time translator. The trial synthesis gave the top 5,706 um2
 which the band's 2,817 flops sit in the band.
 
 The band's pipeline stages hold at most 400 um of wire each. From the west block's east edge to
-the feed registers above the far partition (u_port5, centre at about 1,143 um) is about 1,100
+the feed registers above the far partition (u_port5, centre at about 1,134 um) is about 1,090
 um, so three stages are needed. They are the hub, a side stage for each half of the row and the
 feed register above each partition, so all six partitions see the same latency.
 
