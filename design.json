@@ -74,7 +74,8 @@
       "+test=deviation +seed=8",
       "+test=errors +seed=9",
       "+test=time_step +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=heap_fill +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

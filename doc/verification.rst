@@ -13,7 +13,7 @@ Top testbench
 -------------
 
 Every run is selected with ``+test=NAME`` and has a seed of its own, and the runs together take
-under 40 seconds. ``make test-bench`` runs all eleven. In every
+under 40 seconds. ``make test-bench`` runs all twelve. In every
 run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
 each release against the due rule and the 6-cycle release bound measured from the time at the
 top's pins, every counter against the model, and that no cell leaks (FREE_CELLS back at 256 when
@@ -25,17 +25,18 @@ Run           What it covers
 workload      Sustained one-word-per-cycle bursts on the modem stream to all six ports and all classes, every MAC at 2.5 Gb/s line rate or more. Prints ``FIGURE port_min_mbps`` (at least 2500) and ``FIGURE ingress_burst_pct`` (100), and gives the activity for power.
 gptp          PTP event and general messages, tagged and untagged, in every domain at non-zero deviations, with the MAC stalled so that frames wait. Every correction field is compared exactly with the formula of the interface description.
 heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Checks release order and the latency bound.
-late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms and that the port resumes in order.
+heap_fill     Every heap of every port filled behind a stalled MAC, to 240 entries in one class of each port and 100 to 150 in the others, with keys spread over the fill so that they arrive out of order, then drained. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame in the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
+late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms on ports 0 and 1 (port 0 with frames of mixed lengths) and that the port resumes in order, with FREE_CELLS back at 256.
 core_reset    rst_n alone at its minimum length of 32 cycles in mid-traffic, with frames cut on the modem side and on the MAC side, and in each cycle of an APB transfer. Checks s_axis_tready and mac<n>_tvalid against their bounds, that every state is cleared, that no frame is merged, and an access in the first cycle after the reset ends.
 apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends.
-both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state.
+both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state. An access raised during ``presetn`` while the core is in reset must keep ``apb_pready`` low for 2 pclk edges after ``presetn`` rises and then fail with ``apb_pslverr``.
 deviation     DEVIATION, OFFSET and EGRESS_LATENCY rewritten in mid-traffic. Checks through CAPTURE that each domain's time is continuous, and the corrections of frames near each write against both values where the order is free.
-errors        Unmatched frames, runts, overlong frames, bad trailers, a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
+errors        Unmatched frames, runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
 time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by the step leave within 12 cycles.
-registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge.
+registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge. Ends with a core reset after which all 128 stream table words must read 0.
 ============  ==================================================================================
 
-All eleven runs pass on the committed RTL in the simulator (2 to 4 s each, ``make test``) and
+All twelve runs pass on the committed RTL in the simulator (2 to 4 s each, ``make test``) and
 in Verilator as the sign-off command builds it, from its default start of zeros. One weakness
 is known and listed here, not in the pending list, because no sign-off item fails on it. From
 a random or all-ones two-state start, the port assertions in ``dstt_buffer_manager`` and

@@ -100,6 +100,8 @@ module dstt_tb;
   logic apb_write_reg = 1'b0;
   logic [11:0] apb_address_reg = '0;
   logic [31:0] apb_data_reg = '0;
+  logic apb_hold_select = 1'b0;
+  logic apb_hold_enable = 1'b0;
 
   // Next values, applied at the falling edge so that no input changes at a rising edge
   logic modem_valid_next = 1'b0;
@@ -130,8 +132,8 @@ module dstt_tb;
   assign s_axis_tdata = modem_data;
   assign s_axis_tkeep = modem_keep;
   assign s_axis_tlast = modem_last;
-  assign apb_psel = apb_select & presetn;
-  assign apb_penable = apb_enable & presetn;
+  assign apb_psel = (apb_select & presetn) | apb_hold_select;
+  assign apb_penable = (apb_enable & presetn) | apb_hold_enable;
   assign apb_pwrite = apb_write_reg;
   assign apb_paddr = apb_address_reg;
   assign apb_pwdata = apb_data_reg;
@@ -207,6 +209,12 @@ module dstt_tb;
     errors++;
     if (errors <= MAX_ERRORS) begin
       $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    end
+
+    // Stop a run that has shown enough
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL");
+      $finish;
     end
   endfunction
 
@@ -382,6 +390,8 @@ module dstt_tb;
     time_t       age;
     bit          bad_trailer;
     bit          fixed_ingress;
+    bit          trailer_at_bound;
+    time_t       bound_margin;
     time_t       ingress;
     longint      first_cycle;
   endclass
@@ -708,6 +718,9 @@ module dstt_tb;
     int outcome;
     key_t now_low;
     key_t now_high;
+    if (item.trailer_at_bound && item.ingress != pins_at(now_cycle) + item.bound_margin) begin
+      fail($sformatf("bench: trailer of frame %0d misses the bound", item.id));
+    end
     verdict = top_verdict(item.modem, table_state, pins_at(now_cycle));
     top_model.count(verdict.fate);
     if (verdict.fate == FATE_LENGTH || verdict.fate == FATE_TRAILER) begin
@@ -764,6 +777,11 @@ module dstt_tb;
     modem_current = modem_queue.pop_front();
     words = (modem_current.frame.size() + 8 + 7) / 8;
     if (modem_current.fixed_ingress) begin
+      modem_current.modem = add_trailer(modem_current.frame, modem_current.ingress);
+    end else if (modem_current.trailer_at_bound) begin
+      // The last word is taken words cycles from now, with the modem back to back
+      modem_current.ingress = pins_at(now_cycle) + 64'(words) * {32'd0, pins_step} +
+                              modem_current.bound_margin;
       modem_current.modem = add_trailer(modem_current.frame, modem_current.ingress);
     end else if (modem_current.bad_trailer) begin
       modem_current.ingress = pins_at(now_cycle) + 64'(words + 4) * {32'd0, pins_step} +
@@ -2007,6 +2025,101 @@ module dstt_tb;
     check_counters();
   endtask
 
+  // Deep heaps on every port and class, filled behind stalled MACs and drained in key order
+  task automatic run_heap_fill();
+    int holds [3] = '{20000, 20000, 20000};
+    int plan [2][PORTS][HEAPS] = '{'{'{0, 240, 0}, '{0, 0, 240}, '{0, 0, 120},
+                                     '{240, 0, 0}, '{0, 150, 0}, '{0, 240, 0}},
+                                   '{'{100, 0, 150}, '{30, 30, 0}, '{30, 30, 0},
+                                     '{0, 30, 30}, '{0, 100, 0}, '{100, 0, 150}}};
+    setup(holds, 1, 1'b0);
+    counters_full = 1'b0;
+
+    // On a fresh port 3, end a sent frame while stale frames are dropped, first with cell 21
+    // next in the free list and then with cell 21 as the sent frame's last cell
+    set_stream(20, stream_mac(20), 1'b0, 12'd0, 3, 1, 5000000);
+    set_ready(3, 2);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        void'(queue_stream(3, 64, 100, 0));
+      end
+      for (int n = 0; n < 16; n++) begin
+        void'(queue_stream(20, 64, 5000000, 0));
+      end
+      if (round == 0) begin
+        void'(queue_stream(3, 304, 100, 0));
+      end
+      wait_modem_idle();
+      wait_cycles(INSERT_MARGIN + 150);
+
+      // Step the time so that the queue goes stale while the frame leaves. The frame ends
+      // an odd number of cycles later in the second round, because stale drops come every
+      // other cycle and one of the two ends must meet one.
+      if (round == 0) begin
+        set_ready(3, 0);
+        wait_cycles(12);
+        pending_jump = ns_to_q(11800000);
+      end else begin
+        pending_jump = ns_to_q(11800000);
+        wait_cycles(17);
+        set_ready(3, 0);
+      end
+      wait_cycles(300);
+      set_ready(3, 2);
+    end
+    settle_stale();
+    note("port 3 returns met stale drops");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      int entries [$];
+      int total;
+
+      // Shuffle the frames of every heap into one modem stream
+      entries = {};
+      for (int p = 0; p < PORTS; p++) begin
+        for (int h = 0; h < HEAPS; h++) begin
+          for (int n = 0; n < plan[phase][p][h]; n++) begin
+            entries.push_back(p + 6 * h);
+          end
+        end
+      end
+      entries.shuffle();
+      total = entries.size();
+
+      // Stall the MACs whose heaps fill, and let the others take part of the traffic
+      for (int p = 0; p < PORTS; p++) begin
+        if (phase == 0 || p == 0 || p == PORTS - 1) begin
+          set_ready(p, 2);
+        end else begin
+          set_ready(p, 1, 30);
+        end
+      end
+
+      // Spread the keys over the fill, so that a frame can fall due before the ones ahead of it
+      foreach (entries[n]) begin
+        void'(queue_stream(entries[n], $urandom_range(64, 60),
+                           100 + $urandom_range(8 * (total - n), 0), 0));
+      end
+      note($sformatf("phase %0d: %0d frames queued", phase, total));
+      wait_modem_idle();
+      wait_cycles(INSERT_MARGIN);
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] count;
+        apb_read(port_address(p, PORT_HEAP_COUNT), count);
+        note($sformatf("port %0d heaps hold %0d, %0d and %0d", p, count[7:0], count[15:8],
+                       count[23:16]));
+      end
+
+      // Drain every port and check the order
+      for (int p = 0; p < PORTS; p++) begin
+        set_ready(p, 0);
+      end
+      drain();
+      note($sformatf("phase %0d drained, %0d frames checked", phase, frames_checked));
+    end
+    check_counters();
+  endtask
+
   // Late frames, a long MAC stall, clamped holds and stale drops
   task automatic run_late_stall();
     int holds [3] = '{1000, 1500, 2000};
@@ -2033,6 +2146,12 @@ module dstt_tb;
     set_ready(1, 2);
     note("port 1 stalled again");
 
+    // Stall port 0 with frames of mixed lengths, which go stale at the step
+    set_ready(0, 2);
+    for (int n = 0; n < 12; n++) begin
+      void'(queue_stream(0, $urandom_range(900, 60), $urandom_range(800, 100), 0));
+    end
+
     // Clamped keys and more queued frames
     for (int n = 0; n < 3; n++) begin
       void'(queue_stream(27, 100, 12000000, 0));
@@ -2048,6 +2167,7 @@ module dstt_tb;
     note("5G time steps 10.2 ms forward");
     pending_jump = ns_to_q(10200000);
     wait_cycles(400);
+    set_ready(0, 0);
     set_ready(1, 0);
     drain();
     for (int p = 0; p < PORTS; p++) begin
@@ -2058,6 +2178,9 @@ module dstt_tb;
     end
     if (stale_drops(1) == 0) begin
       fail("no stale drop seen on port 1");
+    end
+    if (stale_drops(0) == 0) begin
+      fail("no stale drop seen on port 0");
     end
 
     // Resume in order after the step
@@ -2306,6 +2429,50 @@ module dstt_tb;
         note($sformatf("both resets at offset %0d done", offset));
       end
     end
+
+    // Raise an access during presetn while the core is in reset
+    fork
+      pulse_core_reset(300);
+      begin
+        int edges;
+        bit seen;
+        wait_cycles(40);
+        @(posedge pclk);
+        #(0.5);
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #(0.5);
+        apb_hold_select = 1'b1;
+        @(posedge pclk);
+        #(0.5);
+        apb_hold_enable = 1'b1;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #(0.5);
+        presetn = 1'b1;
+
+        // Count the pclk edges until the access completes
+        edges = 0;
+        seen = 1'b0;
+        while (!seen && edges < 16) begin
+          @(posedge pclk);
+          #(0.1);
+          edges++;
+          seen = (apb_pready === 1'b1);
+        end
+        note($sformatf("access held across presetn completes %0d pclk edges after it rises",
+                       edges));
+        if (!seen || apb_pslverr !== 1'b1) begin
+          fail($sformatf("access held across presetn: pready %b pslverr %b after %0d edges",
+                         apb_pready, apb_pslverr, edges));
+        end else if (edges <= 2) begin
+          fail($sformatf("apb_pready rises %0d pclk edges after presetn rises", edges));
+        end
+        #(1.0);
+        apb_hold_select = 1'b0;
+        apb_hold_enable = 1'b0;
+      end
+    join
+    wait_core_ready();
     setup(default_holds, 0, 1'b0);
     queue_mixed(24);
     drain();
@@ -2443,6 +2610,14 @@ module dstt_tb;
         default: void'(queue_stream(entry, $urandom_range(1522, 60), 800, 0));
       endcase
       void'(queue_stream($urandom_range(5, 0), $urandom_range(300, 60), 600, 0));
+    end
+
+    // Trailers at the bound, I = T is good and I = T + 1 is bad
+    for (int n = 0; n < 8; n++) begin
+      modem_item item;
+      item = queue_stream(n % 6, $urandom_range(300, 60), 800, n % 3);
+      item.trailer_at_bound = 1'b1;
+      item.bound_margin = time_t'(n % 2);
     end
     wait_modem_idle();
     note("error frames sent");
@@ -2590,10 +2765,10 @@ module dstt_tb;
     values = {};
     for (int e = 0; e < STREAMS; e++) begin
       logic [31:0] words [4];
-      words[0] = $urandom();
-      words[1] = $urandom() & 32'h9FFF_FFFF;
-      words[2] = $urandom() & 32'h0000_0037;
-      words[3] = $urandom() & 32'h00FF_FFFF;
+      words[0] = $urandom() | 32'h0000_0001;
+      words[1] = ($urandom() & 32'h9FFF_FFFF) | 32'h0000_0100;
+      words[2] = ($urandom() & 32'h0000_0037) | 32'h0000_0010;
+      words[3] = ($urandom() & 32'h00FF_FFFF) | 32'h0000_0001;
       for (int w = 0; w < 4; w++) begin
         apb_write(stream_address(e, 4 * w), words[w]);
         values.push_back(words[w]);
@@ -2693,6 +2868,17 @@ module dstt_tb;
     join
     drain();
     check_counters();
+
+    // Check that the core reset clears every stream table word
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int e = 0; e < STREAMS; e++) begin
+      for (int w = 0; w < 4; w++) begin
+        expect_read(stream_address(e, 4 * w), 32'd0,
+                    $sformatf("entry %0d word %0d after the core reset", e, w));
+      end
+    end
+    note("stream table cleared by the core reset");
   endtask
 
   // Watchdog at about three times a run's length
@@ -2701,7 +2887,7 @@ module dstt_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit_ns = (name == "registers") ? 90000 : 50000;
+    limit_ns = (name == "registers" || name == "heap_fill") ? 90000 : 50000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(real'(limit_ns));
     fail($sformatf("watchdog after %0d ns", limit_ns));
@@ -2750,9 +2936,9 @@ module dstt_tb;
     note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
     power_up();
     note("out of reset");
-    if (!(test_name inside {"workload", "gptp", "heap_order", "late_stall", "core_reset",
-                            "apb_reset", "both_resets", "deviation", "errors", "time_step",
-                            "registers"})) begin
+    if (!(test_name inside {"workload", "gptp", "heap_order", "heap_fill", "late_stall",
+                            "core_reset", "apb_reset", "both_resets", "deviation", "errors",
+                            "time_step", "registers"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -2772,6 +2958,14 @@ module dstt_tb;
     wait (bench_ready);
     if (test_name == "gptp") begin
       run_gptp();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "heap_fill") begin
+      run_heap_fill();
       finish_run();
     end
   end
