@@ -4,7 +4,7 @@ SIM_THREADS := 2
 SIM_DIR := build/sim
 SIM_MODELS := $(wildcard tb/cells/*.sv tb/macros/*.sv)
 BENCH_RUNS := workload:1 gptp:2 heap_order:3 late_stall:4 core_reset:5 apb_reset:6 \
-              both_resets:7 deviation:8 errors:9 time_step:10 registers:11
+              both_resets:7 deviation:8 errors:9 time_step:10 registers:11 heap_fill:12
 
 .PHONY: test test-bench test-heap
 
