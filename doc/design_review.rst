@@ -24,7 +24,7 @@ through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbe
      - high
      - One operation every two cycles, one level a cycle, operations two levels apart, and the
        write ahead forwarded into the read behind.
-     - heap_unit, heap_order
+     - heap_unit, heap_order, heap_fill
    * - R2
      - With the scaled term ending at the internal pop cycle, a Sync queued behind a long frame
        at +100 ppm gets a field that varies by about 32,000 LSB with state no port shows.
@@ -92,7 +92,7 @@ through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbe
      - Every node keeps its subtree entry count in flops. Inserts follow the counts to a free
        slot, pops pull the smaller child up until the hole reaches a leaf of the occupied tree,
        and a replace sifts the new entry down.
-     - heap_unit, heap_order
+     - heap_unit, heap_order, heap_fill
    * - S2
      - Scaling only the release time minus the ingress time leaves the wait between release and
        egress unscaled, and forming it from the 23-bit key wraps after 33.5 ms.

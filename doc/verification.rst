@@ -13,8 +13,7 @@ Top testbench
 -------------
 
 Every run is selected with ``+test=NAME`` and has a seed of its own, and the runs together take
-under 40 seconds. ``make test-bench`` runs all twelve. In every
-run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
+under 40 seconds. ``make test-bench`` runs all twelve. In every run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
 each release against the due rule and the 6-cycle release bound measured from the time at the
 top's pins, every counter against the model, and that no cell leaks (FREE_CELLS back at 256 when
 the port is idle and its heaps are empty).
