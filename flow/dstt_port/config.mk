@@ -69,3 +69,7 @@ export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+
+# Repair margins after detailed routing, in ps
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 10

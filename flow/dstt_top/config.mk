@@ -81,3 +81,7 @@ export CONSTRAINTS_MODE = func
 # Repair margins, in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+
+# Repair margins after detailed routing, in ps
+export ROUTED_SETUP_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 3
