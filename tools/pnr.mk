@@ -27,6 +27,7 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/dstt_port/base
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME=$(PORT_WORK) \
   PORT_NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) \
   CONSTRAINTS_SDC=$(abspath $(PORT_SDC)) CTS_ARGS="$(PORT_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
 
 # The router's tree builder: LVT buffers, 60 ps at the register clock pins
@@ -98,8 +99,8 @@ pnr_restart = rm -f $(1)/1_synth.* $(1)/[2-6]_*.odb $(1)/[2-6]_*.sdc $(1)/[2-6]_
   $(1)/6_final.* $(1)/route.guide && echo "layout: inputs changed, stages in $(1) removed"
 
 # Write a stage's database as DEF beside it, for pictures and checks
-pnr_def = cd $(1) && ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
-  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/common/write_def.tcl
+pnr_def = cd $(1) && { [ $(2).def -nt $(2).odb ] || ODB_FILE=$(1)/$(2).odb DEF_FILE=$(1)/$(2).def \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_ROOT)/flow/common/write_def.tcl; }
 
 # Draw a DEF from a list of LEFs at 0.2 um a pixel, fine enough to show the
 # cells, then shrink the picture to a share of that
@@ -187,11 +188,15 @@ route-port: grt-port
 PORT_FINAL = $(PORT_WORK)/final
 final-port: route-port
 	$(PORT_FLOW) finish
-	$(foreach corner,ss:WC ff:BC tt:TC,\
+	@if [ $(PORT_WORK)/views_routed/dstt_port_tt.lib -nt $(PORT_RESULTS)/6_final.odb ]; then \
+	  echo "views: routed views up to date"; \
+	else \
+	  $(foreach corner,ss:WC ff:BC tt:TC,\
 	  TIMING_VIEW=1 $(PORT_FLOW) CORNERS= CORNER=$(lastword $(subst :, ,$(corner))) \
 	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(firstword $(subst :, ,$(corner))) \
 	  VIEW_SOURCE=6_final VIEW_EXTRACTED=1 VIEW_SDC=$(abspath $(PORT_SDC)) VIEW_DIR=$(PORT_WORK)/views_routed \
-	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true
+	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true; \
+	fi
 	@mkdir -p $(PORT_FINAL)
 	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/dstt_port.def
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/dstt_port.gds
@@ -218,11 +223,13 @@ report-route-port:
 	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing_tt.log
 
 # Top level clock tree, routing and hand-off
-.PHONY: cts-top grt-top route-top final-top report-route-top
+.PHONY: cts-top grt-top route-top final-top report-route-top final
 cts: cts-top
 route: route-top
+final: final-port final-top
 
-cts-top: place-top
+# The top is built on the routed partition's abstract and views
+cts-top: final-port place-top
 	$(TOP_FLOW) cts
 	$(call pnr_def,$(TOP_RESULTS),4_cts)
 
