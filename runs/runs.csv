@@ -9,3 +9,11 @@ place,dstt_top,top_place_1,-1557,-2455010,,,,,,band 19.44 um; band registers fen
 place,dstt_top,top_place_2,-1714,-288172,,,,,,func; band fences with their own gates; west stage beside the hub; 16% of the die over routing capacity
 place,dstt_top,top_place_3,-661,-1850,19.7,238,,189183,42368,func; band 30.24 um; only scan_out[0..3] miss; worst other end +2.05 ps; area includes the six partitions; cells without taps
 place,dstt_top,top_place_4,-27.0,-42.1,3.5,177,,,,func; scan outputs dropped from setup outside shift; worst path in the time translator's multiplier
+cts,dstt_port,port_route_1,15.3,0,10.0,,,,,func; placement parasitics at SS and FF after the tree; memories on the register tree; 14 s
+grt,dstt_port,port_route_1,19.9,0,10.2,10,,,,func; global route parasitics; overflow is edges over the adjusted capacity with free tracks; 15 s
+route,dstt_port,port_route_1,25.5,0,0.3,10,0,,,func; extracted at SS and FF; before the routed repair
+route,dstt_port,port_route_1,24.2,0,11.8,10,0,18484,64991,func; extracted at SS and FF; routed repair to 5 and 10 ps; hold at FF; cells without taps and fill; 24 s
+cts,dstt_top,top_route_1,7.3,0,-8.0,,,,,func from the tree on; placement parasitics at SS and FF; 53 s
+grt,dstt_top,top_route_1,-28.7,-97.2,-2.6,370,,,,func; global route parasitics; overflow is edges over the adjusted capacity with free tracks; 64 s
+route,dstt_top,top_route_1,-9.8,-9.8,-22.5,298,0,,,first partition build; no routed repair; misses are macN_tready into the partitions
+route,dstt_top,top_route_1,4.3,0,7.0,370,0,189056,53122,func; extracted at SS and FF; routed repair to 3 ps; area includes the six partitions; cells without taps and fill; 33 s
