@@ -131,6 +131,7 @@ set setup_text [sta::redirect_string_end]
 # Scan data inputs stay open until the stitch after global placement
 set setup_faults {}
 set open_scan 0
+set bounded_only 0
 foreach line [split $setup_text "\n"] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
@@ -146,7 +147,20 @@ foreach line [split $setup_text "\n"] {
       continue
     }
   }
+  # Count an endpoint that only a path delay bounds as constrained, because check_setup
+  # looks at clock checks alone and lists the synchronizers of asynchronous inputs
+  set pins [get_pins -quiet $line]
+  if {[llength $pins] == 1} {
+    set bounded [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    if {[llength $bounded] > 0 && [[lindex $bounded 0] is_path_delay]} {
+      incr bounded_only
+      continue
+    }
+  }
   lappend setup_faults $line
+}
+if {$bounded_only > 0} {
+  puts "flow: note  $bounded_only endpoints bounded by a path delay alone"
 }
 if {$open_scan > 0} {
   puts "flow: note  $open_scan open scan data inputs, to be stitched in placement"
