@@ -205,3 +205,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $total of $all_scan scan flops stitched"
+
+# Connect the supplies of the scan output buffers made above
+global_connect
