@@ -96,10 +96,11 @@ if {$mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
-# Test controls, timed only where no mode holds them
+# Test controls, timed only where no mode holds them. They are static in functional
+# operation and switch only between shift cycles at 100 MHz, so bound them by the shift
+# period rather than by a core cycle, which no wire across the die meets.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 273 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # The core reset enters its two-flop synchronizer at any time: bound the wire to one clk
