@@ -44,6 +44,51 @@ band flops that carry the reset to the partitions have no reset of their own, so
 ``disable iff (rst_n !== 1'b1)`` cannot hold those checks off while the reset bit starts at 1.
 Netlist simulation is not affected, because synthesis drops the assertions.
 
+Mutant check
+------------
+
+The sign-off mutant check inverts or sticks one bit of the RTL at a time and passes when the
+runs catch at least 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
+Each mutant sits in one instance, so most of the survivors of the first check were in heaps,
+ports or cells that no run reached: a heap node of one class of one port, a register file of
+one level, one link of one port's free list. The heap_fill run fills and drains every heap of
+every port deep enough to reach them, and the other runs gained the corner cases listed above.
+
+============  ====================  ====================
+Draw          Before                After
+============  ====================  ====================
+all modules   19 of 30 (63 %)       29 of 30 (97 %)
+control       11 of 20 (55 %)       17 of 20 (85 %)
+============  ====================  ====================
+
+The four survivors below change no output that a run can reach at the top's pins. The check
+could not decide them within its time limit, so they count as survivors, not as equivalent.
+
+=======  ======================================  ==================================================
+Draw     Mutant                                  Why no run can see it
+=======  ======================================  ==================================================
+all      ``dstt_egress.sv:369`` in ``u_port0``,  The tracker only holds back a frame's first word,
+         ``tracker_usable`` without the entry's  which also needs the descriptor in its entry and
+         valid and descriptor bits               line 0 in the ring. The descriptor is out of its
+                                                 bank in cycle 2 of a release and word 0 is offered
+                                                 in cycle 4 at the earliest, so the tracker has run
+                                                 by then with or without the mutant.
+control  ``dstt_egress.sv:231`` in ``u_port3``,  The reader would read slot 0 again only after
+         ``entry_read[0]`` stuck at 0            finishing the frame in slot 1 while slot 0 still
+                                                 waits to retire. The ring holds four lines and
+                                                 every frame sent without ``ing_drop`` has at least
+                                                 four, so the later frame's last line is fetched
+                                                 only after the earlier frame has retired.
+control  ``dstt_port.sv:228`` in ``u_port0``,    The ingress keeps its bank 2 line pending and
+         bank 2 ``read`` stuck at 1 in           writes it again in every cycle without a read.
+         ``line_done``                           That line is the bank's latest write, so each
+                                                 rewrite stores the data already there.
+control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in the first cycle in
+         ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
+         ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
+                                                 4 of a release), so no first word is offered then.
+=======  ======================================  ==================================================
+
 Heap unit test
 --------------
 
