@@ -2612,6 +2612,14 @@ module dstt_tb;
       void'(queue_stream($urandom_range(5, 0), $urandom_range(300, 60), 600, 0));
     end
 
+    // Stripped frames of 0 to 5 bytes, which have no MAC
+    for (int length = 0; length < 6; length++) begin
+      int id;
+      id = take_id();
+      void'(queue_raw(build_frame(id, stream_mac(length), 1'b0, 12'd0, length, 1'b0, 8'h00,
+                                  8'h00, '0), id, ns_to_q(100), 2));
+    end
+
     // Trailers at the bound, I = T is good and I = T + 1 is bad
     for (int n = 0; n < 8; n++) begin
       modem_item item;
