@@ -24,13 +24,13 @@ Run           What it covers
 workload      Sustained one-word-per-cycle bursts on the modem stream to all six ports and all classes, every MAC at 2.5 Gb/s line rate or more. Prints ``FIGURE port_min_mbps`` (at least 2500) and ``FIGURE ingress_burst_pct`` (100), and gives the activity for power.
 gptp          PTP event and general messages, tagged and untagged, in every domain at non-zero deviations, with the MAC stalled so that frames wait. Every correction field is compared exactly with the formula of the interface description.
 heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Checks release order and the latency bound.
-heap_fill     Every heap of every port filled behind a stalled MAC, to 240 entries in one class of each port and 100 to 150 in the others, with keys spread over the fill so that they arrive out of order, then drained. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame in the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
+heap_fill     One heap of each port filled behind a stalled MAC, to 240 entries on ports 0, 1, 3 and 5 and to 120 and 150 on ports 2 and 4, with keys spread over the fill so that they arrive out of order, then drained. A second fill takes the other two heaps of ports 0 and 5 to 100 and 150 entries, refills the class 1 heap of port 4 and puts 30 frames in two heaps of ports 1 to 3, while the MACs of ports 1 to 4 take part of the traffic. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame among the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
 late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms on ports 0 and 1 (port 0 with frames of mixed lengths) and that the port resumes in order, with FREE_CELLS back at 256.
 core_reset    rst_n alone at its minimum length of 32 cycles in mid-traffic, with frames cut on the modem side and on the MAC side, and in each cycle of an APB transfer. Checks s_axis_tready and mac<n>_tvalid against their bounds, that every state is cleared, that no frame is merged, and an access in the first cycle after the reset ends.
 apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends.
 both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state. An access raised during ``presetn`` while the core is in reset must keep ``apb_pready`` low for 2 pclk edges after ``presetn`` rises and then fail with ``apb_pslverr``.
 deviation     DEVIATION, OFFSET and EGRESS_LATENCY rewritten in mid-traffic. Checks through CAPTURE that each domain's time is continuous, and the corrections of frames near each write against both values where the order is free.
-errors        Unmatched frames, runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
+errors        Unmatched frames, stripped frames of 0 to 5 bytes (no MAC), runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
 time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by the step leave within 12 cycles.
 registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge. Ends with a core reset after which all 128 stream table words must read 0.
 ============  ==================================================================================
@@ -88,6 +88,36 @@ control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in
          ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
                                                  4 of a release), so no first word is offered then.
 =======  ======================================  ==================================================
+
+Code coverage
+-------------
+
+Sign-off also measures the lines and branches of the RTL that the twelve runs reach, with every
+instance of a module counted as one. It needs 90 % of each.
+
+==========  =======================
+Measure     Covered
+==========  =======================
+lines       1,098 of 1,100 (99.8 %)
+branches    444 of 446 (99.6 %)
+==========  =======================
+
+What stays uncovered cannot be reached within the interface's rules.
+
+=================================  ===========================================================
+Place                              Why no run reaches it
+=================================  ===========================================================
+``dstt_correction.sv:39``          The residence T(c - 2) + L - I is negative only when the
+and 40                             partition time lies below a frame's ingress time at its
+                                   release. The trailer check keeps I at or below the 5G time
+                                   when the frame arrives, so only a backward step of
+                                   ``t5g_time`` can reach it, and the runs step it forward.
+``dstt_apb_bridge.sv:158``,        The core side still sees a request in the first cycle after
+else of ``CORE_IGNORE``            its reset only if the request was raised before the reset and
+                                   is still high when it ends. The APB side drops a request
+                                   within about four pclk cycles (16 ns) of the core reset,
+                                   inside the 32-cycle (29 ns) minimum of ``rst_n``.
+=================================  ===========================================================
 
 Heap unit test
 --------------
