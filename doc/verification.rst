@@ -13,10 +13,12 @@ Top testbench
 -------------
 
 Every run is selected with ``+test=NAME`` and has a seed of its own, and the runs together take
-under 40 seconds. ``make test-bench`` runs all twelve. In every run the bench checks each frame's bytes and port, that no frame is lost, duplicated or merged,
-each release against the due rule and the 6-cycle release bound measured from the time at the
-top's pins, every counter against the model, and that no cell leaks (FREE_CELLS back at 256 when
-the port is idle and its heaps are empty).
+under 40 seconds (26 to 31 s in Verilator as sign-off builds the bench). ``make test-bench``
+runs all twelve. In every run the bench checks each frame's bytes and port, that no frame is
+lost, duplicated or merged, each release against the due rule and the 6-cycle release bound
+measured from the time at the top's pins, every counter against the model, and that no cell
+leaks (FREE_CELLS back at 256 when the port is idle and its heaps are empty). A run stops at
+its 30th error.
 
 ============  ==================================================================================
 Run           What it covers
@@ -51,7 +53,7 @@ The sign-off mutant check inverts or sticks one bit of the RTL at a time and pas
 runs catch at least 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 Each mutant sits in one instance, so most of the survivors of the first check were in heaps,
 ports or cells that no run reached: a heap node of one class of one port, a register file of
-one level, one link of one port's free list. The heap_fill run fills and drains every heap of
+one level, one link of one port's free list. The heap_fill run fills and drains the heaps of
 every port deep enough to reach them, and the other runs gained the corner cases listed above.
 
 ============  ====================  ====================
