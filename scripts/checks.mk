@@ -46,15 +46,27 @@ CHECK_MACRO_LEFS := $(MACROS:%=$(CHECK_KIT)/lef/%.lef)
 CHECK_TECH_LEF := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef
 CHECK_SLOW_LIBS := $(filter-out %FAKE.lib,$(wildcard \
   $(foreach vt,LVT RVT SLVT,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*))) $(MACRO_LIBS)
+
+# Partition views: those the top layout was built on, which the top copies beside its
+# stages, else the placed partition's own
+CHECK_TOP_PARTITION := build/pnr/top/partition
+ifneq ($(wildcard $(CHECK_TOP_PARTITION)/dstt_port.lef),)
+CHECK_PORT_VIEWS := $(CHECK_TOP_PARTITION)
+CHECK_PORT_SLOW_VIEW := $(CHECK_PORT_VIEWS)/dstt_port_SS.lib
+CHECK_PORT_FAST_VIEW := $(CHECK_PORT_VIEWS)/dstt_port_FF.lib
+else
 CHECK_PORT_VIEWS := build/pnr/port/views
+CHECK_PORT_SLOW_VIEW := $(CHECK_PORT_VIEWS)/dstt_port_ss.lib
+CHECK_PORT_FAST_VIEW := $(CHECK_PORT_VIEWS)/dstt_port_ff.lib
+endif
 CHECK_PORT_LEFS := $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 CHECK_TOP_LEFS := $(CHECK_PORT_LEFS) $(CHECK_PORT_VIEWS)/dstt_port.lef
 CHECK_FAST_LIBS := $(filter-out %FAKE.lib,$(wildcard \
   $(foreach vt,LVT RVT SLVT,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_*.lib*))) $(MACRO_LIBS)
 CHECK_PORT_LIBS := $(CHECK_SLOW_LIBS)
 CHECK_PORT_FAST_LIBS := $(CHECK_FAST_LIBS)
-CHECK_TOP_LIBS := $(CHECK_SLOW_LIBS) $(CHECK_PORT_VIEWS)/dstt_port_ss.lib
-CHECK_TOP_FAST_LIBS := $(CHECK_FAST_LIBS) $(CHECK_PORT_VIEWS)/dstt_port_ff.lib
+CHECK_TOP_LIBS := $(CHECK_SLOW_LIBS) $(CHECK_PORT_SLOW_VIEW)
+CHECK_TOP_FAST_LIBS := $(CHECK_FAST_LIBS) $(CHECK_PORT_FAST_VIEW)
 
 # Vt mix of both levels' netlists and placed layouts
 vt_layout = $(if $(call latest_placed_def,$(1),$(2)),--def $(2) $(call latest_placed_def,$(1),$(2)),--no-layout $(2))
