@@ -2025,7 +2025,7 @@ module dstt_tb;
     check_counters();
   endtask
 
-  // Deep heaps on every port and class, filled behind stalled MACs and drained in key order
+  // Deep heaps on every port, filled behind stalled MACs and drained in key order
   task automatic run_heap_fill();
     int holds [3] = '{20000, 20000, 20000};
     int plan [2][PORTS][HEAPS] = '{'{'{0, 240, 0}, '{0, 0, 240}, '{0, 0, 120},
@@ -2035,8 +2035,8 @@ module dstt_tb;
     setup(holds, 1, 1'b0);
     counters_full = 1'b0;
 
-    // On a fresh port 3, end a sent frame while stale frames are dropped, first with cell 21
-    // next in the free list and then with cell 21 as the sent frame's last cell
+    // On a fresh port 3, end a sent frame while stale frames are dropped, first with the cell
+    // after its last one still free and then with that cell as the sent frame's last cell
     set_stream(20, stream_mac(20), 1'b0, 12'd0, 3, 1, 5000000);
     set_ready(3, 2);
     for (int round = 0; round < 2; round++) begin
