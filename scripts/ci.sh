@@ -43,17 +43,16 @@ step "sign-off lock, design and bench: dstt_port" \
 step "sign-off lock, design and bench: dstt_top" \
   signoff run signoff/dstt_top.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_dstt_top
 
-# Build both levels at full size as far as the flow goes
+# Build both levels at full size through detailed routing and GDS, the partition
+# first, since the top is built on its routed abstract and views
+layout_threads=${CI_PNR_THREADS:-8}
 step "synthesis of both levels" make synth
-step "layout of the partition" make place-port
-step "partition views for the top" make views-port
-step "layout of the top" make place-top
+step "layout of the partition to GDS" make final-port PNR_THREADS="$layout_threads"
+step "layout of the top to GDS" make final-top PNR_THREADS="$layout_threads"
 
-# Hold the layouts to the floorplan, scan and flow rules
+# Hold the placed layouts to the floorplan and scan rules
 step "floorplan check: dstt_port" make check-floorplan-port
 step "floorplan check: dstt_top" make check-floorplan-top
-step "flow check: dstt_port" make check-flow-port
-step "flow check: dstt_top" make check-flow-top
 
 # Judge the placed constraints and taps with the sign-off command
 step "sign-off early: dstt_port" \
@@ -61,10 +60,12 @@ step "sign-off early: dstt_port" \
 step "sign-off early: dstt_top" \
   signoff run signoff/dstt_top.toml --early build/pnr/top/results/asap7/dstt_top/base/3_place.def -j "$jobs"
 
-# Prove the last netlists equal to the RTL
-step "equivalence of both levels" make eqcheck
+# Prove the synthesized and the routed netlists equal to the RTL
+step "equivalence of both synthesized netlists" make eqcheck
+step "equivalence of the routed partition" make eqcheck-final-port
+step "equivalence of the routed top" make eqcheck-final-top
 
-# Run the project's own checks that need no sign-off report
+# Run the project's own checks, the flow checks of both routed levels among them
 step "own checks" make checks
 
 # Collect the mutant check
