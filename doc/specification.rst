@@ -383,7 +383,9 @@ die height                                  185           196.56
 ==========================================  ============  ==========================
 
 The routed die of 1,229 x 197 um has an aspect ratio of 6.25, and the routed partition's die is
-188.35 x 159.84 um. At its first placement the partition's core was 188.35 x 157.68 um inside a
+188.35 x 159.84 um. The rows are cut 4.32 um on each side of a partition, so no cell stands in
+a channel, and the west block is made wider by that halo to keep its rows at 60%. The die is
+then 1,233.79 um wide. At its first placement the partition's core was 188.35 x 157.68 um inside a
 die of 190.08 x 159.84 um, with 60.1% of it used.
 The channels between partitions are plain and must be at most 12 um wide, so 8.64 um leaves
 3.36 um of margin. The band grew from 20 um to 30.24 um, because no horizontal signal layer is

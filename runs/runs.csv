@@ -17,3 +17,6 @@ cts,dstt_top,top_route_1,7.3,0,-8.0,,,,,func from the tree on; placement parasit
 grt,dstt_top,top_route_1,-28.7,-97.2,-2.6,370,,,,func; global route parasitics; overflow is edges over the adjusted capacity with free tracks; 64 s
 route,dstt_top,top_route_1,-9.8,-9.8,-22.5,298,0,,,first partition build; no routed repair; misses are macN_tready into the partitions
 route,dstt_top,top_route_1,4.3,0,7.0,370,0,189056,53122,func; extracted at SS and FF; routed repair to 3 ps; area includes the six partitions; cells without taps and fill; 33 s
+place,dstt_top,top_place_5_halo,-123.6,-1446,,,,,43167,flow mode at SS by the flow check; halo 4.32 um; placed partition views; 792 west block cells in the south strip; key adder paths
+place,dstt_top,top_place_5,22.7,0,,,,,42328,flow mode at SS by the flow check; halo 4.32 um and west block 58.75 um; placed partition views; south strip holds port buffers only
+route,dstt_top,top_place_5,4.3,0,9.7,,0,,,func; flow check on 6_final.spef at SS and FF; halo 4.32 um and west block 58.75 um; routed setup margin 10 ps; 3 ps gave -2.5 ps after fill

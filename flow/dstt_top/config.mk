@@ -27,7 +27,9 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
+# Cut the rows across each whole channel (half of TOP_CHANNEL a side), so that
+# no repair or clock buffer can land in a plain channel
+export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -83,5 +85,7 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # Repair margins after detailed routing, in ps
-export ROUTED_SETUP_MARGIN = 3
+# Setup keeps 10 ps, because the repair's quick extraction leaves out the fill,
+# which then took about 6 ps from the input ports' paths into the west block.
+export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 3

@@ -37,12 +37,15 @@ puts [format "floorplan: own cells %.0f um2, %.0f um2 of them in the band stages
 set core_height [expr {$::env(TOP_SOUTH_STRIP) + $partition_height + $::env(TOP_BAND)}]
 
 # Size the west block for the rest of the top's cells at 60%
-# Repair of the long band wires and the port buffers add about 10%.
+# Repair of the long band wires and the port buffers add about 10%. The rows
+# within the halo of u_port0 are cut, so the block is wider by the halo, or
+# global placement spills its overflow into the south strip under the partitions.
 set growth 1.10
 set west_utilization 0.60
 set width_step 1.728
 set west_area [expr {$cell_area * $growth - $band_area}]
-set west_width [expr {ceil($west_area / $west_utilization / $core_height / $width_step) * $width_step}]
+set west_rows [expr {$west_area / $west_utilization / $core_height}]
+set west_width [expr {ceil(($west_rows + $::env(MACRO_ROWS_HALO_X)) / $width_step) * $width_step}]
 
 # Leave plain channels between the partitions
 set channel $::env(TOP_CHANNEL)
