@@ -45,10 +45,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the bench's eleven runs and the heap's unit test in the simulator, the sign-off
-command's lock, design and bench checks at both levels, synthesis and placement of both levels
-at full size, the floorplan and flow checks, the early sign-off runs on the placed layouts,
-the equivalence proofs and the project's own checks, and ends with a count of passed and
-failed steps. Other targets:
+command's lock, design and bench checks at both levels, synthesis and the layout flow of both
+levels at full size through detailed routing and GDS, the floorplan checks and the early
+sign-off runs on the placed layouts, the equivalence proofs of the synthesized and the routed
+netlists and the project's own checks, which hold each routed level to the flow rules, and
+ends with a count of passed and failed steps. The sign-off mutant check of the top runs
+beside the rest. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -56,6 +58,8 @@ failed steps. Other targets:
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make eqcheck` | equivalence of each synthesized netlist with its RTL |
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
+| `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/` |
+| `make eqcheck-final-port eqcheck-final-top` | equivalence of each routed netlist with its RTL |
 | `make checks` | the project's own checks (Vt mix, reset X, channels, IR sum, flow, scan shift) |
 
 The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform
