@@ -64,3 +64,4 @@ include tools/tools.mk
 include tools/sim.mk
 -include tools/pnr.mk
 -include scripts/checks.mk
+-include scripts/flat.mk

@@ -1,0 +1,93 @@
+# Flat timing summary
+
+lassign $argv folder
+set runs [lrange $argv 1 end]
+set partitions {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5}
+set budget(north) 273
+set budget(south) 400
+
+# Read every run's rows
+set rows {}
+foreach run $runs {
+  set path $folder/$run/summary.tsv
+  if {![file readable $path]} {
+    puts "flat: FAIL no results for $run ($path)"
+    exit 1
+  }
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] < 6} {
+      puts "flat: FAIL unparsed line in $path: $line"
+      exit 1
+    }
+    dict set rows $run {*}[lrange $fields 2 4] [lrange $fields 5 end]
+  }
+  close $file
+}
+
+# Fetch one figure, failing on a missing row
+proc figure {run owner side kind {index 0}} {
+  if {![dict exists $::rows $run $owner $side $kind]} {
+    puts "flat: FAIL $run has no row for $owner $side $kind"
+    exit 1
+  }
+  lindex [dict get $::rows $run $owner $side $kind] $index
+}
+
+set text {}
+proc line {args} { append ::text [format {*}$args] \n }
+
+# Whole die
+line "Flat timing of dstt_top with six u_port copies, extracted wires (ps)"
+line ""
+line "%-10s %9s %10s %9s  %s" run setup tns hold "worst setup path"
+foreach run $runs {
+  line "%-10s %9s %10s %9s  %s -> %s" $run [figure $run all max whole] [figure $run all max tns] \
+    [figure $run all min whole] [figure $run all max whole 1] [figure $run all max whole 2]
+}
+line ""
+line "%-10s %s" run "worst hold path"
+foreach run $runs {
+  line "%-10s %s -> %s" $run [figure $run all min whole 1] [figure $run all min whole 2]
+}
+
+# Each context, setup and hold in, out and inside
+foreach run $runs {
+  line ""
+  line "%s: worst slack of each partition's paths (setup / hold)" $run
+  line "%-8s %17s %17s %17s" partition in out inside
+  foreach partition $partitions {
+    set cells {}
+    foreach kind {in out inside} {
+      lappend cells "[figure $run $partition max $kind] / [figure $run $partition min $kind]"
+    }
+    line "%-8s %17s %17s %17s" $partition {*}$cells
+  }
+}
+
+# Pin groups against the first budget
+foreach run $runs {
+  line ""
+  line "%s: top side's share at each pin group, late (budget) and early (budget 0)" $run
+  set header [format "%-9s %-5s %-3s %6s" group side dir budget]
+  foreach partition $partitions { append header [format " %15s" $partition] }
+  line "%s" $header
+  foreach group {ing t5g_time cfg_in cfg_out rst_n scan_in scan_out m_in m_out} {
+    if {![dict exists $rows $run u_port0 max pins:$group]} continue
+    set edge [figure $run u_port0 max pins:$group 1]
+    set direction [figure $run u_port0 max pins:$group 2]
+    set row [format "%-9s %-5s %-3s %6s" $group $edge $direction $budget($edge)]
+    foreach partition $partitions {
+      append row [format " %15s" "[figure $run $partition max pins:$group] / [figure $run $partition min pins:$group]"]
+    }
+    line "%s" $row
+  }
+}
+
+# Write and show it
+set file [open $folder/summary.txt w]
+puts -nonewline $file $text
+close $file
+puts -nonewline $text
+puts "flat: wrote $folder/summary.txt"
