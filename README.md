@@ -11,8 +11,11 @@ hardened levels: the top `dstt_top` and six copies of the port partition `dstt_p
 
 ![Placed top level with its six partitions, run top_place_4](doc/images/dstt_top.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. Clock trees,
-routing, GDS and the full sign-off run are not done yet, so no level has a SIGNOFF PASS.
+**Status: not signed off.** Both levels are synthesized, placed, routed and streamed to GDS
+at full size with timing met at SS and FF. The partition's first full sign-off run passed 26
+checks and missed the static IR drop by 0.05 points and the record (`port_signoff_1`). The
+top's full sign-off, flat timing review and RTL freeze are still to come. Open items stand in
+`signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
@@ -26,17 +29,21 @@ views are estimates.
 | Partition cells (synthesis) | about 50,000 | 51,832 | `synth_trial` |
 | Top cells of its own (synthesis) | about 30,000 | 33,625 | `synth_trial` |
 | SRAM macros | 90 | 90 (15 a partition) | `synth_trial` |
-| Core clock | 909 ps at SS | partition WNS +30.7 ps, TNS 0 | `port_place_2` |
-| Core clock, top | 909 ps at SS | top WNS -27.0 ps, TNS -42.1 ps (placement may leave 45 ps) | `top_place_4` |
+| Core clock, partition placed | 909 ps at SS | WNS +30.7 ps, TNS 0 | `port_place_2` |
+| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +33.5 ps, hold +11.7 ps, all modes and corners | `port_signoff_1` |
+| Core clock, top placed | 909 ps at SS | WNS -27.0 ps, TNS -42.1 ps (placement may leave 45 ps) | `top_place_4` |
+| Core clock, top routed | 909 ps, setup at SS, hold at SS and FF | flow: setup +4.3 ps, hold +7.0 ps at FF | `top_route_1` |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | `constraints/` |
 | Port budgets | 410, 500, 365 ps, APB 1.8 ns | in the SDC, from the mean clock arrival | `constraints/` |
 | Vt mix | SLVT at most 25% of cells | 0% SLVT | `synth_trial`, `make check-vt` |
-| Partition utilization | 62% | 60.1% placed, before clock tree and hold buffers | `port_place_2` |
+| Partition utilization | 62% | 62.8% routed (cells, taps and macros over the core) | `port_signoff_1` |
 | Channels between partitions | at most 12 um | 8.64 um | `top_place_3` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | set in the flow, not yet routed | `flow/` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured yet | |
+| Routing layers | partitions M1 to M6, top M1 to M7 | partition routed on M2 to M6 with 0 router violations | `port_signoff_1` |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.547% on VDD (estimate), over its share; top not measured yet | `port_signoff_1` |
 | Bench throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 3,402 Mb/s, 100% of burst words accepted | sign-off bench check, workload run |
-| Bench runs | eleven runs pass | 11 of 11 in Verilator and in the simulator, heap unit test passes | sign-off bench check, `make test` |
+| Bench runs | every run passes | 12 of 12 in Verilator and in the simulator, heap unit test passes | sign-off bench check, `make test` |
+| Coverage | 90% of lines and branches | 99.0% and 99.2% | `port_signoff_1` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | `port_signoff_1` |
 
 ## Building and testing
 
