@@ -20,3 +20,5 @@ route,dstt_top,top_route_1,4.3,0,7.0,370,0,189056,53122,func; extracted at SS an
 place,dstt_top,top_place_5_halo,-123.6,-1446,,,,,43167,flow mode at SS by the flow check; halo 4.32 um; placed partition views; 792 west block cells in the south strip; key adder paths
 place,dstt_top,top_place_5,22.7,0,,,,,42328,flow mode at SS by the flow check; halo 4.32 um and west block 58.75 um; placed partition views; south strip holds port buffers only
 route,dstt_top,top_place_5,4.3,0,9.7,,0,,,func; flow check on 6_final.spef at SS and FF; halo 4.32 um and west block 58.75 um; routed setup margin 10 ps; 3 ps gave -2.5 ps after fill
+flat,dstt_top,flat_timing_1,-4.8,-22.8,8.0,,,,,func; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF; misses are macN_tready into the partitions and t5g_time into time_now
+flat,dstt_top,flat_timing_1,7427.6,0,8.0,,,,,shift; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF
