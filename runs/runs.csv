@@ -22,3 +22,4 @@ place,dstt_top,top_place_5,22.7,0,,,,,42328,flow mode at SS by the flow check; h
 route,dstt_top,top_place_5,4.3,0,9.7,,0,,,func; flow check on 6_final.spef at SS and FF; halo 4.32 um and west block 58.75 um; routed setup margin 10 ps; 3 ps gave -2.5 ps after fill
 flat,dstt_top,flat_timing_1,-4.8,-22.8,8.0,,,,,func; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF; misses are macN_tready into the partitions and t5g_time into time_now
 flat,dstt_top,flat_timing_1,7427.6,0,8.0,,,,,shift; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF
+place,dstt_top,top_place_5_old,37.1,0,,,,,41885,flow mode at SS by the flow check; halo 1.08 um and west block 53.57 um; placed partition views; repeated for comparison

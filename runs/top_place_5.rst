@@ -19,10 +19,10 @@ strip under ``u_port1`` to ``u_port3``, at x = 50 to 725 um, with 792 cells of t
 showed the west block full and its logic strung along the strip's openings.
 
 The floorplan sizes the west block for its cells at 60%, but the halo also cuts 4.32 um of
-rows along the west side of ``u_port0``, which left the block at about 65%, above the
+rows along the west side of ``u_port0``, which left the block at about 64%, above the
 placement density of 0.62. Global placement then moved the overflow into the only rows that
 no soft blockage covers, the MAC port windows of the south strip under each partition. With
-the old halo of 1.08 um the block was at about 61% and fitted.
+the old halo of 1.08 um the block was at about 60.5% and fitted.
 
 Fix
 ---
@@ -32,21 +32,22 @@ before rounding it to the 1.728 um step. The west block grows from 53.57 to 58.7
 die from 1,228.61 to 1,233.79 um. The channels stay plain, the band and its fences keep their
 places relative to the partitions, and no constraint changed.
 
-================================== ==================== ====================
-Figure, flow's mode, SS            Halo 4.32 um         Halo 4.32 um and
-                                                        wider west block
-================================== ==================== ====================
-Setup WNS (flow check)             -123.6 ps            +22.7 ps
-Setup TNS                          -1,446 ps            0
-WNS after the placement repair     -266.2 ps            +17.9 ps
-West block cells in the strip      792                  1
-Cells of the top                   43,167               42,328
-West block width, die width        53.57, 1,228.61 um   58.75, 1,233.79 um
-================================== ==================== ====================
+================================== ============== ============== ==============
+Figure, flow's mode, SS            Halo 1.08 um   Halo 4.32 um   Halo 4.32 um,
+                                                                 wider block
+================================== ============== ============== ==============
+Setup WNS (flow check)             +37.1 ps       -123.6 ps      +22.7 ps
+Setup TNS                          0              -1,446 ps      0
+WNS after the placement repair     +36.8 ps       -266.2 ps      +17.9 ps
+West block cells in the strip      0              792            1
+Cells of the top                   41,885         43,167         42,328
+West block width (um)              53.57          53.57          58.75
+Die width (um)                     1,228.61       1,228.61       1,233.79
+================================== ============== ============== ==============
 
-Both placements were made on the placed partition's views. On the routed partition's views,
-as ``make final`` builds it, the same change took the strip from 1,125 west block cells to
-none, and the placement repair ended at +44.7 ps instead of +50.1 ps, with
+The three placements were made on the placed partition's views. On the routed partition's
+views, as ``make final`` builds it, the same change took the strip from 1,125 west block
+cells to none, and the placement repair ended at +44.7 ps instead of +50.1 ps, with
 ``check-floorplan-top`` passing every rule.
 
 Routed top
@@ -75,7 +76,7 @@ Router violations                  0                    0
 Not checked
 -----------
 
-The placement with the old halo (+37 ps) was not repeated. ``check-flow-top`` at the placed
+``check-flow-top`` at the placed
 stage on the routed partition's views reports several ns of setup slack at the partition
 pins, because with ideal clocks the views' clock tree arcs see the unbuffered clock net's
 slew. The check is meant for the routed top, where it reads the built tree.
