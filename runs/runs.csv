@@ -23,3 +23,6 @@ route,dstt_top,top_place_5,4.3,0,9.7,,0,,,func; flow check on 6_final.spef at SS
 flat,dstt_top,flat_timing_1,-4.8,-22.8,8.0,,,,,func; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF; misses are macN_tready into the partitions and t5g_time into time_now
 flat,dstt_top,flat_timing_1,7427.6,0,8.0,,,,,shift; flat with the six partitions on both levels' extracted wires; setup at SS and hold at FF
 place,dstt_top,top_place_5_old,37.1,0,,,,,41885,flow mode at SS by the flow check; halo 1.08 um and west block 53.57 um; placed partition views; repeated for comparison
+signoff,dstt_port,port_ir_1,33.5,0,11.7,21,0,,,before; sign-off at SS and FF; ir drop 0.547 % on VDD and 0.528 % on VSS (estimates); overflow is edges over the adjusted capacity
+signoff,dstt_port,port_ir_1,27.5,0,10.8,25,0,,,register file straps at 1.08 um; ir drop 0.483 % on VDD and 0.332 % on VSS (estimates); not kept
+signoff,dstt_port,port_ir_1,40.2,0,11.8,48,0,,,register file straps and core straps added beside the columns; ir drop 0.334 % on VDD and 0.332 % on VSS (estimates)
