@@ -11,7 +11,7 @@ endef
 yaml_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
 lib_flags = $(addprefix --lib ,$(1))
 
-.PHONY: lint-rtl prove-port prove-top eqcheck-final-port eqcheck-final-top
+.PHONY: lint-rtl prove-port prove-top prove-final-port prove-final-top
 
 # Lint the RTL of both levels, with the cell and macro models trusted
 LINT_FLAGS := --rules chip --no-async --rising-only --gate ICGx1_ASAP7_75t_R \
@@ -107,7 +107,7 @@ $(ROUTED_DIR)/port/eq $(ROUTED_DIR)/top/eq:
 	mkdir -p $@
 
 # Prove the routed partition against its RTL
-eqcheck-final-port: $(PORT_ROUTED) | $(ROUTED_DIR)/port/eq
+prove-final-port: $(PORT_ROUTED) | $(ROUTED_DIR)/port/eq
 	@echo "equivalence: reference of dstt_port without scan_out"
 	gatesyn ref --threads $(THREADS) --top dstt_port --remove-port scan_out \
 	  $(call lib_flags,$(ROUTED_LIBS) $(MACRO_LIBS)) -o $(ROUTED_DIR)/port/eq/dstt_port.ref.v \
@@ -118,7 +118,7 @@ eqcheck-final-port: $(PORT_ROUTED) | $(ROUTED_DIR)/port/eq
 	cd $(realpath build) && eqcheck --config pnr/port/eq/job.yaml 2>&1 | tee pnr/port/eq/run.log
 
 # Prove the routed top against its RTL, with the partitions compared at their pins
-eqcheck-final-top: $(TOP_ROUTED) | $(ROUTED_DIR)/top/eq
+prove-final-top: $(TOP_ROUTED) | $(ROUTED_DIR)/top/eq
 	@echo "equivalence: reference of dstt_top without scan_out"
 	gatesyn ref --threads $(THREADS) --top dstt_top --blackbox dstt_port --remove-port scan_out \
 	  $(call lib_flags,$(ROUTED_LIBS)) -o $(ROUTED_DIR)/top/eq/dstt_top.ref.v \
