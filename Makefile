@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top eqcheck eqcheck-port eqcheck-top floorplan place route ci
+.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci
 
 all: synth
 
@@ -47,9 +47,12 @@ synth-port: $(PORT_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 # Equivalence of the synthesized netlists with the RTL
-eqcheck: eqcheck-port eqcheck-top
-eqcheck-port: prove-port
-eqcheck-top: prove-top
+equivalence: equivalence-port equivalence-top
+equivalence-port: prove-port
+equivalence-top: prove-top
+
+# Equivalence of the routed netlists with the RTL
+equivalence-final: prove-final-port prove-final-top
 
 # Continuous integration: sign-off front checks, the flow at full size and own checks
 ci:

@@ -5,7 +5,7 @@ This run took both levels through synthesis at full size for the first time, wit
 HEAPS = 3, to find the partition's cell count before the heap count is fixed. The RTL was
 that of commit 47d0da6, with the heap (``dstt_heap``, ``dstt_heap_stage``) and the register
 file wrapper (``dstt_rf_64x64``) taken from the working tree, as they were not committed
-yet. You can repeat it with ``make synth eqcheck``.
+yet. You can repeat it with ``make synth equivalence``.
 
 Both levels were built from the slow (SS) Liberty files, LVT before RVT, with registers
 kept one to one with the RTL, every clock gate kept and the flops without a scan twin

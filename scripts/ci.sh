@@ -61,9 +61,9 @@ step "sign-off early: dstt_top" \
   signoff run signoff/dstt_top.toml --early build/pnr/top/results/asap7/dstt_top/base/3_place.def -j "$jobs"
 
 # Prove the synthesized and the routed netlists equal to the RTL
-step "equivalence of both synthesized netlists" make eqcheck
-step "equivalence of the routed partition" make eqcheck-final-port
-step "equivalence of the routed top" make eqcheck-final-top
+step "equivalence of both synthesized netlists" make equivalence
+step "equivalence of the routed partition" make prove-final-port
+step "equivalence of the routed top" make prove-final-top
 
 # Run the project's own checks, the flow checks of both routed levels among them
 step "own checks" make checks

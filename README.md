@@ -63,10 +63,10 @@ beside the rest. Other targets:
 |---|---|
 | `make test` | bench runs and heap unit test in the simulator (about 25 s) |
 | `make synth` | synthesis of both levels into `build/synth/` |
-| `make eqcheck` | equivalence of each synthesized netlist with its RTL |
+| `make equivalence` | equivalence of each synthesized netlist with its RTL |
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
 | `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/` |
-| `make eqcheck-final-port eqcheck-final-top` | equivalence of each routed netlist with its RTL |
+| `make equivalence-final` | equivalence of each routed netlist with its RTL |
 | `make checks` | the project's own checks (Vt mix, reset X, channels, IR sum, flow, scan shift) |
 
 The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform
