@@ -26,3 +26,4 @@ place,dstt_top,top_place_5_old,37.1,0,,,,,41885,flow mode at SS by the flow chec
 signoff,dstt_port,port_ir_1,33.5,0,11.7,21,0,,,before; sign-off at SS and FF; ir drop 0.547 % on VDD and 0.528 % on VSS (estimates); overflow is edges over the adjusted capacity
 signoff,dstt_port,port_ir_1,27.5,0,10.8,25,0,,,register file straps at 1.08 um; ir drop 0.483 % on VDD and 0.332 % on VSS (estimates); not kept
 signoff,dstt_port,port_ir_1,40.2,0,11.8,48,0,,,register file straps and core straps added beside the columns; ir drop 0.334 % on VDD and 0.332 % on VSS (estimates)
+signoff,dstt_port,port_signoff_2,40.2,0,11.8,,0,9184.5,,SIGNOFF PASS; all modes and corners; IR 0.334% VDD (estimate)

@@ -9,13 +9,14 @@ Ethernet MAC with the gPTP correction field updated in flight. The top level als
 hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about
 350,000 cells and 90 SRAM macros in all.
 
-![Placed top level with its six partitions, run top_place_4](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run top_place_5](doc/images/dstt_top.png)
 
-**Status: not signed off.** Both levels are synthesized, placed, routed and streamed to GDS
-at full size with timing met at SS and FF. The partition's first full sign-off run passed 26
-checks and missed the static IR drop by 0.05 points and the record (`port_signoff_1`). The
-top's full sign-off, flat timing review and RTL freeze are still to come. Open items stand in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off as a whole.** Both levels are synthesized, placed, routed and
+streamed to GDS at full size. The port partition `dstt_port` has passed a full sign-off run
+(SIGNOFF PASS, `port_signoff_2`). The top `dstt_top` has not had its full sign-off run yet,
+flat timing across both levels still misses by 4.8 ps on the MAC ready inputs
+(`flat_timing_1`), and the one rebudget of the partition pins and the RTL freeze are still to
+come. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,20 +31,21 @@ views are estimates.
 | Top cells of its own (synthesis) | about 30,000 | 33,625 | `synth_trial` |
 | SRAM macros | 90 | 90 (15 a partition) | `synth_trial` |
 | Core clock, partition placed | 909 ps at SS | WNS +30.7 ps, TNS 0 | `port_place_2` |
-| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +33.5 ps, hold +11.7 ps, all modes and corners | `port_signoff_1` |
+| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +40.2 ps, hold +11.8 ps, all modes and corners | `port_signoff_2` |
 | Core clock, top placed | 909 ps at SS | WNS -27.0 ps, TNS -42.1 ps (placement may leave 45 ps) | `top_place_4` |
-| Core clock, top routed | 909 ps, setup at SS, hold at SS and FF | flow: setup +4.3 ps, hold +7.0 ps at FF | `top_route_1` |
+| Core clock, top routed | 909 ps, setup at SS, hold at SS and FF | flow: setup +4.3 ps, hold +9.7 ps at FF | `top_place_5` |
+| Flat timing, both levels | the one partition constraint set closes in all six contexts | setup -4.8 ps at SS (macN_tready), hold +8.0 ps at FF | `flat_timing_1` |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | `constraints/` |
 | Port budgets | 410, 500, 365 ps, APB 1.8 ns | in the SDC, from the mean clock arrival | `constraints/` |
-| Vt mix | SLVT at most 25% of cells | 0% SLVT | `synth_trial`, `make check-vt` |
-| Partition utilization | 62% | 62.8% routed (cells, taps and macros over the core) | `port_signoff_1` |
+| Vt mix | SLVT at most 25% of cells | routed partition 7.1%, routed top 12.1% | `make check-vt` on the routed DEFs |
+| Partition utilization | 62% | 62.8% routed (cells, taps and macros over the core) | `port_signoff_2` |
 | Channels between partitions | at most 12 um | 8.64 um | `top_place_3` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | partition routed on M2 to M6 with 0 router violations | `port_signoff_1` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.547% on VDD (estimate), over its share; top not measured yet | `port_signoff_1` |
+| Routing layers | partitions M1 to M6, top M1 to M7 | partition on M2 to M6, top to M7, 0 router violations at both | `port_signoff_2`, `top_place_5` |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.334% on VDD and 0.332% on VSS (estimates); top not measured yet | `port_signoff_2` |
 | Bench throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 3,402 Mb/s, 100% of burst words accepted | sign-off bench check, workload run |
 | Bench runs | every run passes | 12 of 12 in Verilator and in the simulator, heap unit test passes | sign-off bench check, `make test` |
-| Coverage | 90% of lines and branches | 99.0% and 99.2% | `port_signoff_1` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | `port_signoff_1` |
+| Coverage | 90% of lines and branches | 99.0% and 99.2% | `port_signoff_2` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 96.7% and 85% | `port_signoff_2`, CI |
 
 ## Building and testing
 
@@ -51,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench's eleven runs and the heap's unit test in the simulator, the sign-off
+It runs the bench's twelve runs and the heap's unit test in the simulator, the sign-off
 command's lock, design and bench checks at both levels, synthesis and the layout flow of both
 levels at full size through detailed routing and GDS, the floorplan checks and the early
 sign-off runs on the placed layouts, the equivalence proofs of the synthesized and the routed
@@ -80,7 +82,7 @@ versions and the step that each runs.
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` (package, memory, clock gate and synchronizer wrappers), `port/` (partition), `top/` |
 | `model/` | untimed reference model used by the bench's scoreboard |
-| `tb/` | top-level bench, heap unit test, reset X test, macro and cell models, `tb/pending` |
+| `tb/` | top-level bench, heap unit test, reset X test, macro and cell models |
 | `constraints/` | SDC of each level for the modes `func` and `shift` and the flow |
 | `flow/` | floorplan, macro, pin, power grid, scan and placement scripts |
 | `tools/` | the make includes and scripts that hold the four tools' commands |
