@@ -27,3 +27,4 @@ signoff,dstt_port,port_ir_1,33.5,0,11.7,21,0,,,before; sign-off at SS and FF; ir
 signoff,dstt_port,port_ir_1,27.5,0,10.8,25,0,,,register file straps at 1.08 um; ir drop 0.483 % on VDD and 0.332 % on VSS (estimates); not kept
 signoff,dstt_port,port_ir_1,40.2,0,11.8,48,0,,,register file straps and core straps added beside the columns; ir drop 0.334 % on VDD and 0.332 % on VSS (estimates)
 signoff,dstt_port,port_signoff_2,40.2,0,11.8,,0,9184.5,,SIGNOFF PASS; all modes and corners; IR 0.334% VDD (estimate)
+route,dstt_top,top_route_2,6.7,0,2.0,,0,,,func; flow check on 6_final.spef at SS and FF; routed hold margin 10 ps (3 ps left -0.4 ps at FF after fill); on the partition of port_signoff_2

@@ -85,7 +85,8 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # Repair margins after detailed routing, in ps
-# Setup keeps 10 ps, because the repair's quick extraction leaves out the fill,
-# which then took about 6 ps from the input ports' paths into the west block.
+# Both keep 10 ps, because the repair's quick extraction leaves out the fill,
+# which then took about 6 ps of setup from the input ports' paths into the west
+# block, and left hold at the fast corner 0.4 ps short with a 3 ps margin.
 export ROUTED_SETUP_MARGIN = 10
-export ROUTED_HOLD_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 10
