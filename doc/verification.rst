@@ -179,7 +179,7 @@ failed, or one at a time by their targets.
 ======================  ==========================================================================
 Target                  What it checks
 ======================  ==========================================================================
-scan-shift-port         shifts a pattern through every chain of the stitched partition netlist in mode shift and expects it back inverted after the chain's length
+scan-shift-port         shifts a pattern through every chain of the stitched partition netlist in mode shift and expects it back inverted after the chain's length, then checks a capture with scan_en at 0 against a second copy
 scan-shift-top          the same through the top's six chains, each running through all six partitions
 check-reset-x           simulates the top's RTL and netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset
 check-floorplan-port    the placed design and the flow's settings against the floorplan and scan targets (routing layers, utilization, macro orientation, halos and gaps, pin edges, chains), and the same at the top with check-floorplan-top
@@ -188,6 +188,19 @@ check-vt                the Vt mix of both levels, SLVT at most 25% of cells
 check-channels          the plain channels between partitions, at most 12 um
 check-ir-sum            the static IR drops of both levels together against 3% per rail
 ======================  ==========================================================================
+
+The scan testbench also backs the setup false paths from ``scan_in`` and to ``scan_out``
+that ``constraints/dstt_port.sdc`` sets outside mode shift. A second copy of the design
+(``twin``) gets the same inputs as ``dut`` except ``scan_in``. Once the shift check has loaded
+every chain, ``scan_en`` is held at 0 for 8 clock cycles while ``dut`` sees random scan input
+bits and ``twin`` their complement, and both copies are then shifted out with equal inputs
+for the length of the longest chain. Every ``scan_out`` bit of the two copies must match in
+each of these cycles, and an unknown value against a known one counts as a difference. You
+get ``scan: PASS`` only when both checks pass. A partition netlist with ``SE`` of a chain's
+first flop tied to 1, or with ``scan_in[2]`` mixed into a register's ``D`` pin, passes the
+shift check and fails this one. Note that the run starts from one random state, and a register
+that captures an unknown value in both copies can hide a path (up to 28% of a partition
+chain's bits). The top's run takes 28 s instead of 17 s.
 
 Flat timing across both levels with extracted parasitics at SS and FF, in all six partition
 placements, checks the partition budget and its rebudget.

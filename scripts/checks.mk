@@ -193,7 +193,7 @@ define stitched_netlist
 	fi
 endef
 
-# Trace the chains, then shift through them: design, netlists, log name
+# Trace the chains, then shift and capture through them: design, netlists, log name
 define shift_chains
 	$(CHECK_PYTHON) scripts/scan_chains.py --top $(1) --netlist $(2) --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) \
 	  --testbench $(CHECKS)/scan/$(1)_tb.sv

@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
 WINDOW = 256
+CAPTURE = 8
 PERIOD_NS = 10.0
 
 
@@ -155,11 +156,11 @@ def describe(element):
 
 
 def testbench(module, chains, name):
-    """Write a shift testbench for one level from its ports and chain table."""
+    """Write a shift and capture testbench for one level from its ports and chain table."""
     longest = max(chain["length"] for chain in chains.values())
     cycles = longest + WINDOW
     lines = [
-        "// Scan shift test of " + module.name,
+        "// Scan shift and capture test of " + module.name,
         "",
         "`timescale 1ns/1ps",
         "",
@@ -168,28 +169,38 @@ def testbench(module, chains, name):
         f"  localparam int CHAINS = {len(chains)};",
         f"  localparam int CYCLES = {cycles};",
         f"  localparam int WINDOW = {WINDOW};",
+        f"  localparam int CAPTURE = {CAPTURE};",
+        f"  localparam int LONGEST = {longest};",
         f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(chains[c]['length']) for c in range(len(chains)))}}};",
         f"  localparam bit INVERTS [CHAINS] = '{{{', '.join(str(chains[c]['inversions'] % 2) for c in range(len(chains)))}}};",
         "",
+        "  logic apart = 1'b0;",
     ]
     clocks = [port for port in module.ports if port in ("clk", "pclk")]
     held = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "presetn": "1'b1"}
     connections = []
+    twin_connections = []
     for port in module.ports:
         direction = module.directions[port]
         width = len(module.bits(port))
         declared = f"[{width - 1}:0] " if port in module.ranges else ""
+        connections.append(f"    .{port}({port})")
+        if direction == "output" or port == "scan_in":
+            twin_connections.append(f"    .{port}(twin_{port})")
+        else:
+            twin_connections.append(f"    .{port}({port})")
         if direction == "output":
             lines.append(f"  wire {declared}{port};")
+            lines.append(f"  wire {declared}twin_{port};")
         elif port in clocks:
             lines.append(f"  logic {port} = 1'b0;")
         elif port == "scan_in":
             lines.append(f"  logic {declared}{port} = '0;")
+            lines.append(f"  wire {declared}twin_{port} = apart ? ~{port} : {port};")
         elif port in held:
             lines.append(f"  logic {port} = {held[port]};")
         else:
             lines.append(f"  logic {declared}{port} = '{'1' if port.endswith('tready') else '0'};")
-        connections.append(f"    .{port}({port})")
     lines += [
         "",
         "  // Shift clocks at 10 ns, in phase",
@@ -203,9 +214,35 @@ def testbench(module, chains, name):
         ",\n".join(connections),
         "  );",
         "",
+        "  // Twin with the complemented scan inputs while apart",
+        f"  {module.name} twin (",
+        ",\n".join(twin_connections),
+        "  );",
+        "",
         "  bit pattern [CHAINS][CYCLES + 1];",
         "  int mismatches [CHAINS];",
         "  int checked [CHAINS];",
+        "  int differences [CHAINS];",
+        "  int compared [CHAINS];",
+        "  int known [CHAINS];",
+        "  bit failed;",
+        "",
+        "  // Compare the scan outputs of both copies",
+        "  task automatic compare(string phase, int cycle);",
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      compared[chain]++;",
+        "      if (scan_out[chain] !== twin_scan_out[chain]) begin",
+        "        differences[chain]++;",
+        "        if (differences[chain] <= 3) begin",
+        "          $display(\"scan: chain %0d, %s cycle %0d: dut gives %b, twin %b\", chain, phase, cycle,",
+        "                   scan_out[chain], twin_scan_out[chain]);",
+        "        end",
+        "      end",
+        "      if (phase == \"unload\" && cycle < LENGTH[chain] && !$isunknown(scan_out[chain])) begin",
+        "        known[chain]++;",
+        "      end",
+        "    end",
+        "  endtask",
         "",
         "  initial begin",
         "    // Draw one pattern a chain",
@@ -240,10 +277,45 @@ def testbench(module, chains, name):
         "               INVERTS[chain] ? \"inverting\" : \"not inverting\", mismatches[chain], checked[chain]);",
         "      if (mismatches[chain] > 0 || checked[chain] != WINDOW) begin",
         "        $error(\"scan: FAIL  chain %0d\", chain);",
+        "        failed = 1'b1;",
         "      end",
         "    end",
-        "    if (mismatches.sum() == 0) begin",
-        "      $display(\"scan: PASS  every chain shifts its pattern through\");",
+        "",
+        "    // Capture with scan_en at 0 while the scan inputs of both copies differ",
+        "    $display(\"scan: capturing %0d cycles with scan_en at 0, the twin's scan inputs complemented\", CAPTURE);",
+        "    for (int cycle = 0; cycle < CAPTURE; cycle++) begin",
+        f"      @(negedge {clocks[0]});",
+        "      compare(\"capture\", cycle);",
+        "      scan_en = 1'b0;",
+        "      apart = 1'b1;",
+        "      for (int chain = 0; chain < CHAINS; chain++) begin",
+        "        scan_in[chain] = $urandom_range(1);",
+        "      end",
+        "    end",
+        "",
+        "    // Unload both copies with equal scan inputs",
+        "    $display(\"scan: unloading %0d cycles\", LONGEST);",
+        "    for (int cycle = 0; cycle <= LONGEST; cycle++) begin",
+        f"      @(negedge {clocks[0]});",
+        "      compare(\"unload\", cycle);",
+        "      scan_en = 1'b1;",
+        "      apart = 1'b0;",
+        "      for (int chain = 0; chain < CHAINS; chain++) begin",
+        "        scan_in[chain] = $urandom_range(1);",
+        "      end",
+        "    end",
+        "",
+        "    // Give each chain's capture verdict",
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      $display(\"scan: chain %0d, capture and unload: %0d of %0d bits differ, %0d of %0d captured bits known\",",
+        "               chain, differences[chain], compared[chain], known[chain], LENGTH[chain]);",
+        "      if (differences[chain] > 0 || compared[chain] != CAPTURE + LONGEST + 1) begin",
+        "        $error(\"scan: FAIL  chain %0d differs between the copies after a capture with scan_en at 0\", chain);",
+        "        failed = 1'b1;",
+        "      end",
+        "    end",
+        "    if (!failed) begin",
+        "      $display(\"scan: PASS  every chain shifts its pattern through, and no scan input reaches a register with scan_en at 0\");",
         "    end",
         "    $finish;",
         "  end",
