@@ -21,6 +21,7 @@ module dstt_skid_buffer #(
   logic             out_load;
   logic             out_data_load;
   logic             skid_load;
+  logic             skid_fill;
   logic             out_clk;
   logic             skid_clk;
 
@@ -30,10 +31,12 @@ module dstt_skid_buffer #(
   // Refill the output when it is empty or being taken, else park the word
   assign out_load = ~out_valid_q | out_ready;
   assign skid_load = ~out_load & in_valid & ~skid_valid_q;
+  assign skid_fill = in_valid & ~skid_valid_q;
 
-  // Load the output word only with a word, and clear it in reset, so that no sideband bit
-  // is unknown while the output is idle
-  assign out_data_load = (out_load & (skid_valid_q | in_valid)) | ~rst_n;
+  // Clock the output word only while a word is on offer, and in reset, so that no sideband
+  // bit is unknown while the output is idle. The ready input selects at the register's data
+  // input and stays off the clock gate's enable, whose clock runs ahead of the registers'.
+  assign out_data_load = skid_valid_q | in_valid | ~rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,14 +60,16 @@ module dstt_skid_buffer #(
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_data_q <= '0;
-    end else begin
+    end else if (out_load) begin
       out_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
   end
 
+  // The skid word is read only while skid_valid_q is set, so it may take every offered word
+  // while empty, which keeps the ready input off this enable too
   dstt_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_fill),
     .test_enable (test_mode),
     .clk_gated   (skid_clk)
   );
