@@ -53,11 +53,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# First budget, before the rebudget from flat timing: the top side takes 30% of the
-# period on the north pins, and 400 ps on the south pins (the MAC budget of 365 ps
-# plus the top's port buffer and wire)
-set north 273
-set south 400
+# Budgets from the flat timing of both levels across the six contexts (the rebudget of
+# the flat timing record, applied once): the north pins take 500 ps of the period in both
+# directions, the MAC ready input 490 ps and the other egress outputs 560 ps. The first
+# budget, before it, was 273 ps north and 400 ps south.
+set north 500
+set tready_late 490
+set tready_early -18
+set south_out 560
 
 # Ingress bus, time bus, register bus and core reset (north)
 set north_inputs [get_ports {ing_* t5g_time* cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
@@ -67,18 +70,30 @@ set north_outputs [get_ports {cfg_rvalid cfg_rdata*}]
 set_output_delay {*}$outside -max $north $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# Egress stream (south)
-set_input_delay {*}$outside -max $south [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+# Egress stream (south). The ready input may arrive up to 18 ps ahead of the mean clock,
+# since the top's port buffers are shorter than the partition's clock tree at FF.
+set_input_delay {*}$outside -max $tready_late [get_ports m_axis_tready]
+set_input_delay {*}$outside -min $tready_early [get_ports m_axis_tready]
 set south_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid}]
-set_output_delay {*}$outside -max $south $south_outputs
+set_output_delay {*}$outside -max $south_out $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
-# Scan chains (north)
-set_input_delay {*}$outside -max $north [get_ports scan_in*]
+# Scan chains (north), which carry data only in shift mode, where 30% of the tester's
+# period covers the longest link, from the last partition to the top's west pins
+set scan_budget [dict get {flow 500 func 500 shift 3000} $mode]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $north [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Outside shift mode the scan pins join only scan inputs of registers whose scan enable is
+# held at 0, and the last register of each chain, which is ordinary state. Their setup in a
+# core cycle is then never used. Drop it there and keep the hold checks; the scan shift
+# simulation asserts that the chains' inputs do not reach any register with scan_en at 0.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # Test controls, timed only where no mode holds them
 if {$mode eq "flow"} {

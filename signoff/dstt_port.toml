@@ -17,40 +17,51 @@ sdc = ["constraints/dstt_port.sdc"]
 name = "shift"
 sdc = ["constraints/dstt_port.sdc"]
 
-# First partition budget: 30% of the period to the top on the north pins
+# Partition budget from flat timing of the six contexts: 500 ps to the top on the north pins
 [[timing.port]]
 name = "ing_*"
 modes = ["func"]
-input_ns = [0.0, 0.273]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "t5g_time*"
 modes = ["func"]
-input_ns = [0.0, 0.273]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.273]
-output_ns = [0.0, 0.273]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.273]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.273]
-output_ns = [0.0, 0.273]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
-# First partition budget: the MAC budget plus the top's port buffer on the south pins
+# South pins: the MAC budget plus the top's port buffers and the skew between the levels
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [-0.018, 0.49]
+
 [[timing.port]]
 name = "m_axis_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.56]
+
+# Scan shift: 30% of the tester's period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "*"
