@@ -148,7 +148,9 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 
 # Never end a chain on the first stage of a synchronizer
-set sync_pattern {sync[./]stage\[0\]}
+# The database escapes the brackets of bus bits (stage\[0\]), so allow a backslash
+# before each.
+set sync_pattern {sync[./]stage\\?\[0\\?\]}
 if {[info exists ::env(SCAN_SYNC_PATTERN)]} {
   set sync_pattern $::env(SCAN_SYNC_PATTERN)
 }

@@ -11,4 +11,7 @@ foreach corner $::env(CORNERS) {
   report_clock_latency -corner $corner -include_internal_latency
 }
 
+# Buffer the test controls along the band before the repair
+source $::env(TEST_CONTROL_REPAIR_TCL)
+
 source $::env(COMMON_FLOW_DIR)/cts_repair.tcl
