@@ -120,6 +120,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
   PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
+  TEST_CONTROL_REPAIR_TCL=$(PNR_ROOT)/tools/hooks/test_control_buffers.tcl \
+  ROUTED_DESIGN_ARGS="-case_ports -slew_margin 10" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LEFS = $(PNR_LEFS) $(TOP_PARTITION)/dstt_port.lef
 
