@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci
+.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff
 
 all: synth
 
@@ -57,6 +57,10 @@ equivalence-final: prove-final-port prove-final-top
 # Continuous integration: sign-off front checks, the flow at full size and own checks
 ci:
 	bash scripts/ci.sh
+
+# Full build of both levels to GDS, their sign-off runs and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Layout stages, filled in by the layout include
 floorplan:

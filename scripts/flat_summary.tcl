@@ -3,8 +3,10 @@
 lassign $argv folder
 set runs [lrange $argv 1 end]
 set partitions {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5}
-set budget(north) 273
-set budget(south) 400
+
+# Late budgets of the partition's constraints by pin group, in ps
+set budgets {ing 500 t5g_time 500 cfg_in 500 cfg_out 500 rst_n 500 scan_in 500 scan_out 500
+  m_in 490 m_out 560}
 
 # Read every run's rows
 set rows {}
@@ -66,7 +68,7 @@ foreach run $runs {
   }
 }
 
-# Pin groups against the first budget
+# Pin groups against the partition's budget
 foreach run $runs {
   line ""
   line "%s: top side's share at each pin group, late (budget) and early (budget 0)" $run
@@ -77,7 +79,11 @@ foreach run $runs {
     if {![dict exists $rows $run u_port0 max pins:$group]} continue
     set edge [figure $run u_port0 max pins:$group 1]
     set direction [figure $run u_port0 max pins:$group 2]
-    set row [format "%-9s %-5s %-3s %6s" $group $edge $direction $budget($edge)]
+    set budget [dict get $budgets $group]
+    if {[string match scan_* $group] && [string match *_shift $run]} {
+      set budget 3000
+    }
+    set row [format "%-9s %-5s %-3s %6s" $group $edge $direction $budget]
     foreach partition $partitions {
       append row [format " %15s" "[figure $run $partition max pins:$group] / [figure $run $partition min pins:$group]"]
     }
@@ -91,3 +97,22 @@ puts -nonewline $file $text
 close $file
 puts -nonewline $text
 puts "flat: wrote $folder/summary.txt"
+
+# Pass only where every run meets setup and hold
+set misses 0
+foreach run $runs {
+  foreach {kind name} {max setup min hold} {
+    set slack [figure $run all $kind whole]
+    if {![string is double -strict $slack]} {
+      puts "flat: FAIL $run gives no $name slack ($slack)"
+      incr misses
+    } elseif {$slack < 0} {
+      puts "flat: FAIL $run misses $name by [expr {-$slack}] ps"
+      incr misses
+    }
+  }
+}
+if {$misses > 0} {
+  exit 1
+}
+puts "flat: PASS every run meets setup and hold"

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Full build and sign-off of both levels
+
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+layout_threads=${PNR_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== step: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== pass: $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== FAIL: $name ($((SECONDS - start)) s)"
+  fi
+}
+
+# Run the sign-off command on a level, and pass only on its full verdict
+# OPEN (every fault on the pending list) and PARTIAL exit 0 but are not signed off.
+sign_off() {
+  local design=$1
+  local log=build/signoff/$design.log
+  mkdir -p build/signoff
+  signoff run "signoff/$design.toml" -j "$jobs" 2>&1 | tee "$log"
+  tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
+}
+
+# Build the partition to GDS with its views, and sign it off before the top reads it
+step "synthesis of both levels" make synth
+step "layout of the partition to GDS" make final-port PNR_THREADS="$layout_threads"
+step "sign-off: dstt_port" sign_off dstt_port
+
+# Build the top on the routed partition, and sign it off
+step "layout of the top to GDS" make final-top PNR_THREADS="$layout_threads"
+step "sign-off: dstt_top" sign_off dstt_top
+
+# Prove the routed netlists equal to the RTL
+step "equivalence of the routed netlists" make equivalence-final
+
+# Run the project's own checks, then those that read both sign-off reports or both layouts
+step "own checks" make checks
+step "IR drop of both levels together" make check-ir-sum
+step "flat timing across both levels" make flat-timing
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
