@@ -26,6 +26,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
+# Outline frozen at RTL freeze (um); the floorplan script stops if the netlist outgrows it
+export DIE_AREA = 0 0 188.352 159.840
+export CORE_AREA = 0.864 1.080 187.488 158.760
 export PRE_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(PORT_FLOW_DIR)/pins.tcl

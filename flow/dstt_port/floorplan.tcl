@@ -69,6 +69,12 @@ if {![info exists ::env(DIE_AREA)] || $::env(DIE_AREA) eq ""} {
 lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
+
+# Stop where the netlist needs more core than the outline frozen at RTL freeze
+if {$core_area > $core_width * $core_height} {
+  error [format "floorplan: the netlist needs %.0f um2 of core at 62%%, the frozen outline gives %.0f" \
+    $core_area [expr {$core_width * $core_height}]]
+}
 puts [format "floorplan: die {%s}, core {%s}" $::env(DIE_AREA) $::env(CORE_AREA)]
 puts [format "floorplan: core %.2f x %.2f um, %.1f%% expected after placement" \
   $core_width $core_height \

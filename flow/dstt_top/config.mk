@@ -24,6 +24,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Floorplan
+# Outline frozen at RTL freeze (um); the floorplan script stops if the netlist outgrows it
+export DIE_AREA = 0 0 1233.792 196.560
+export CORE_AREA = 0.864 1.080 1232.928 195.480
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl

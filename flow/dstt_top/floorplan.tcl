@@ -62,6 +62,13 @@ if {![info exists ::env(DIE_AREA)] || $::env(DIE_AREA) eq ""} {
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
   unset -nocomplain ::env(CORE_UTILIZATION)
 }
+
+# Stop where the partitions and the west block need more than the outline frozen at RTL freeze
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+if {$core_width > $core_ux - $core_lx + 0.001 || $core_height > $core_uy - $core_ly + 0.001} {
+  error [format "floorplan: the top needs a core of %.3f x %.3f um, the frozen outline gives %.3f x %.3f" \
+    $core_width $core_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+}
 puts [format "floorplan: west block %.2f um wide, channels %.2f um" $west_width $channel]
 puts "floorplan: die {$::env(DIE_AREA)}, core {$::env(CORE_AREA)}"
 
