@@ -96,6 +96,14 @@ if {$mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
+# Outside shift mode the scan links into each partition end on scan inputs of registers
+# whose scan enable is held at 0, so their value never enters a register. The partition's
+# constraints drop the same setup checks at its pins, and its scan capture simulation
+# asserts the claim. Drop them here too, and keep the hold checks.
+if {$mode ne "shift"} {
+  set_false_path -setup -through [get_pins u_port*/scan_in*]
+}
+
 # Test controls, timed only where no mode holds them. They are static in functional
 # operation and switch only between shift cycles at 100 MHz, so bound them by the shift
 # period rather than by a core cycle, which no wire across the die meets.
