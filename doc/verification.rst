@@ -38,13 +38,16 @@ registers     Every register of the address map and of each port window, reset v
 ============  ==================================================================================
 
 All twelve runs pass on the committed RTL in the simulator (2 to 4 s each, ``make test``) and
-in Verilator as the sign-off command builds it, from its default start of zeros. One weakness
-is known and listed here, not in the pending list, because no sign-off item fails on it. From
-a random or all-ones two-state start, the port assertions in ``dstt_buffer_manager`` and
-``dstt_egress`` can fire in the first cycles, before the reset reaches the partition. The
-band flops that carry the reset to the partitions have no reset of their own, so
-``disable iff (rst_n !== 1'b1)`` cannot hold those checks off while the reset bit starts at 1.
-Netlist simulation is not affected, because synthesis drops the assertions.
+in Verilator as the sign-off command builds it, from its default start of zeros. From a
+random or all-ones two-state start, the port assertions in ``dstt_buffer_manager`` and
+``dstt_egress`` fired in the first cycles, before the reset reached the partition, in the
+top's netlist simulation, where the partitions run as RTL. The band flops that carry the
+reset to the partitions have no reset of their own, so ``disable iff (rst_n !== 1'b1)``
+cannot hold those checks off while the reset bit starts at 1. The bench therefore switches
+the design's assertions off at time 0 and on again when ``rst_n`` first rises
+(``$assertoff`` and ``$asserton``). A workload run from two random starts then passed in the
+simulator, where it had failed without the switch, and an assertion mutated to fail on every
+cycle still fired at 35 ns, after the power-up reset.
 
 Mutant check
 ------------

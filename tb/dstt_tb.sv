@@ -247,6 +247,16 @@ module dstt_tb;
     end
   end
 
+  // Judge the design's assertions only from the end of the power-up reset
+  // Registers start unknown in a netlist run, and the partitions' reset comes through the
+  // top's synchronizer and band registers, so their first edges run on state that no reset
+  // has cleared yet.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge rst_n);
+    $asserton(0, dut);
+  end
+
   // 5G time
   localparam time_t TIME_BASE = 64'h0009_5000_0000_0000;
   logic [31:0] pins_step = TIME_STEP_RESET;
