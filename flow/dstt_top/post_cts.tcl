@@ -11,7 +11,10 @@ foreach corner $::env(CORNERS) {
   report_clock_latency -corner $corner -include_internal_latency
 }
 
-# Buffer the test controls along the band before the repair
-source $::env(TEST_CONTROL_REPAIR_TCL)
-
 source $::env(COMMON_FLOW_DIR)/cts_repair.tcl
+
+# Buffer the test controls along the band once timing repair has settled, because its
+# buffer removal takes no account of nets held by case analysis, and legalize the buffers
+source $::env(TEST_CONTROL_REPAIR_TCL)
+detailed_placement
+check_placement -verbose
