@@ -34,7 +34,9 @@ PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME
 # and a bound on skew, since it otherwise spends skew on timing
 PORT_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 25
-TOP_CTS_ARGS = $(PORT_CTS_ARGS)
+# The top's leaf clusters are wider, and the band's registers saw 62 ps at TT with the
+# partition's settings, so the top also bounds the slew at the register pins
+TOP_CTS_ARGS = $(PORT_CTS_ARGS) -max_sink_slew 55
 
 .PHONY: floorplan-port place-port port-inputs check-floorplan-port picture-port views-port report-port
 
