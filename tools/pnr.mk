@@ -96,6 +96,13 @@ picture-port:
 	$(call pnr_picture,$(firstword $(wildcard $(PORT_WORK)/final/dstt_port.def) $(PORT_RESULTS)/3_place.def),\
 	  doc/images/dstt_port.png,50%)
 
+# Finish a level once after routing: results folder, flow
+# The flow merges the GDS again at every call, with a new date inside, so a level that
+# has been signed off would no longer match its report. Finish only a newer route.
+pnr_finish = if [ -f $(1)/6_final.gds ] && [ $(1)/6_final.gds -nt $(1)/5_route.odb ]; then \
+  echo "layout: $(1)/6_final.gds is newer than the route, not merged again"; \
+  else $(2) finish; fi
+
 # Remove a level's stage results, so the flow starts again from its inputs
 pnr_restart = rm -f $(1)/1_synth.* $(1)/[2-6]_*.odb $(1)/[2-6]_*.sdc $(1)/[2-6]_*.def \
   $(1)/6_final.* $(1)/route.guide && echo "layout: inputs changed, stages in $(1) removed"
@@ -191,7 +198,7 @@ route-port: grt-port
 # Each corner's view is written in a session of its own from extracted wires.
 PORT_FINAL = $(PORT_WORK)/final
 final-port: route-port
-	$(PORT_FLOW) finish
+	$(call pnr_finish,$(PORT_RESULTS),$(PORT_FLOW))
 	@if [ $(PORT_WORK)/views_routed/dstt_port_tt.lib -nt $(PORT_RESULTS)/6_final.odb ]; then \
 	  echo "views: routed views up to date"; \
 	else \
@@ -248,7 +255,7 @@ route-top: grt-top
 # Fill and the GDS, with the one partition GDS merged into all six places
 TOP_FINAL = $(TOP_WORK)/final
 final-top: route-top
-	$(TOP_FLOW) finish
+	$(call pnr_finish,$(TOP_RESULTS),$(TOP_FLOW))
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dstt_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/dstt_top.gds
