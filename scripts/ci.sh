@@ -37,11 +37,11 @@ mutant_pid=$!
 # Run the bench and the heap unit test in the simulator
 step "simulation: bench runs and heap unit test" make test
 
-# Check the front end with the sign-off command at both levels
-step "sign-off lock, design and bench: dstt_port" \
-  signoff run signoff/dstt_port.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_dstt_port
-step "sign-off lock, design and bench: dstt_top" \
-  signoff run signoff/dstt_top.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_dstt_top
+# Check the front end and the coverage with the sign-off command at both levels
+step "sign-off lock, design, bench and coverage: dstt_port" \
+  signoff run signoff/dstt_port.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_dstt_port
+step "sign-off lock, design, bench and coverage: dstt_top" \
+  signoff run signoff/dstt_top.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_dstt_top
 
 # Build both levels at full size through detailed routing and GDS, the partition
 # first, since the top is built on its routed abstract and views
