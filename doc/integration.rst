@@ -25,8 +25,8 @@ flat timing             setup and hold across both levels at SS and FF, and the 
 
 ``make`` builds every view from a clean checkout. The partition's Liberty views are written
 one corner at a time from its constraints without their driving cell lines, because the
-driving cell would otherwise be counted into every arc of the view. The outline is fixed at RTL
-freeze and is not declared yet, so the sizes here are the planned ones. Figures that rest on the
+driving cell would otherwise be counted into every arc of the view. The outline is frozen at
+1,233.792 x 196.560 um (242,514 um2), with each partition 188.352 x 159.840 um. Figures that rest on the
 SRAMs' typical-only timing views are estimates.
 
 Pins and edges

@@ -399,7 +399,26 @@ the feed registers above the far partition (u_port5, centre at about 1,134 um) i
 um, so three stages are needed. They are the hub, a side stage for each half of the row and the
 feed register above each partition, so all six partitions see the same latency.
 
-The outline is fixed at RTL freeze and is not declared yet.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. Its last change took the MAC ready input off the skid buffer's clock gates,
+which flat timing of both levels had shown to be short at SS (``flat_timing_1``). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test, and neither
+outline grows. The outlines stand in the layout settings (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/dstt_port/config.mk`` and ``flow/dstt_top/config.mk``), and the floorplan scripts stop
+where a netlist needs more core than they give.
+
+=========  ======================  ===========  ======================  ============
+Level      Die (um)                Die (um2)    Core (um)               Core (um2)
+=========  ======================  ===========  ======================  ============
+dstt_port  188.352 x 159.840       30,106       186.624 x 157.680       29,427
+dstt_top   1,233.792 x 196.560     242,514      1,232.064 x 194.400     239,513
+=========  ======================  ===========  ======================  ============
+
+The partition's core is sized for 62% utilization from the frozen netlist, which needs
+29,358 um2 of it by the estimate above, and the top's die follows from six partitions, five
+channels of 8.64 um, the west block, the band and the south strip.
 
 Pins
 ~~~~
