@@ -71,3 +71,16 @@ macro power, and every path through a macro on its typical view with the 10% der
 those figures are estimates. DRC ran on 61 of the die's 304 windows. The rtl check proved
 all but 269 of 34,350 compare points, which rest on 20,000 random cycles (the correction
 tracker's partial products).
+
+Repeat on the GDS that the top reads (port_signoff_4)
+-----------------------------------------------------
+
+Each later call of the flow's final stage merged the partition's GDS again, with a new date
+inside it, so the GDS no longer matched this report, and the top's levels check needs both
+to agree. ``make final-port`` now finishes a level only after a newer route. The partition
+was then signed off again, without ``--record``, on the GDS that the top reads
+(``signoff run signoff/dstt_port.toml -j 8``, 24 minutes). Every figure equalled this run's,
+and the record check compared them with the committed row::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dstt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
