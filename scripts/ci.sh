@@ -5,25 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== step: $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== pass: $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== FAIL: $name ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # Start the mutant check of the top, which draws over both levels' RTL, beside the rest
 mutant_log=build/ci_mutants.log
@@ -80,9 +62,4 @@ else
   echo "== FAIL: sign-off mutants: dstt_top ($((SECONDS - mutant_start)) s)"
 fi
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+finish_steps

@@ -6,25 +6,7 @@ cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 layout_threads=${PNR_THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== step: $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== pass: $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== FAIL: $name ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # Run the sign-off command on a level, and pass only on its full verdict
 # OPEN (every fault on the pending list) and PARTIAL exit 0 but are not signed off.
@@ -53,9 +35,4 @@ step "own checks" make checks
 step "IR drop of both levels together" make check-ir-sum
 step "flat timing across both levels" make flat-timing
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+finish_steps
