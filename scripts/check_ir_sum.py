@@ -33,6 +33,9 @@ def level_drops(path):
         raise Missing(f"the ir check could not run: {texts}")
 
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # Newer reports give a check's figure as a table with its value
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)):
         raise Missing("the report has no figure ir_drop_pct")
 
