@@ -9,14 +9,15 @@ Ethernet MAC with the gPTP correction field updated in flight. The top level als
 hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about
 350,000 cells and 90 SRAM macros in all.
 
-![Routed top level with its six partitions, run top_place_5](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run top_route_3](doc/images/dstt_top.png)
 
-**Status: not signed off as a whole.** Both levels are synthesized, placed, routed and
-streamed to GDS at full size. The port partition `dstt_port` has passed a full sign-off run
-(SIGNOFF PASS, `port_signoff_2`). The top `dstt_top` has not had its full sign-off run yet,
-flat timing across both levels still misses by 4.8 ps on the MAC ready inputs
-(`flat_timing_1`), and the one rebudget of the partition pins and the RTL freeze are still to
-come. Open items stand in `signoff/pending`.
+**Status: signed off, RTL frozen.** Both levels are built from RTL to GDS at full size, and
+each has passed a full run of the sign-off command in both modes at SS, TT and FF: the port
+partition `dstt_port` (SIGNOFF PASS, `port_signoff_4`) and the top `dstt_top` on that
+partition's GDS (SIGNOFF PASS, `top_signoff_1`). Flat timing across both levels meets setup
+and hold in all six partition contexts (`flat_timing_2`), and the two levels' IR drops add
+to 1.92% at most. `signoff/pending` is empty. The RTL freeze and the frozen outlines are
+given below.
 
 ## Targets and results
 
@@ -27,25 +28,26 @@ views are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sizing parameter `HEAPS` | 1 to 3, nearest 50,000 cells a partition | 3 | `synth_trial` |
-| Partition cells (synthesis) | about 50,000 | 51,832 | `synth_trial` |
+| Partition cells (synthesis) | about 50,000 | 51,832 at the trial, 52,003 frozen | `synth_trial`, `port_signoff_4` |
 | Top cells of its own (synthesis) | about 30,000 | 33,625 | `synth_trial` |
 | SRAM macros | 90 | 90 (15 a partition) | `synth_trial` |
 | Core clock, partition placed | 909 ps at SS | WNS +30.7 ps, TNS 0 | `port_place_2` |
-| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +40.2 ps, hold +11.8 ps, all modes and corners | `port_signoff_2` |
+| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +36.6 ps, hold +12.5 ps, all modes and corners | `port_signoff_4` |
 | Core clock, top placed | 909 ps at SS | WNS -27.0 ps, TNS -42.1 ps (placement may leave 45 ps) | `top_place_4` |
-| Core clock, top routed | 909 ps, setup at SS, hold at SS and FF | flow: setup +4.3 ps, hold +9.7 ps at FF | `top_place_5` |
-| Flat timing, both levels | the one partition constraint set closes in all six contexts | setup -4.8 ps at SS (macN_tready), hold +8.0 ps at FF | `flat_timing_1` |
+| Core clock, top routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +13.6 ps, hold +10.2 ps, all modes and corners | `top_signoff_1` |
+| Flat timing, both levels | the one partition constraint set closes in all six contexts | setup +26.8 ps at SS, hold +10.9 ps at FF, every context met | `flat_timing_2` |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | `constraints/` |
-| Port budgets | 410, 500, 365 ps, APB 1.8 ns | in the SDC, from the mean clock arrival | `constraints/` |
-| Vt mix | SLVT at most 25% of cells | routed partition 7.1%, routed top 12.1% | `make check-vt` on the routed DEFs |
-| Partition utilization | 62% | 62.8% routed (cells, taps and macros over the core) | `port_signoff_2` |
-| Channels between partitions | at most 12 um | 8.64 um | `top_place_3` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | partition on M2 to M6, top to M7, 0 router violations at both | `port_signoff_2`, `top_place_5` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.334% on VDD and 0.332% on VSS (estimates); top not measured yet | `port_signoff_2` |
+| Port budgets | 410, 500, 365 ps, APB 1.8 ns; partition pins from flat timing | in the SDC, from the mean clock arrival; partition 500 ps north, 490 ps MAC ready, 560 ps egress | `constraints/`, `port_signoff_3` |
+| Vt mix | SLVT at most 25% of cells | routed partition 10.5%, routed top 12.2% | `make check-vt` on the routed DEFs of `port_signoff_4` and `top_signoff_1` |
+| Partition utilization | 62% | 62.6% routed (cells, taps and macros over the core) | `port_signoff_4` |
+| Channels between partitions | at most 12 um | 8.64 um | `top_place_3`, `top_route_3` |
+| Routing layers | partitions M1 to M6, top M1 to M7 | partition on M2 to M6, top to M7, 0 router and 0 DRC violations at both | `port_signoff_4`, `top_signoff_1` |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.334%, top 1.561% on VDD and 1.587% on VSS, together 1.895% and 1.919% (estimates) | `port_signoff_4`, `top_signoff_1`, `make check-ir-sum` |
+| Power at TT | none set | 670 mW, each partition 108.4 mW (estimates) | `top_signoff_1` |
 | Bench throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 3,402 Mb/s, 100% of burst words accepted | sign-off bench check, workload run |
 | Bench runs | every run passes | 12 of 12 in Verilator and in the simulator, heap unit test passes | sign-off bench check, `make test` |
-| Coverage | 90% of lines and branches | 99.0% and 99.2% | `port_signoff_2` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 96.7% and 85% | `port_signoff_2`, CI |
+| Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | `port_signoff_4`, `top_signoff_1` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 96.7% and 85% | `port_signoff_4`, `top_signoff_1` |
 
 ## Building and testing
 
@@ -54,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the bench's twelve runs and the heap's unit test in the simulator, the sign-off
-command's lock, design and bench checks at both levels, synthesis and the layout flow of both
+command's lock, design, bench and coverage checks at both levels, synthesis and the layout flow of both
 levels at full size through detailed routing and GDS, the floorplan checks and the early
 sign-off runs on the placed layouts, the equivalence proofs of the synthesized and the routed
 netlists and the project's own checks, which hold each routed level to the flow rules, and
@@ -69,12 +71,29 @@ beside the rest. Other targets:
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
 | `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/` |
 | `make equivalence-final` | equivalence of each routed netlist with its RTL |
-| `make checks` | the project's own checks (Vt mix, reset X, channels, IR sum, flow, scan shift) |
+| `make checks` | the project's own checks (Vt mix, reset X, channels, flow, scan shift and capture) |
+| `make check-ir-sum` | the IR drops of both levels' sign-off reports added per rail, against 3% |
+| `make flat-timing` | flat timing of both levels with the six partition copies at SS and FF in both modes (about 50 minutes) |
+| `make signoff` | both levels from synthesis to GDS, the sign-off command on the partition and then the top, the equivalence of the routed netlists, the own checks, the IR sum and flat timing; passes only on SIGNOFF PASS at both levels |
 
 The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis,
 layout, simulation and equivalence tools. `tools/README.rst` names those four tools, their
 versions and the step that each runs.
+
+## RTL freeze
+
+The RTL is frozen. From here an RTL change needs a reason from a report, a review or a
+failing test, and neither outline grows. The outlines stand in `flow/dstt_port/config.mk`
+and `flow/dstt_top/config.mk`, and the floorplan scripts stop where a netlist needs more core
+than they give.
+
+| Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
+|---|---|---|---|---|
+| `dstt_port` | 188.352 x 159.840 | 30,106 | 186.624 x 157.680 | 29,427 |
+| `dstt_top` | 1,233.792 x 196.560 | 242,514 | 1,232.064 x 194.400 | 239,513 |
+
+The partition's core is sized for 62% utilization (62.6% routed, `port_signoff_4`).
 
 ## Repository
 
