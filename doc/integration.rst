@@ -71,10 +71,10 @@ and ``scan_out[4:0]``, and 1.8 ns on ``pclk`` for ``scan_in[5]`` and ``scan_out[
 asynchronous resets are timed to one period of their own clock.
 
 The budgets assume a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. Inside the
-block the partition constraint set gives the top 30% of the period (273 ps) on the partition's
-north pins and 400 ps on its south pins. This is the first budget, and it is rebudgeted once from
-flat timing with extracted parasitics across both levels. Both budgets are recorded with the
-flat timing results.
+block the partition constraint set gives the top 500 ps on the partition's north pins, 490 ps
+(and -18 ps early) on ``m_axis_tready`` and 560 ps on the other south pins. These come from
+the one rebudget of the first budget (273 and 400 ps) after flat timing with extracted
+parasitics across both levels, and both are recorded with the flat timing results.
 
 Resets
 ------

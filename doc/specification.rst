@@ -464,23 +464,30 @@ APB                1,800 on pclk   1,800 on pclk
 
 Every north input of a partition comes from a top register in the band directly above it,
 and every north output goes to one there. The south pins pass through the top's port buffers in
-the south strip straight to the MAC pins. The first partition budget gives the
-top side 30% of the period (273 ps) on the north pins and 400 ps on the south pins (the MAC
-port's 365 ps plus the top's port buffer and wire), which leaves the partition 609 ps and
-482 ps of the 882 ps left after uncertainty. One constraint set holds in all six placements. It
-is the first budget, and it is rebudgeted once from flat timing with extracted parasitics
-across both levels, with both budgets recorded.
+the south strip straight to the MAC pins. One constraint set holds in all six placements. The
+first partition budget gave the top side 30% of the period (273 ps) on the north pins and
+400 ps on the south pins. Flat timing with extracted parasitics across both levels showed what
+each context needs (``flat_timing_1``), and the partition was rebudgeted once from it:
 
-The first routed top misses hold at FF by 2.1 to 10.5 ps on five ``mac<n>_tready`` inputs
-into the partitions. The 5% derate on both clock paths costs about 40 ps there, which the 35 ps
-that the south budget leaves for the port buffer and wire does not cover. For u_port1 and
-u_port5 the setup slack at SS and the hold slack at FF add up to less than zero, so no buffer
-mends both, and the south pins are the first item of the rebudget.
+================================  =================  =================
+Partition pins                    First (max, min)   Rebudget (max, min)
+================================  =================  =================
+north inputs and outputs          273, 0 ps          500, 0 ps
+``m_axis_tready``                 400, 0 ps          490, -18 ps
+other ``m_axis_*`` outputs        400, 0 ps          560, 0 ps
+scan pins, ``shift``              273, 0 ps          3,000, 0 ps
+scan pins, ``func``               273, 0 ps          500, 0 ps, no setup check
+================================  =================  =================
 
-The scan ports keep their functional budget in every mode. On the partition every scan pin has
-273 ps like the other north pins. At the top, ``scan_in[4:0]`` and ``scan_out[4:0]`` are timed
-on ``clk`` with 273 ps, and ``scan_in[5]`` and ``scan_out[5]`` on ``pclk`` with 1.8 ns. The top's
-scan outputs have no setup check outside the mode ``shift`` (see the exceptions below).
+The MAC ready input reached the skid buffer's clock gate enables, whose clock runs about
+135 ps ahead of the registers', and could not meet any budget there. It now ends on register
+data pins. With the rebudget every context meets setup and hold in flat timing
+(``flat_timing_2``).
+
+At the top, ``scan_in[4:0]`` and ``scan_out[4:0]`` are timed on ``clk`` with 273 ps, and
+``scan_in[5]`` and ``scan_out[5]`` on ``pclk`` with 1.8 ns. Outside the mode ``shift`` the
+scan outputs and the scan links into the partitions have no setup check (see the exceptions
+below).
 
 The constraints have these exceptions, each for the reason given.
 
@@ -490,6 +497,7 @@ Paths                               Exception                                   
 clk to pclk and pclk to clk         max delay of 909 ps without clock latency, no hold    the bridge's words are held stable while its request crosses, so only the skew of the held word against its synchronized request matters
 rst_n and presetn                   max delay of one period of their own clock, no hold   asynchronous inputs that are synchronized before use
 to the top's scan_out ports         no setup check in the modes func and flow             the outputs carry data only in shift mode, where the tester strobes them at 100 MHz; chains 0 to 3 end in u_port5, 1.2 mm from their pins
+scan links into the partitions      no setup check in the modes func and flow             the scan inputs reach only scan data pins of registers whose scan enable is held at 0; the scan capture simulation asserts that no register takes their value
 ==================================  ====================================================  ==========================================
 
 Every other path between ``clk`` and ``pclk`` is a fault, so the RTL keeps every crossing inside

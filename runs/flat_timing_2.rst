@@ -38,16 +38,16 @@ FF, shift    +7905.9      0          +10.9      the same scan hop (hold)
 
 Worst slack of each context, mode ``func``, setup at SS and hold at FF:
 
-======== ============ =========== ============= =========== ============= ============
-Context   In, setup    In, hold    Out, setup    Out, hold   Inside, setup Inside, hold
-======== ============ =========== ============= =========== ============= ============
-u_port0   +43.2        +17.0       +249.6        +67.7       +26.8         +12.6
-u_port1   +44.6        +20.8       +100.3        +86.3       +26.8         +12.6
-u_port2   +57.5        +15.2       +151.1        +118.1      +26.8         +12.6
-u_port3   +31.5        +28.1       +165.5        +47.8       +26.8         +12.6
-u_port4   +46.8        +21.9       +187.1        +118.4      +26.8         +12.6
-u_port5   +30.4        +25.8       +196.0        +105.9      +26.8         +12.6
-======== ============ =========== ============= =========== ============= ============
+=======  =========  ========  ==========  =========  =============  ============
+Context  In, setup  In, hold  Out, setup  Out, hold  Inside, setup  Inside, hold
+=======  =========  ========  ==========  =========  =============  ============
+u_port0  +43.2      +17.0     +249.6      +67.7      +26.8          +12.6
+u_port1  +44.6      +20.8     +100.3      +86.3      +26.8          +12.6
+u_port2  +57.5      +15.2     +151.1      +118.1     +26.8          +12.6
+u_port3  +31.5      +28.1     +165.5      +47.8      +26.8          +12.6
+u_port4  +46.8      +21.9     +187.1      +118.4     +26.8          +12.6
+u_port5  +30.4      +25.8     +196.0      +105.9     +26.8          +12.6
+=======  =========  ========  ==========  =========  =============  ============
 
 The MAC ready inputs, which missed by 4.8 ps in ``flat_timing_1``, now end on register data
 pins and meet setup by at least 30 ps. Inside a partition the flat figures equal the
