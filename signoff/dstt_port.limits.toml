@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 fakeram_256x128 = 3.0
 fakeram_256x64 = 1.8
 fakeregfile_64x64 = 1.2
+
+# Outline frozen at RTL freeze: 188.352 x 159.840 um, sized for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30107

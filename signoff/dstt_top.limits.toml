@@ -68,3 +68,8 @@ min = 2500
 [[goal]]
 figure = "bench_ingress_burst_pct"
 min = 100
+
+# Outline frozen at RTL freeze: 1,233.792 x 196.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 242515
