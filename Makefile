@@ -69,6 +69,6 @@ route:
 
 include tools/tools.mk
 include tools/sim.mk
--include tools/pnr.mk
--include scripts/checks.mk
--include scripts/flat.mk
+include tools/pnr.mk
+include scripts/checks.mk
+include scripts/flat.mk

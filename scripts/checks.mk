@@ -7,7 +7,7 @@ CHECK_OPENROAD ?= openroad
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_PENDING ?= signoff/pending
 
--include tools/checks.mk
+include tools/checks.mk
 
 CHECK_TARGETS := check-vt check-reset-x check-channels check-flow-port check-flow-top \
                  scan-shift-port scan-shift-top
