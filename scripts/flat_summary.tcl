@@ -4,9 +4,11 @@ lassign $argv folder
 set runs [lrange $argv 1 end]
 set partitions {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5}
 
-# Late budgets of the partition's constraints by pin group, in ps
+# Late and early budgets of the partition's constraints by pin group, in ps
 set budgets {ing 500 t5g_time 500 cfg_in 500 cfg_out 500 rst_n 500 scan_in 500 scan_out 500
   m_in 490 m_out 560}
+set early_budgets {ing 0 t5g_time 0 cfg_in 0 cfg_out 0 rst_n 0 scan_in 0 scan_out 0
+  m_in -18 m_out 0}
 
 # Read every run's rows
 set rows {}
@@ -98,8 +100,43 @@ close $file
 puts -nonewline $text
 puts "flat: wrote $folder/summary.txt"
 
-# Pass only where every run meets setup and hold
+# Hold every share of the top side to the partition's budgets. Outside shift
+# the scan pins have no setup check, so they alone may give no late share.
 set misses 0
+foreach run $runs {
+  foreach group {ing t5g_time cfg_in cfg_out rst_n scan_in scan_out m_in m_out} {
+    set late [dict get $budgets $group]
+    set shift [string match *_shift $run]
+    if {[string match scan_* $group] && $shift} {
+      set late 3000
+    }
+    set early [dict get $early_budgets $group]
+    foreach partition $partitions {
+      set used [figure $run $partition max pins:$group]
+      set unchecked [expr {$used eq "-" && [string match scan_* $group] && !$shift}]
+      if {$unchecked} {
+        set used 0
+      }
+      if {![string is double -strict $used]} {
+        puts "flat: FAIL $run gives no late share for $group of $partition ($used)"
+        incr misses
+      } elseif {$used > $late} {
+        puts "flat: FAIL $run $partition $group takes $used ps of the top, over its $late ps budget"
+        incr misses
+      }
+      set used [figure $run $partition min pins:$group]
+      if {![string is double -strict $used]} {
+        puts "flat: FAIL $run gives no early share for $group of $partition ($used)"
+        incr misses
+      } elseif {$used < $early} {
+        puts "flat: FAIL $run $partition $group arrives at $used ps, earlier than its $early ps budget"
+        incr misses
+      }
+    }
+  }
+}
+
+# Pass only where every run meets setup and hold
 foreach run $runs {
   foreach {kind name} {max setup min hold} {
     set slack [figure $run all $kind whole]
@@ -113,6 +150,7 @@ foreach run $runs {
   }
 }
 if {$misses > 0} {
+  puts "flat: FAIL $misses misses"
   exit 1
 }
-puts "flat: PASS every run meets setup and hold"
+puts "flat: PASS every run meets setup and hold, and every share of the top lies within the partition's budgets"
