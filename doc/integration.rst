@@ -1,12 +1,403 @@
 Kariba-DSTT integration notes
 =============================
 
-Kariba-DSTT is a hard block of about 1,229 x 197 um (at its first route) that sits between the
-modem's user-plane block to the north and the Ethernet MAC block to the south. It is handed over
-as one top GDS that places one partition GDS six times. The ports, registers and behaviour are
-given in the interface description (Kariba-DSTT interface), and the floorplan and clocking in
-the specification (Kariba-DSTT specification). This note gives what you need to place and
-connect it.
+Kariba-DSTT is a hard block of 1,233.792 x 196.560 um (242,514 um2) that sits between the
+modem's user-plane block to the north and the Ethernet MAC block to the south. It is handed
+over as one top GDS (``dstt_top``) that places one partition GDS (``dstt_port``) six times,
+as ``u_port0`` to ``u_port5`` from west to east. The ports, registers and behaviour are given
+in the interface description (Kariba-DSTT interface), and the floorplan and clocking in the
+specification (Kariba-DSTT specification). This note gives what you need to place, power,
+clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
+row of ``runs/runs.csv``.
+
+Outline
+-------
+
+Both outlines are frozen. In the routed top, partition ``u_port<n>`` stands at the place given
+below, with n from 0 to 5.
+
+=========  ===================  ==========  ================================================  ==============
+Level      Die (um)             Area (um2)  Placement                                         Run
+=========  ===================  ==========  ================================================  ==============
+dstt_top   1,233.792 x 196.560  242,514     in your chip                                      top_signoff_1
+dstt_port  188.352 x 159.840    30,106      x = 59.616 + 196.992 n, y = 5.400 um, unrotated   port_signoff_4
+=========  ===================  ==========  ================================================  ==============
+
+The channels between partitions are 8.64 um wide. Signals route on M2 to M6 inside a
+partition and on M2 to M7 at the top, where only M7 crosses the partitions, because each
+partition blocks M1 to M6. M8 and M9 carry the power grid over the whole die, so plan no
+chip-level signal over the block.
+
+Pins
+----
+
+The top's pins were read from its routed DEF and the partition's from its LEF, on the builds
+that ``top_signoff_1`` and ``port_signoff_4`` judged. Every signal pin is a 0.024 x 0.084 um
+shape on the die edge. The pitch varies by one track (0.048 um) within a group, because each
+pin is snapped to a track. Bits run in index order, from west to east or from south to north.
+
+.. list-table:: Top (``dstt_top``)
+   :header-rows: 1
+   :widths: 40 34 8 18
+
+   * - Pins, west to east or south to north
+     - Edge and span (um)
+     - Layer
+     - Pitch (um)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tkeep``,
+       ``s_axis_tdata``, ``t5g_time`` (139)
+     - north, over the west block, x = 3.084 to 57.420
+     - M5
+     - 0.384 to 0.432
+   * - ``mac<n>_tvalid``, ``mac<n>_tready``, ``mac<n>_tlast``, ``mac<n>_tkeep``,
+       ``mac<n>_tdata`` (75 a port)
+     - south, under ``u_port<n>``, x = 130.092 to 177.468 for ``mac0`` and 196.992 further
+       east for each next port
+     - M5
+     - 0.624 to 0.672
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (81)
+     - west, y = 11.964 to 154.332
+     - M4
+     - 1.776 to 1.824
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``presetn``, ``pclk``,
+       ``scan_out`` (18)
+     - west, level with the band, y = 166.044 to 193.644 (``clk`` at 180.684)
+     - M4
+     - 1.584 to 1.632
+   * - ``VDD``, ``VSS``
+     - straps over the whole die, 225 a rail
+     - M9
+     - 1.6 wide, 5.472 a rail
+
+.. list-table:: Partition (``dstt_port``)
+   :header-rows: 1
+   :widths: 40 34 8 18
+
+   * - Pins, west to east
+     - Edge and span (um)
+     - Layer
+     - Pitch (um)
+   * - ``ing_*`` (173)
+     - north, x = 18.204 to 90.972
+     - M5
+     - 0.384 to 0.432
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - north, x = 91.356 to 93.660
+     - M5
+     - 0.384
+   * - ``clk``
+     - north, x = 94.188, the centre
+     - M5
+     -
+   * - ``scan_out``
+     - north, x = 94.812 to 96.828
+     - M5
+     - 0.672
+   * - ``t5g_time``, ``cfg_*`` (137)
+     - north, x = 97.452 to 170.076
+     - M5
+     - 0.528 to 0.576
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tkeep``,
+       ``m_axis_tdata`` (75)
+     - south, x = 70.476 to 117.852
+     - M5
+     - 0.624 to 0.672
+   * - ``VDD``, ``VSS``
+     - horizontal straps across the width, 37 a rail
+     - M6
+     - 0.288 wide, 4.32 a rail
+
+Each MAC port's pins stand straight below the partition's egress pins, in the same order.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid is set in
+``flow/dstt_port/pdn.tcl`` and ``flow/dstt_top/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - rails of 0.018 um on every row (0.54 um)
+     - the same, in the top's own rows
+   * - M5
+     - straps of 0.12 um, 2.16 um a rail, with added straps half way between them over each
+       register file column and 3.24 um to either side, and 1.08 um a rail over every register
+       file
+     - straps of 0.12 um, 2.16 um a rail, over the top's own rows
+   * - M6
+     - straps of 0.288 um, 4.32 um a rail, the supply pins
+     - the same, over the top's own rows
+   * - M7
+     -
+     - straps of 0.544 um, 10.944 um a rail, over the whole die, with a VDD and a VSS strap
+       0.336 um either side of every partition's centre line, joined to its M6 pins
+   * - M8
+     -
+     - straps of 2.0 um, 6.08 um a rail
+   * - M9
+     -
+     - straps of 1.6 um, 5.472 um a rail, the supply pins
+
+The M7 and M9 pitches are 1/18 and 1/36 of the partition pitch of 196.992 um, so every
+partition sees the same grid. The top expects 16 um bumps 49.248 um apart on each rail (a
+quarter of the partition pitch, against a limit of 50 um), in four rows at y = 23.28, 73.28,
+123.28 and 173.28 um. A VDD column stands 12.312 um west and a VSS column 12.312 um east of
+every partition's centre line, which gives 96 VDD bumps (x = 42.984 to 1,175.688 um) and 100
+VSS bumps (x = 18.360 to 1,200.312 um). Sign-off fed the grid at five points along each of the
+three M9 straps of the rail under every bump, 1,440 points on VDD and 1,500 on VSS
+(``top_ir_1``). ``scripts/bump_sources.py`` writes these points into the ``[power]`` table of
+``signoff/dstt_top.toml`` from the top's DEF. The drops below hold for these bumps only, so
+if your bumps stand elsewhere, the top's ir check must be run again on your feed points.
+
+The static IR drop limit of 3% per rail is shared as 0.5% inside a partition and 2.5% at the
+top, because the drops of the two levels add.
+
+=============  =====  ========  ========  =====================================================
+Level          Limit  VDD       VSS       Run
+=============  =====  ========  ========  =====================================================
+dstt_port      0.5%   0.334%    0.332%    ``port_signoff_3``, repeated in ``port_signoff_4``
+dstt_top       2.5%   1.561%    1.587%    ``top_signoff_1``
+both levels    3%     1.895%    1.919%    ``make check-ir-sum`` on those reports (``top_signoff_1``)
+=============  =====  ========  ========  =====================================================
+
+The block draws 670 mW at TT, 108.4 mW in each partition (``top_signoff_1``), about 0.96 A on
+each rail at 0.7 V (``top_ir_1``). These figures and the drops are estimates, because they rest on
+the SRAMs' typical-only views and on fixed memory powers of 3.0 mW (256x128), 1.8 mW (256x64)
+and 1.2 mW (64x64 two-port).
+
+Clocking
+--------
+
+=========  =================  ================  ===========================================
+Clock      func               shift             Notes
+=========  =================  ================  ===========================================
+clk        909 ps (1.1 GHz)   10 ns (100 MHz)   enters at the west edge
+pclk       4.0 ns (250 MHz)   10 ns (100 MHz)   asynchronous to clk, APB only
+=========  =================  ================  ===========================================
+
+The uncertainty is 27 ps for setup and 8 ps for hold. ``clk`` runs on a trunk along the band
+to the centre of the row and fans out both ways to the six partition clock pins and the band's
+registers. ``pclk`` has a small tree in the west block. Sign-off of the routed top reads
+802 ps of ``clk`` latency, 78 ps of skew and 48.2 ps of slew at TT (``top_signoff_1``).
+
+Inside each partition the clock runs from its ``clk`` pin to the registers and memories with
+this insertion delay (rising edge, 5% derates included, the latest at a register file's clock
+pin). ``make final-port`` prints these figures at its end (``views: clock tree at corner`` in
+``build/pnr/port/logs/asap7/dstt_port/base/6_views_*.log``), and they come from the partition
+build that ``port_signoff_4`` judged. No run record holds them. The first route gave 208 to
+296, 154 to 218 and 123 to 175 ps (``port_route_1``).
+
+======  ================  =============  ==========
+Corner  Earliest (ps)     Latest (ps)    Skew (ps)
+======  ================  =============  ==========
+SS      202.0             291.9          89.9
+TT      148.8             214.3          65.4
+FF      118.4             170.4          52.0
+======  ================  =============  ==========
+
+The top is timed at the slow and fast corners from its clock tree on (``CORNERS`` in
+``flow/dstt_top/config.mk``). Its tree has LVT buffers from ``BUFx4`` to ``BUFx12f`` under a
+``BUFx16f`` root, with a 60 ps slew limit, a 25 ps skew bound and 55 ps at register clock pins
+(``tools/pnr.mk``). The tree builder reads each partition's internal delay from its timing
+view and hangs the partition's clock pin that much earlier than the top's registers.
+``flow/dstt_top/partition_clocks.tcl`` then adds to each pin's arrival the mean of the SS
+view's earliest and latest tree paths at the pin's slew, compares that with the top's mean
+register arrival at SS, and puts ``BUFx4_ASAP7_75t_L`` delay buffers (``PARTITION_CLOCK_STEP``,
+26 ps each) in front of any clock pin that leads by more than half a buffer. A partition that
+lags cannot be mended this way. ``make final-top`` prints the result in its clock tree step
+(``cts:`` lines in ``build/pnr/top/logs/asap7/dstt_top/base/4_1_cts.log``), on placement
+parasitics. These figures come from the top build that ``top_signoff_1`` judged and stand in
+no run record (the first route's are in ``top_route_1``). The partitions' registers end
+between 8.3 ps behind and 12.4 ps ahead of the top's mean.
+
+=========  ============  ==============  ==========
+Partition  Lead at SS    Delay buffers   Left
+=========  ============  ==============  ==========
+u_port0    16.2 ps       1               -6.5 ps
+u_port1    12.4 ps       0               12.4 ps
+u_port2    18.7 ps       1               -7.5 ps
+u_port3    23.2 ps       1               -1.3 ps
+u_port4    18.0 ps       1               -4.1 ps
+u_port5    15.1 ps       1               -8.3 ps
+=========  ============  ==============  ==========
+
+Timing budgets
+--------------
+
+The block's port budgets count from the mean clock arrival at its registers, with a
+``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port, and your side of each interface
+must meet the rest of the period (``constraints/dstt_top.sdc``).
+
+===============  ==========================================  =========================
+Interface        Block's budget                              Your side gets
+===============  ==========================================  =========================
+modem stream     410 ps input, 410 ps on s_axis_tready       the rest of 909 ps
+5G time bus      500 ps input                                the rest of 909 ps
+MAC ports        365 ps output, 365 ps on mac<n>_tready      the rest of 909 ps
+APB              1.8 ns input and output on pclk             the rest of 4 ns
+===============  ==========================================  =========================
+
+``scan_in[4:0]`` and ``scan_out[4:0]`` are timed on ``clk`` with 273 ps, and ``scan_in[5]``
+and ``scan_out[5]`` on ``pclk`` with 1.8 ns, in both modes. In ``shift`` both clocks run at
+10 ns, so your side gets the rest of 10 ns. Outside ``shift`` the scan outputs and the scan
+links into the partitions have no setup check, and their hold checks stay. ``rst_n`` and
+``presetn`` are bounded to one period of their own clock without clock latency and have no
+hold check, because each enters a two-flop synchronizer.
+
+Inside the block one partition constraint set (``constraints/dstt_port.sdc``) holds in all
+six placements, with the partition's budgets counted from its own mean clock arrival. Flat
+timing with extracted parasitics across both levels showed what each context needs
+(``flat_timing_1``), and the partition was rebudgeted once from it (``port_signoff_3``). The
+largest share that the top takes in any of the six contexts is given before and after, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 16 24
+
+   * - Partition pins
+     - First budget (max, min)
+     - Largest share, ``flat_timing_1``
+     - Rebudget (max, min)
+     - Largest share, ``flat_timing_2``
+   * - north inputs (``ing_*``, ``t5g_time``, ``cfg_*`` inputs, ``rst_n``)
+     - 273, 0
+     - 465 (``u_port1``)
+     - 500, 0
+     - 445.9 (``u_port1``)
+   * - north outputs (``cfg_rvalid``, ``cfg_rdata``)
+     - 273, 0
+     - 398 (``u_port2``)
+     - 500, 0
+     - 511.3 (``u_port1``)
+   * - ``m_axis_tready``
+     - 400, 0
+     - 480 late (``u_port3``), -14 early (``u_port5``)
+     - 490, -18
+     - 488.1 late (``u_port3``), -20.1 early (``u_port2``)
+   * - other ``m_axis_*`` outputs
+     - 400, 0
+     - 536 (``u_port0``)
+     - 560, 0
+     - 551.6 (``u_port2``)
+   * - scan pins, ``shift``
+     - 273, 0
+     - 1,988 (``u_port5`` ``scan_out``)
+     - 3,000, 0
+     - 2,206.8 (``u_port5`` ``scan_out``)
+   * - scan pins, ``func``
+     - 273, 0
+     - 643 (``scan_in``)
+     - 500, 0, no setup check
+     - hold only
+
+Before the rebudget, flat timing missed setup by up to 4.8 ps at SS on the MAC ready inputs,
+which then reached the enables of the skid buffer's clock gates. That input now ends on
+register data pins, and flat timing meets setup by 26.8 ps at SS and hold by 10.9 ps at FF in every
+context (``flat_timing_2``). Two shares there lie outside the new budgets, and both paths
+still meet in flat timing (see Caveats).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside.
+
+=========  ==================  =====================================================
+Reset      Minimum low time    Note
+=========  ==================  =====================================================
+rst_n      32 clk cycles       ``s_axis_tready`` falls within 3 cycles and rises within 16 after ``rst_n`` rises
+presetn    8 pclk cycles       the core keeps every register and frame
+=========  ==================  =====================================================
+
+Both clocks must run during either reset. The interface description (Kariba-DSTT interface,
+Resets) gives what each reset does alone.
+
+What the neighbours must do
+---------------------------
+
+=============  ==============================================================================
+Block          Rules
+=============  ==============================================================================
+modem          Reset the stream output with the core reset ``rst_n``. Send every frame without FCS and with the 8-byte ingress time trailer appended. Keep tkeep contiguous and partial only on the last word. Expect s_axis_tready high in every cycle once the block is out of reset, and low during reset. Send t5g_time as Q48.16 ns with a new value every clk cycle.
+MAC            Reset every stream input with the core reset ``rst_n``, and throw away a frame that was partly taken when it asserts. Take frames without FCS and add it. Keep a PAUSE below 6.7 ms if frames must not be dropped as stale. Give the timestamp point's latency behind the port to software for EGRESS_LATENCY.
+APB master     Share ``presetn``, because a write cut by it may or may not take effect.
+software       Program TIME_STEP to the true clk period in Q16.16 ns if it is not 1.1 GHz. Clear a stream entry's valid bit before changing it. Keep hold bounds at 10 ms or less.
+=============  ==============================================================================
+
+The block discards every frame in flight when ``rst_n`` asserts and takes the first word it
+accepts after the reset as the start of a frame, so the modem must start afresh with a new
+frame.
+
+Scan
+----
+
+The block has six scan chains of mux-D scan flops. Shift at 100 MHz with ``scan_en`` = 1 and
+``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` = 1 opens every clock gate through its
+test enable, so keep it at 0 in functional operation. Neither control is timed in the modes
+``func`` or ``shift``, which hold them by case analysis, and the layout bounds each to 10 ns
+from its pin. Switch them only between shift cycles, and give them a full 10 ns period to
+settle.
+
+=======  =====  ==========================================================  ================  =============
+Chain    Clock  Contents, from scan_in to scan_out                          Flops             Polarity
+=======  =====  ==========================================================  ================  =============
+0        clk    chain 0 of ``u_port0`` to ``u_port5``, west to east         16,116 (2,686 a   not inverting
+                                                                            partition)
+1 to 3   clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,122 (2,687 a   not inverting
+                                                                            partition)
+4        clk    the top's ``clk`` flops, out east and back                  11,398            not inverting
+5        pclk   the top's ``pclk`` flops, out east and back                 86                not inverting
+=======  =====  ==========================================================  ================  =============
+
+``make scan-shift-top`` traced these chains in the stitched netlists of the build that
+``top_signoff_1`` judged, shifted a pattern through all six with 0 of 256 bits wrong at each
+output, and found no scan input reaching a register with ``scan_en`` at 0. That run has no
+record of its own. The routed run in the project checks record (Project checks, first run,
+Results) gave the same lengths. A shift of the longest chain takes 16,122 cycles, 161 us at
+100 MHz. The ASAP7 scan flop has only an inverted output, and the flops and the inverters
+that the flow adds on each chain come to an even count, so no chain inverts. A rebuild can
+change the polarity, so read it from ``make scan-shift-top`` on the netlist you receive.
+
+Caveats
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Status
+     - Run
+   * - Memory timing
+     - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so
+       every slack through a memory is an estimate.
+     - ``port_signoff_4``, ``top_signoff_1``, ``flat_timing_2``
+   * - Power and IR drop
+     - The memory powers are fixed estimates, so the power and both drops are estimates.
+     - ``top_signoff_1``
+   * - Flat timing at TT
+     - Not run. Flat timing covers SS and FF in both modes.
+     - ``flat_timing_2``
+   * - DRC
+     - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
+       2,480. The other windows were not checked.
+     - ``port_signoff_3``, ``top_signoff_1``
+   * - Partition budgets
+     - The register read data out of ``u_port1`` takes 511.3 ps of the top against 500 ps,
+       and ``m_axis_tready`` reaches ``u_port2`` at -20.1 ps against -18 ps. Flat timing meets
+       on both (+100.3 ps setup out of ``u_port1``, +15.2 ps hold into ``u_port2`` at FF).
+       Both stand in ``signoff/pending``.
+     - ``flat_timing_2``
+   * - Scan paths in equivalence
+     - The top was proved equal to its RTL with ``scan_en`` and ``test_mode`` at 0, and its
+       scan outputs were not compared.
+     - ``top_signoff_1``
 
 Hand-off views
 --------------
@@ -19,99 +410,13 @@ LEF                     top and partition abstracts, pins on their edges
 Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    extracted parasitics of both levels at each corner
-SDC                     top constraints by mode (func, shift) and the partition constraint set with its budgets
-flat timing             setup and hold across both levels at SS and FF, and the rebudget record
+SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
+flat timing             setup and hold across both levels at SS and FF (``flat_timing_2``), and the rebudget record (``flat_timing_1``)
+manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 
-``make`` builds every view from a clean checkout. The partition's Liberty views are written
-one corner at a time from its constraints without their driving cell lines, because the
-driving cell would otherwise be counted into every arc of the view. The outline is frozen at
-1,233.792 x 196.560 um (242,514 um2), with each partition 188.352 x 159.840 um. Figures that rest on the
-SRAMs' typical-only timing views are estimates.
-
-Pins and edges
---------------
-
-==========================================  ====================================================
-Pins                                        Edge
-==========================================  ====================================================
-s_axis_*, s_axis_tready, t5g_time           north, over the west block
-mac0_* to mac5_*                            south, mac<n> under partition n, west to east in MAC order
-apb_*, clk, pclk, rst_n, presetn            west
-scan_en, test_mode, scan_in, scan_out       west
-==========================================  ====================================================
-
-The top routes on M1 to M7, and M8 and M9 carry power only.
-
-Clocks and timing budgets
--------------------------
-
-=========  =================  ================  ===========================================
-Clock      func               shift             Notes
-=========  =================  ================  ===========================================
-clk        909 ps (1.1 GHz)   10 ns (100 MHz)   enters at the west edge
-pclk       4.0 ns (250 MHz)   10 ns (100 MHz)   asynchronous to clk, APB only
-=========  =================  ================  ===========================================
-
-The uncertainty is 27 ps for setup and 8 ps for hold. The block's port budgets count from the
-mean clock arrival at its registers, and your side of each interface must meet the rest of the
-period.
-
-===============  ==========================================  =========================
-Interface        Block's budget                              Your side gets
-===============  ==========================================  =========================
-modem stream     410 ps input, 410 ps on s_axis_tready        the rest of 909 ps
-5G time bus      500 ps input                                the rest of 909 ps
-MAC ports        365 ps output, 365 ps on mac<n>_tready       the rest of 909 ps
-APB              1.8 ns input and output on pclk             the rest of 4 ns
-===============  ==========================================  =========================
-
-The scan pins keep a functional budget in every mode: 273 ps on ``clk`` for ``scan_in[4:0]``
-and ``scan_out[4:0]``, and 1.8 ns on ``pclk`` for ``scan_in[5]`` and ``scan_out[5]``. The
-asynchronous resets are timed to one period of their own clock.
-
-The budgets assume a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port. Inside the
-block the partition constraint set gives the top 500 ps on the partition's north pins, 490 ps
-(and -18 ps early) on ``m_axis_tready`` and 560 ps on the other south pins. These come from
-the one rebudget of the first budget (273 and 400 ps) after flat timing with extracted
-parasitics across both levels, and both are recorded with the flat timing results.
-
-Resets
-------
-
-``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside. Hold ``rst_n``
-low for at least 32 ``clk`` cycles and ``presetn`` for at least 8 ``pclk`` cycles, with both
-clocks running.
-
-The modem's stream output and the stream input of every MAC must be reset by the same core reset
-``rst_n``. The block discards every frame in flight when the core reset asserts, so a frame that
-a MAC has partly taken must be thrown away by the MAC, and the modem must start afresh with a new
-frame. The APB master must share ``presetn``, because a write cut by it may or may not take
-effect.
-
-What the neighbours must do
----------------------------
-
-=============  ==============================================================================
-Block          Rules
-=============  ==============================================================================
-modem          Send every frame without FCS and with the 8-byte ingress time trailer appended. Keep tkeep contiguous and partial only on the last word. Expect s_axis_tready high in every cycle once the block is out of reset, and low during reset. Send t5g_time as Q48.16 ns with a new value every clk cycle.
-MAC            Take frames without FCS and add it. Keep a PAUSE below 6.7 ms if frames must not be dropped as stale. Give the timestamp point's latency behind the port to software for EGRESS_LATENCY.
-software       Program TIME_STEP to the true clk period in Q16.16 ns if it is not 1.1 GHz. Clear a stream entry's valid bit before changing it. Keep hold bounds at 10 ms or less.
-=============  ==============================================================================
-
-Power
------
-
-The block's static IR drop is shared as 0.5% inside a partition and 2.5% at the top, 3% per rail
-in all. It expects bumps no more than 50 um apart on each rail over the whole die, on its M9 supply
-pins, whose straps are 1.6 um wide with each rail's 50 um apart. The SRAM powers used for IR analysis (3.0, 1.8 and 1.2 mW for the three
-macro types) are estimates.
-
-Scan
-----
-
-The block has six scan chains. Chains 0 to 3 run through chain c of every partition from west to
-east, chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk`` flops. Every chain inverts,
-because the ASAP7 scan flop has only an inverted output. Shift at 100 MHz with ``scan_en`` = 1 and
-``test_mode`` = 1, and keep ``test_mode`` static in functional operation.
+``make handoff`` builds these views into ``build/handoff/``, and ``build/handoff/MANIFEST``
+lists them. The partition's Liberty views are written one corner at a time from its
+constraints without their driving cell lines, because the driving cell would otherwise be
+counted into every arc of the view. The sign-off runs behind the views are
+``port_signoff_4`` for the partition and ``top_signoff_1`` for the top.
