@@ -462,6 +462,7 @@ module dstt_tb;
 
   // Per-run statistics
   int latency_checked [PORTS];
+  int follow_checked [PORTS];
   int ptp_checked = 0;
   int frames_checked = 0;
   int stale_seen [PORTS];
@@ -621,6 +622,8 @@ module dstt_tb;
   logic [72:0] mac_held [PORTS];
   bit mac_held_valid [PORTS];
   longint last_busy [PORTS];
+  longint follow_cycle [PORTS];
+  int follow_id [PORTS];
   longint last_not_ready [PORTS];
   int ready_mode [PORTS];
   int ready_percent [PORTS];
@@ -1025,6 +1028,7 @@ module dstt_tb;
       mac_count[port] = 0;
       last_busy[port] = now_cycle;
       last_not_ready[port] = now_cycle;
+      follow_cycle[port] = -1;
       return;
     end
     if (core_high < 2) begin
@@ -1038,6 +1042,16 @@ module dstt_tb;
     end
     if (ready !== 1'b1) begin
       last_not_ready[port] = now_cycle;
+    end
+
+    // Check that a frame due before the last one ended follows it with no idle cycle
+    if (follow_cycle[port] == now_cycle) begin
+      follow_cycle[port] = -1;
+      follow_checked[port]++;
+      if (!valid) begin
+        fail($sformatf("port %0d idle in cycle %0d, after a frame ended, with frame %0d due", port,
+                       now_cycle, follow_id[port]));
+      end
     end
     if (!valid) begin
       if (mac_held_valid[port]) begin
@@ -1128,6 +1142,10 @@ module dstt_tb;
           end
           remove_pending(port, record);
           note_return(port, now_cycle, record.length);
+          follow_id[port] = due_behind(port, now_cycle);
+          if (follow_id[port] > 0) begin
+            follow_cycle[port] = now_cycle + 1;
+          end
         end
         mac_count[port] = 0;
         mac_in_frame[port] = 1'b0;
@@ -1205,6 +1223,30 @@ module dstt_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // Frame that was due long enough before a frame ended to follow it at once, else 0. Stale
+  // drops share the release with sent frames, so a port with a stale candidate is left out.
+  function automatic int due_behind(int port, longint now_cycle);
+    int id;
+    id = 0;
+    for (int i = 0; i < pending[port].items.size(); i++) begin
+      frame_record other;
+      longint due;
+      other = pending[port].items[i];
+      if (other.stale_possible && !other.appeared) begin
+        return 0;
+      end
+      due = other.due_late;
+      if (other.last_cycle + INSERT_MARGIN > due) begin
+        due = other.last_cycle + INSERT_MARGIN;
+      end
+      if (!other.appeared && other.generation == generation && other.due_late >= 0 &&
+          due + RELEASE_BOUND <= now_cycle) begin
+        id = other.id;
+      end
+    end
+    return id;
   endfunction
 
   // MAC ready patterns: 0 always, 1 random percent, 2 stalled, 3 random with long stalls
@@ -1755,12 +1797,16 @@ module dstt_tb;
     finished = 1'b1;
     begin
       int releases;
+      int follows;
       releases = 0;
+      follows = 0;
       for (int p = 0; p < PORTS; p++) begin
         releases += latency_checked[p];
+        follows += follow_checked[p];
       end
-      note($sformatf("%0d frames, %0d corrections and %0d release bounds checked, %0d errors",
-                     frames_checked, ptp_checked, releases, errors));
+      note($sformatf({"%0d frames, %0d corrections, %0d release bounds and %0d back-to-back ",
+                      "starts checked, %0d errors"}, frames_checked, ptp_checked, releases,
+                     follows, errors));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2032,6 +2078,15 @@ module dstt_tb;
       wait_cycles(820 + n * 3);
     end
     drain();
+
+    // Keep the class 2 heap of port 4 about 50 deep while frames leave as they fall due, so
+    // that inserts meet pops (a replace) and each new key, behind every queued one, sifts down
+    for (int n = 0; n < 160; n++) begin
+      void'(queue_stream(16, $urandom_range(68, 60), 500, $urandom_range(2, 0)));
+    end
+    wait_modem_idle();
+    note("class 2 inserts met pops on port 4");
+    drain();
     check_counters();
   endtask
 
@@ -2040,8 +2095,8 @@ module dstt_tb;
     int holds [3] = '{20000, 20000, 20000};
     int plan [2][PORTS][HEAPS] = '{'{'{0, 240, 0}, '{0, 0, 240}, '{0, 0, 120},
                                      '{240, 0, 0}, '{0, 150, 0}, '{0, 240, 0}},
-                                   '{'{100, 0, 150}, '{30, 30, 0}, '{30, 30, 0},
-                                     '{0, 30, 30}, '{0, 100, 0}, '{100, 0, 150}}};
+                                   '{'{100, 0, 156}, '{30, 30, 0}, '{30, 30, 0},
+                                     '{0, 30, 30}, '{0, 100, 0}, '{100, 0, 156}}};
     setup(holds, 1, 1'b0);
     counters_full = 1'b0;
 
@@ -2118,6 +2173,15 @@ module dstt_tb;
         apb_read(port_address(p, PORT_HEAP_COUNT), count);
         note($sformatf("port %0d heaps hold %0d, %0d and %0d", p, count[7:0], count[15:8],
                        count[23:16]));
+      end
+
+      // Check that the second fill of ports 0 and 5 takes every cell, now linked in the order
+      // in which the first drain returned them
+      if (phase == 1) begin
+        for (int p = 0; p < PORTS; p += PORTS - 1) begin
+          expect_read(port_address(p, PORT_FREE_CELLS), 32'd0,
+                      $sformatf("port %0d FREE_CELLS with every cell taken", p));
+        end
       end
 
       // Drain every port and check the order
@@ -2641,12 +2705,15 @@ module dstt_tb;
     note("error frames sent");
     drain();
 
-    // Fill the buffer of port 4 behind a stalled MAC
+    // Fill the buffer of port 4 behind a stalled MAC to one free cell, offer a frame whose
+    // last word needs a second cell, and then take the last cell
     set_ready(4, 2);
     for (int n = 0; n < 10; n++) begin
       void'(queue_stream(10, 1522, 5000000, 2));
     end
-    void'(queue_stream(10, 1024, 5000000, 2));
+    void'(queue_stream(10, 960, 5000000, 2));
+    void'(queue_stream(10, 72, 5000000, 2));
+    void'(queue_stream(10, 64, 5000000, 2 * RECENT_WINDOW));
     wait_modem_idle();
     wait_cycles(INSERT_MARGIN);
     expect_read(port_address(4, PORT_FREE_CELLS), 32'd0, "port 4 FREE_CELLS with a full buffer");
@@ -2939,6 +3006,9 @@ module dstt_tb;
       stall_left[p] = 0;
       window_bytes[p] = 0;
       latency_checked[p] = 0;
+      follow_checked[p] = 0;
+      follow_cycle[p] = -1;
+      follow_id[p] = 0;
       stale_seen[p] = 0;
     end
     for (int d = 0; d < DOMAINS; d++) begin
