@@ -273,3 +273,49 @@ report-route-top:
 	  REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/dstt_top/base/5_1_grt_timing.log \
 	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing_tt.log
+
+# Hand-off views of the routed top and hand-off constraints of both levels
+HANDOFF_WORK ?= $(CURDIR)/build/handoff_work
+HANDOFF_THREADS ?= 4
+HANDOFF_ORIGIN ?= written from the routed database
+TOP_VIEWS = $(HANDOFF_WORK)/views_top
+HANDOFF_SDC_DIR = $(HANDOFF_WORK)/sdc
+HANDOFF_RUN = NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_WORK)/logs
+TOP_PARTITION_LIBS = $(foreach corner,SS TT FF,$(TOP_PARTITION)/dstt_port_$(corner).lib)
+
+# Write the top's abstract and one timing view a corner, each corner in a
+# session of its own with the partition's view of that corner, from the
+# constraints without driving cells
+top_view_corner = $(if $(filter ss,$(1)),WC,$(if $(filter tt,$(1)),TC,BC))
+top_view_partition = $(TOP_PARTITION)/dstt_port_$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)).lib
+$(TOP_VIEWS)/dstt_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) flow/common/write_views.tcl $(TOP_PARTITION_LIBS)
+	@echo "views: dstt_top at $*, log in $(HANDOFF_WORK)/logs/views_top_$*.log"
+	@rm -f $@ $(if $(filter ss,$*),$(TOP_VIEWS)/dstt_top.lef)
+	@TIMING_VIEW=1 $(TOP_FLOW) $(HANDOFF_RUN) CORNERS= CORNER=$(call top_view_corner,$*) \
+	  ADDITIONAL_LIBS=$(call top_view_partition,$*) RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_top_$* VIEW_SOURCE=6_final VIEW_EXTRACTED=1 VIEW_SDC=$(abspath $(TOP_SDC)) \
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$* run > /dev/null
+	@grep -h "^views:" $(HANDOFF_WORK)/logs/views_top_$*.log
+	@test -s $@
+
+$(TOP_VIEWS)/dstt_top.lef: $(TOP_VIEWS)/dstt_top_ss.lib
+	@test -f $@
+
+# Write each level's constraints in a mode as applied to its routed database,
+# with the slow and fast corners loaded, so that the budgets' reference pin
+# lies near the mean arrival at both
+$(HANDOFF_SDC_DIR)/dstt_port_%.sdc: $(PORT_RESULTS)/6_final.odb $(PORT_SDC) flow/common/write_handoff_sdc.tcl
+	@echo "constraints: dstt_port in mode $*, log in $(HANDOFF_WORK)/logs/sdc_port_$*.log"
+	@rm -f $@
+	@$(PORT_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=sdc_port_$* HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(PORT_SDC)) \
+	  HANDOFF_SDC_OUT=$@ HANDOFF_ORIGIN="$(HANDOFF_ORIGIN)" run > /dev/null
+	@test -s $@
+
+$(HANDOFF_SDC_DIR)/dstt_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) flow/common/write_handoff_sdc.tcl $(TOP_PARTITION_LIBS)
+	@echo "constraints: dstt_top in mode $*, log in $(HANDOFF_WORK)/logs/sdc_top_$*.log"
+	@rm -f $@
+	@$(TOP_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(PNR_ROOT)/flow/common/write_handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=sdc_top_$* HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(TOP_SDC)) \
+	  HANDOFF_SDC_OUT=$@ HANDOFF_ORIGIN="$(HANDOFF_ORIGIN)" run > /dev/null
+	@test -s $@
