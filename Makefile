@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff
+.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff handoff
 
 all: synth
 
@@ -72,3 +72,4 @@ include tools/sim.mk
 include tools/pnr.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
