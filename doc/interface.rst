@@ -31,7 +31,7 @@ presetn             in     1      async   APB reset, active low
 scan_en             in     1              scan shift enable
 test_mode           in     1      static  clock gates open, scan test
 scan_in             in     6              scan chains 0 to 5
-scan_out            out    6              scan chains 0 to 5, inverting
+scan_out            out    6              scan chains 0 to 5, polarity as built (integration notes)
 s_axis_tdata        in     64     clk     modem stream data
 s_axis_tkeep        in     8      clk     byte enables
 s_axis_tlast        in     1      clk     last word of a modem frame

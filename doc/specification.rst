@@ -526,14 +526,14 @@ Layer      Top grid
 =========  ================================================================================
 M1, M2     rails in the top's own rows
 M5, M6     straps over the top's own rows
-M7         straps 0.544 um wide at a 10.8 um pitch over the whole die, joined to every partition's M6 pins
-M8, M9     straps 1.6 um wide, each rail's 50 um apart and VDD 25 um from VSS, fed from the bumps
-M9         the supply pins
+M7         straps 0.544 um wide at a 10.944 um pitch (1/18 of the partition pitch) over the whole die, a VDD and a VSS strap straddling each partition's centre line, joined to every partition's M6 pins
+M8         straps 2 um wide at a 6.08 um pitch
+M9         straps 1.6 um wide at a 5.472 um pitch (1/36 of the partition pitch), the supply pins, fed from the bumps
 =========  ================================================================================
 
-The bumps stand no more than 50 um apart on each rail, which is about 25 columns by 4 rows a
-rail on the placed die. Sign-off gets each bump as points along the M9 straps of its rail,
-50 um apart, because a single point a bump overstates the drop by about half. IR analysis
+The bumps stand 49.248 um apart on each rail, in 4 rows over the die, and the M9 straps of each
+rail lie under its bump columns. Sign-off gets each bump as points along the M9 straps under
+its 16 um pad, because a single point a bump overstates the drop by about half. IR analysis
 counts the SRAMs at 3.0 mW (256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port), which are
 estimates.
 
@@ -545,7 +545,8 @@ Scan and clock gating
 Full scan uses mux-D scan flops. After the floorplan a script swaps every flop for its scan
 version (``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``) with its scan enable on ``scan_en``,
 and after the first global placement it stitches the chains by location. ASAP7's scan flop has
-only an inverted output, so every chain inverts. No chain mixes clock domains, and none ends on
+only an inverted output, and with the inverters that the flow adds a chain's polarity follows
+from the build; the integration notes give it for the handed-over netlist. No chain mixes clock domains, and none ends on
 a synchronizer's first stage, which the stitch script finds by its instance name.
 
 =======  =============================================  ====================================
