@@ -7,6 +7,7 @@ HANDOFF_FLAT := $(HANDOFF)/flat
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_UNSIGNED ?= 0
+HANDOFF_REBUILD ?= 0
 HANDOFF_REPORTS := build/signoff/dstt_port/report.json build/signoff/dstt_top/report.json
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)
 HANDOFF_DIRTY = $(shell git status --porcelain --untracked-files=no | head -n 1)
@@ -16,8 +17,11 @@ handoff_lower = $(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff))
 .PHONY: handoff-layouts handoff-files
 
 # Build the hand-off in two passes, so that the copies see the layouts as built
+# The manifest goes before the first copy, so that a run that stops there
+# leaves no manifest over files it does not describe.
 handoff:
 	@$(MAKE) --no-print-directory handoff-layouts
+	@rm -f $(HANDOFF)/MANIFEST.txt
 	@$(MAKE) --no-print-directory handoff-files
 	@find $(HANDOFF) -type f ! -name MANIFEST.txt | LC_ALL=C sort | comm -23 - $(HANDOFF_WORK)/files.txt | xargs -r rm -v
 	HANDOFF_UNSIGNED=$(HANDOFF_UNSIGNED) python3 scripts/handoff_manifest.py --root $(CURDIR) --out $(HANDOFF) \
@@ -39,24 +43,30 @@ flat_current = test -f $(FLAT)/summary.txt && for run in $(FLAT_RUNS); do \
   for input in $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef; do \
     test $(FLAT)/$$run/summary.tsv -nt $$input || exit 1; done; done
 
-# Build a level, or run flat timing, only where it is not current
+# Build a level, or run flat timing, only where none stands
 # A checkout dates every script anew, after which the flow takes each stage for
-# out of date and would route both levels again. The flow is therefore called
-# only for a level that has no finished route or was built from other inputs.
+# out of date and would route both levels again. A level that is routed but not
+# current stops the hand-off instead, unless HANDOFF_REBUILD=1 lets the flow
+# build it again; so do flat timing results older than either level.
 # The flat timing summary fails on shares outside the partition's budgets,
 # which sign-off lists as pending, so its verdict is carried into the manifest.
+handoff_build = if ( $(1) ); then echo "handoff: $(2) is current, not built again"; \
+  elif [ -e $(3) ] && [ "$(HANDOFF_REBUILD)" != 1 ]; then \
+    echo "handoff: $(2) is not current (unfinished, or its netlist, constraints or partition views have changed since); make $(4) first, or set HANDOFF_REBUILD=1"; \
+    exit 1; \
+  else $(5); fi
 handoff-layouts:
 	@mkdir -p $(HANDOFF_WORK)
-	@if ( $(port_current) ); then echo "handoff: dstt_port routed database is current, not rebuilt"; \
-	else test -f $(PORT_NETLIST) || $(MAKE) --no-print-directory synth-port && \
-	  $(MAKE) --no-print-directory final-port PNR_THREADS=$(HANDOFF_THREADS); fi
+	@$(call handoff_build,$(port_current),the routed dstt_port,$(PORT_RESULTS)/6_final.odb,final-port,\
+	  { test -f $(PORT_NETLIST) || $(MAKE) --no-print-directory synth-port; } && \
+	  $(MAKE) --no-print-directory final-port PNR_THREADS=$(HANDOFF_THREADS))
 	@( $(port_current) ) || { echo "handoff: dstt_port is still not current"; exit 1; }
-	@if ( $(top_current) ); then echo "handoff: dstt_top routed database is current, not rebuilt"; \
-	else test -f $(TOP_NETLIST) || $(MAKE) --no-print-directory synth-top && \
-	  $(MAKE) --no-print-directory -o final-port final-top PNR_THREADS=$(HANDOFF_THREADS); fi
+	@$(call handoff_build,$(top_current),the routed dstt_top,$(TOP_RESULTS)/6_final.odb,final-top,\
+	  { test -f $(TOP_NETLIST) || $(MAKE) --no-print-directory synth-top; } && \
+	  $(MAKE) --no-print-directory -o final-port final-top PNR_THREADS=$(HANDOFF_THREADS))
 	@( $(top_current) ) || { echo "handoff: dstt_top is still not current"; exit 1; }
-	@if ( $(flat_current) ); then echo "handoff: flat timing is newer than both routed levels, not run again"; \
-	else $(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=2 || true; fi
+	@$(call handoff_build,$(flat_current),flat timing,$(FLAT)/summary.txt,flat-timing,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=2 || true)
 	@( $(flat_current) ) || { echo "handoff: flat timing did not finish"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/flat_verdict
 	@cd $(FLAT) && cp --parents $(FLAT_RUNS:%=%/summary.tsv) $(HANDOFF_WORK)/flat_verdict
