@@ -14,7 +14,7 @@ HANDOFF_DIRTY = $(shell git status --porcelain --untracked-files=no | head -n 1)
 HANDOFF_ORIGIN = written by make handoff from the routed database at commit $(HANDOFF_COMMIT) $(if $(HANDOFF_DIRTY),(tree with uncommitted changes),(clean tree))
 handoff_lower = $(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff))
 
-.PHONY: handoff-layouts handoff-files
+.PHONY: handoff-layouts handoff-files check-handoff check-handoff-broken
 
 # Build the hand-off in two passes, so that the copies see the layouts as built
 # The manifest goes before the first copy, so that a run that stops there
@@ -107,3 +107,56 @@ $(foreach record,$(wildcard runs/flat_timing_*.rst),$(eval $(call handoff_copy,$
 
 handoff-files: $(HANDOFF_FILES)
 	@printf '%s\n' $(HANDOFF_FILES) | LC_ALL=C sort > $(HANDOFF_WORK)/files.txt
+
+# Time each level's hand-off alone in OpenSTA: kit cells with the clock gate
+# arc of flat timing, memories, the partition's views at the top
+# HANDOFF_CHECK_SPEF=signoff times the same constraints on sign-off's own
+# extraction, which tells a gap of the constraints from one of the wires.
+HANDOFF_CHECK_SPEF ?= handoff
+HANDOFF_CHECK := $(HANDOFF_WORK)/check$(if $(filter signoff,$(HANDOFF_CHECK_SPEF)),_signoff_spef)
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_RUNS := $(foreach level,port top,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_TOLERANCE ?= 15
+HANDOFF_TOLERANCE_PCT ?= 1
+.PHONY: $(HANDOFF_CHECK_RUNS:%=check-handoff-%)
+handoff_check_spef = $(strip $(if $(filter signoff,$(HANDOFF_CHECK_SPEF)),build/signoff/dstt_$(1)/parasitics/$(2).spef,\
+  $(HANDOFF)/dstt_$(1)/dstt_$(1).spef))
+handoff_check_libs = $(call flat_libs,$(2)) $(if $(filter top,$(1)),$(HANDOFF_PORT)/dstt_port_$(2).lib)
+handoff_check = CHECK_LEVEL=dstt_$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(call handoff_check_libs,$(1),$(3))" \
+  CHECK_NETLIST=$(HANDOFF)/dstt_$(1)/dstt_$(1).v CHECK_SPEF=$(call handoff_check_spef,$(1),$(3)) \
+  CHECK_SDC=$(or $(5),$(HANDOFF)/dstt_$(1)/dstt_$(1)_$(2).sdc) CHECK_REPORT=build/signoff/dstt_$(1)/report.json \
+  CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT) CHECK_OUT=$(4) sta -no_splash -threads 2 -exit scripts/check_handoff.tcl
+HANDOFF_CHECK_LIBERTY := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach vt,L R SL,\
+  $(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+check-handoff:
+	@test -f $(HANDOFF)/MANIFEST.txt || { echo "check-handoff: FAIL no finished hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK)
+	@$(MAKE) --no-print-directory -j 2 -k $(HANDOFF_CHECK_RUNS:%=check-handoff-%) check-handoff-broken; \
+	status=$$?; \
+	printf 'level\tmode\tcorner\tcheck\thandoff_ps\tsignoff_ps\tgap_ps\tendpoint\n' > $(HANDOFF_CHECK)/summary.tsv; \
+	cat $(HANDOFF_CHECK_RUNS:%=$(HANDOFF_CHECK)/%/summary.tsv) >> $(HANDOFF_CHECK)/summary.tsv 2> /dev/null; \
+	awk -F '\t' '{ printf "%-10s %-6s %-6s %-14s %10s %10s %8s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' \
+	  $(HANDOFF_CHECK)/summary.tsv | cut -c1-150; \
+	if [ $$status -eq 0 ]; then echo "check-handoff: PASS every level, mode and corner"; \
+	else echo "check-handoff: FAIL, see $(HANDOFF_CHECK)"; exit 1; fi
+
+$(HANDOFF_CHECK_RUNS:%=check-handoff-%): check-handoff-%: $(HANDOFF_CHECK_LIBERTY)
+	@mkdir -p $(HANDOFF_CHECK)/$*
+	@$(call handoff_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(HANDOFF_CHECK)/$*) \
+	  > $(HANDOFF_CHECK)/$*/run.log 2>&1; status=$$?; grep "^check-handoff: \(PASS\|FAIL\)" $(HANDOFF_CHECK)/$*/run.log; exit $$status
+
+# Run the check once on the partition's constraints without output delays,
+# where it must fail on the unconstrained outputs
+check-handoff-broken: $(HANDOFF_CHECK_LIBERTY)
+	@mkdir -p $(HANDOFF_CHECK)/broken
+	@grep -v "^set_output_delay" $(HANDOFF_PORT)/dstt_port_func.sdc > $(HANDOFF_CHECK)/broken/broken.sdc
+	@if $(call handoff_check,port,func,SS,$(HANDOFF_CHECK)/broken,$(HANDOFF_CHECK)/broken/broken.sdc) \
+	  > $(HANDOFF_CHECK)/broken/run.log 2>&1; then \
+	  echo "check-handoff: FAIL the check passed constraints without output delays"; exit 1; \
+	elif grep -q "unconstrained endpoints, see" $(HANDOFF_CHECK)/broken/run.log; then \
+	  echo "check-handoff: the check fails as it must on constraints without output delays:"; \
+	  grep "^check-handoff: FAIL" $(HANDOFF_CHECK)/broken/run.log | sed 's/^/  /'; \
+	else echo "check-handoff: FAIL the check failed on the broken constraints for another reason"; \
+	  tail -n 5 $(HANDOFF_CHECK)/broken/run.log; exit 1; fi
