@@ -7,14 +7,25 @@ cd "$(dirname "$0")/.."
 jobs=${CI_JOBS:-8}
 source scripts/steps.sh
 
-# Start the mutant check of the top, which draws over both levels' RTL, beside the rest
-mutant_log=build/ci_mutants.log
+# Start the mutant checks of both levels beside the rest. The top's draws over both levels'
+# RTL and runs longest, so it keeps 6 threads and the partition's takes 4.
+declare -A mutant_pid mutant_start
+
+start_mutants() {
+  local level=$1 threads=$2
+  local log=build/ci_mutants_$level.log
+  rm -f "build/ci_mutants_$level.status"
+  echo "== step: sign-off mutants: $level (in the background, log $log)"
+  mutant_start[$level]=$SECONDS
+  (signoff run "signoff/$level.toml" --only mutants -j "$threads" --out "build/signoff/ci_mutants_$level" \
+     > "$log" 2>&1
+   echo $? > "build/ci_mutants_$level.status") &
+  mutant_pid[$level]=$!
+}
+
 mkdir -p build
-echo "== step: sign-off mutants: dstt_top (in the background, log $mutant_log)"
-mutant_start=$SECONDS
-(signoff run signoff/dstt_top.toml --only mutants -j 6 --out build/signoff/ci_mutants > "$mutant_log" 2>&1
- echo $? > build/ci_mutants.status) &
-mutant_pid=$!
+start_mutants dstt_top "${CI_TOP_MUTANT_THREADS:-6}"
+start_mutants dstt_port "${CI_PORT_MUTANT_THREADS:-4}"
 
 # Run the bench and the heap unit test in the simulator
 step "simulation: bench runs and heap unit test" make test
@@ -50,16 +61,18 @@ step "equivalence of the routed top" make prove-final-top
 # Run the project's own checks, the flow checks of both routed levels among them
 step "own checks" make checks
 
-# Collect the mutant check
-wait "$mutant_pid"
-cat "$mutant_log"
-if [ "$(cat build/ci_mutants.status 2> /dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "== pass: sign-off mutants: dstt_top ($((SECONDS - mutant_start)) s)"
-else
-  failed=$((failed + 1))
-  failures+=("sign-off mutants: dstt_top")
-  echo "== FAIL: sign-off mutants: dstt_top ($((SECONDS - mutant_start)) s)"
-fi
+# Collect the mutant checks
+for level in dstt_top dstt_port; do
+  wait "${mutant_pid[$level]}"
+  cat "build/ci_mutants_$level.log"
+  if [ "$(cat "build/ci_mutants_$level.status" 2> /dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "== pass: sign-off mutants: $level ($((SECONDS - mutant_start[$level])) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("sign-off mutants: $level")
+    echo "== FAIL: sign-off mutants: $level ($((SECONDS - mutant_start[$level])) s)"
+  fi
+done
 
 finish_steps
