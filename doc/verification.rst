@@ -17,22 +17,25 @@ under 40 seconds (26 to 31 s in Verilator as sign-off builds the bench). ``make 
 runs all twelve. In every run the bench checks each frame's bytes and port, that no frame is
 lost, duplicated or merged, each release against the due rule and the 6-cycle release bound
 measured from the time at the top's pins, every counter against the model, and that no cell
-leaks (FREE_CELLS back at 256 when the port is idle and its heaps are empty). A run stops at
-its 30th error.
+leaks (FREE_CELLS back at 256 when the port is idle and its heaps are empty). When a frame
+ends on a port while another frame of that port has been due for at least the release bound,
+a frame must be on the port in the very next cycle, as the due rule asks of frames due when
+the one before them ends. Ports with a stale candidate are left out of this check, because
+stale drops share the release with sent frames. A run stops at its 30th error.
 
 ============  ==================================================================================
 Run           What it covers
 ============  ==================================================================================
 workload      Sustained one-word-per-cycle bursts on the modem stream to all six ports and all classes, every MAC at 2.5 Gb/s line rate or more. Prints ``FIGURE port_min_mbps`` (at least 2500) and ``FIGURE ingress_burst_pct`` (100), and gives the activity for power.
 gptp          PTP event and general messages, tagged and untagged, in every domain at non-zero deviations, with the MAC stalled so that frames wait. Every correction field is compared exactly with the formula of the interface description.
-heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Checks release order and the latency bound.
-heap_fill     One heap of each port filled behind a stalled MAC, to 240 entries on ports 0, 1, 3 and 5 and to 120 and 150 on ports 2 and 4, with keys spread over the fill so that they arrive out of order, then drained. A second fill takes the other two heaps of ports 0 and 5 to 100 and 150 entries, refills the class 1 heap of port 4 and puts 30 frames in two heaps of ports 1 to 3, while the MACs of ports 1 to 4 take part of the traffic. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame among the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
+heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Then class 2 frames to port 4 that fall due 500 ns after they arrive keep its heap about 50 deep while they leave, so that inserts meet pops as replaces whose new key lies behind every queued one. Checks release order and the latency bound.
+heap_fill     One heap of each port filled behind a stalled MAC, to 240 entries on ports 0, 1, 3 and 5 and to 120 and 150 on ports 2 and 4, with keys spread over the fill so that they arrive out of order, then drained. A second fill takes the other two heaps of ports 0 and 5 to 100 and 156 entries, which is every cell of both ports after the first drain returned the cells out of order (FREE_CELLS reads 0), refills the class 1 heap of port 4 and puts 30 frames in two heaps of ports 1 to 3, while the MACs of ports 1 to 4 take part of the traffic. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame among the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
 late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms on ports 0 and 1 (port 0 with frames of mixed lengths) and that the port resumes in order, with FREE_CELLS back at 256.
 core_reset    rst_n alone at its minimum length of 32 cycles in mid-traffic, with frames cut on the modem side and on the MAC side, and in each cycle of an APB transfer. Checks s_axis_tready and mac<n>_tvalid against their bounds, that every state is cleared, that no frame is merged, and an access in the first cycle after the reset ends.
 apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends.
 both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state. An access raised during ``presetn`` while the core is in reset must keep ``apb_pready`` low for 2 pclk edges after ``presetn`` rises and then fail with ``apb_pslverr``.
 deviation     DEVIATION, OFFSET and EGRESS_LATENCY rewritten in mid-traffic. Checks through CAPTURE that each domain's time is continuous, and the corrections of frames near each write against both values where the order is free.
-errors        Unmatched frames, stripped frames of 0 to 5 bytes (no MAC), runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. Checks each drop counter and that no cell leaks.
+errors        Unmatched frames, stripped frames of 0 to 5 bytes (no MAC), runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. The buffer of port 4 is filled to one free cell, a 72-byte frame then finds no cell for its last word and is dropped, and a 64-byte frame takes the last cell. Checks each drop counter, that no cell leaks and that the frames held in the full buffer leave whole.
 time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by the step leave within 12 cycles.
 registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge. Ends with a core reset after which all 128 stream table words must read 0.
 ============  ==================================================================================
@@ -54,45 +57,99 @@ Mutant check
 
 The sign-off mutant check inverts or sticks one bit of the RTL at a time and passes when the
 runs catch at least 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
-Each mutant sits in one instance, so most of the survivors of the first check were in heaps,
-ports or cells that no run reached: a heap node of one class of one port, a register file of
-one level, one link of one port's free list. The heap_fill run fills and drains the heaps of
-every port deep enough to reach them, and the other runs gained the corner cases listed above.
+It runs at both levels, and CI runs both checks beside its other steps. The top's check draws
+over the whole design and puts each mutant in one instance. The partition's check draws over
+``dstt_port`` alone, and because the bench holds six copies of the partition, each of its
+mutants stands in all six ports. A draw depends only on the RTL, so every run of the frozen RTL
+draws the same mutants.
 
-============  ====================  ====================
-Draw          Before                After
-============  ====================  ====================
-all modules   19 of 30 (63 %)       29 of 30 (97 %)
-control       11 of 20 (55 %)       17 of 20 (85 %)
-============  ====================  ====================
+Most survivors of the top's first check (19 of 30 and 11 of 20) were in heaps, ports or cells
+that no run reached: a heap node of one class of one port, a register file of one level, one
+link of one port's free list. The heap_fill run fills and drains the heaps of every port deep
+enough to reach them, and the other runs gained the corner cases listed above. The partition's
+survivors in ``port_signoff_4`` led to the back-to-back check, the class 2 replaces of
+heap_order, the second fill of heap_fill that takes every cell and the cell-short frame of
+errors.
 
-The four survivors below change no output that a run can reach at the top's pins. The check
+=========  ============  =========================  =========================
+Level      Draw          Before                     After
+=========  ============  =========================  =========================
+dstt_top   all modules   29 of 30 (97 %)            29 of 30 (97 %)
+dstt_top   control       17 of 20 (85 %)            17 of 20 (85 %)
+dstt_port  all modules   27 of 30 (90 %)            28 of 30 (93 %)
+dstt_port  control       17 of 20 (85 %)            20 of 20 (100 %)
+=========  ============  =========================  =========================
+
+The figures before come from ``top_signoff_1`` and ``port_signoff_4``, and those after from
+the mutant-only sign-off runs ``mut_top`` and ``mut_port2`` on the bench as it stands. The
+partition's survivors that the bench now catches are these.
+
+=======  ======================================  ==================================================
+Draw     Mutant of ``dstt_port``                 Caught by
+=======  ======================================  ==================================================
+all      ``dstt_buffer_manager.sv:91``, bit 0    heap_fill. The link flips in every cycle in which
+         of link 143 inverted while it holds     it is not written, so the free list can skip or
+                                                 repeat a cell after 143. The second fill of ports
+                                                 0 and 5 takes every cell, and a cell taken twice
+                                                 sends a frame with wrong bytes or out of order.
+control  ``dstt_port_ingress.sv:95``,            errors. The 72-byte frame that finds no cell for
+         ``keep_word`` without ``~no_cell``      its last word writes that word over the first line
+                                                 of a cell held in the full buffer of port 4.
+control  ``dstt_egress.sv:368``,                 the back-to-back check, in 10 of the 12 runs. After
+         ``entry_done[1]`` stuck at 0 in the     a frame held in queue entry 1 the correction
+         tracker pointer                         tracker starts on the next frame only when the
+                                                 first one retires, so the next frame starts a
+                                                 cycle late.
+control  ``dstt_heap_stage.sv:50`` in heap 2,    heap_order. A replace leaves its new entry at
+         ``child_first`` of level 2 stuck at 0   level 2 above earlier keys, which then leave
+                                                 after it. The heap unit test catches the same
+                                                 fault in the heap it tests.
+=======  ======================================  ==================================================
+
+The survivors below change no output that a run can reach at the top's pins, except the
+partition's link 89, which only a run of a size out of proportion to it would reach. The check
 could not decide them within its time limit, so they count as survivors, not as equivalent.
 
-=======  ======================================  ==================================================
-Draw     Mutant                                  Why no run can see it
-=======  ======================================  ==================================================
-all      ``dstt_egress.sv:369`` in ``u_port0``,  The tracker only holds back a frame's first word,
-         ``tracker_usable`` without the entry's  which also needs the descriptor in its entry and
-         valid and descriptor bits               line 0 in the ring. The descriptor is out of its
-                                                 bank in cycle 2 of a release and word 0 is offered
-                                                 in cycle 4 at the earliest, so the tracker has run
-                                                 by then with or without the mutant.
-control  ``dstt_egress.sv:231`` in ``u_port3``,  The reader would read slot 0 again only after
-         ``entry_read[0]`` stuck at 0            finishing the frame in slot 1 while slot 0 still
-                                                 waits to retire. The ring holds four lines and
-                                                 every frame sent without ``ing_drop`` has at least
-                                                 four, so the later frame's last line is fetched
-                                                 only after the earlier frame has retired.
-control  ``dstt_port.sv:228`` in ``u_port0``,    The ingress keeps its bank 2 line pending and
-         bank 2 ``read`` stuck at 1 in           writes it again in every cycle without a read.
-         ``line_done``                           That line is the bank's latest write, so each
-                                                 rewrite stores the data already there.
-control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in the first cycle in
-         ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
-         ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
-                                                 4 of a release), so no first word is offered then.
-=======  ======================================  ==================================================
+============  ======================================  ==================================================
+Check         Mutant                                  Why it survives
+============  ======================================  ==================================================
+top, all      ``dstt_egress.sv:369`` in ``u_port0``,  The tracker only holds back a frame's first word,
+              ``tracker_usable`` without the entry's  which also needs the descriptor in its entry and
+              valid and descriptor bits               line 0 in the ring. The descriptor is out of its
+                                                      bank in cycle 2 of a release and word 0 is offered
+                                                      in cycle 4 at the earliest, so the tracker has run
+                                                      by then with or without the mutant.
+top, control  ``dstt_egress.sv:231`` in ``u_port3``,  The reader would read slot 0 again only after
+              ``entry_read[0]`` stuck at 0            finishing the frame in slot 1 while slot 0 still
+                                                      waits to retire. The ring holds four lines and
+                                                      every frame sent without ``ing_drop`` has at least
+                                                      four, so the later frame's last line is fetched
+                                                      only after the earlier frame has retired.
+top, control  ``dstt_port.sv:228`` in ``u_port0``,    The ingress keeps its bank 2 line pending and
+              bank 2 ``read`` stuck at 1 in           writes it again in every cycle without a read.
+              ``line_done``                           That line is the bank's latest write, so each
+                                                      rewrite stores the data already there.
+top, control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in the first cycle in
+              ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
+              ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
+                                                      4 of a release), so no first word is offered then.
+port, all     ``dstt_rf_64x64.sv:14`` in heap 1,      The pending flops hold the level's last node write,
+              write enable of the level 6 register    so the register file stores that half word again in
+              file stuck at 1                         every cycle, which changes nothing. Before the
+                                                      level's first write after power-up it stores the
+                                                      flops' start value into a pair that the subtree
+                                                      counts mark empty, and such a pair differs only in
+                                                      the mark bits, which only assertions read.
+port, all     ``dstt_buffer_manager.sv:90``, link 89  Visible only when a sent frame whose last cell is
+              matched against cell 93 in the join     89 or 93 ends in the cycle in which a stale drop
+              of a sent frame to a stale drop         returns its cells, and a later fill walks the free
+                                                      list through cell 89. Stale drops come every other
+                                                      cycle and a sent frame ends at most once in 8
+                                                      cycles, so a run that met this join at every cell
+                                                      of a port would need about 2,000 stale drops.
+                                                      heap_fill meets it only on the first cells of a
+                                                      fresh port 3.
+============  ======================================  ==================================================
 
 Code coverage
 -------------
@@ -169,9 +226,10 @@ copy with the entry and node compare inverted       BENCH FAIL in the first revi
 copy without forwarding of the pending write        BENCH FAIL in the review case of replaces on a full heap, a root with unknown contents
 copy without forwarding of the same-cycle write     BENCH FAIL in the same case, a root that is not held
 array heap that inserts at slot count + 1           BENCH FAIL in the review case of a pop's hole followed by two inserts, an entry overwritten by an insert onto an occupied slot (without the review cases, the interleavings find it at pop, insert, insert from 3 entries)
+copy whose replace stops at level 2                 BENCH FAIL in the review cases, 14 errors
 ==================================================  ==========================================
 
-The five faulty heaps were built for this check only and are not kept in the repository.
+The six faulty heaps were built for this check only and are not kept in the repository.
 
 Scripts
 -------
