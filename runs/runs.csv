@@ -33,3 +33,5 @@ route,dstt_top,top_route_3,23.3,0,9.1,,0,,,func; flow check on 6_final.spef at S
 signoff,dstt_port,port_signoff_4,36.6,0,12.5,,0,9165.9,,SIGNOFF PASS; record compared; the GDS that the top reads
 flat,dstt_top,flat_timing_2,26.8,0,10.9,,,,,func and shift at SS and FF; all six contexts meet; cfg out of u_port1 11.3 ps over its budget and tready into u_port2 2.1 ps early with positive flat slack
 signoff,dstt_top,top_signoff_1,13.6,0,10.2,,0,8387.3,344797,SIGNOFF PASS with --record (record written not compared); all modes and corners; IR 1.561% VDD 1.587% VSS (estimates); levels check on port_signoff_4
+handoff,dstt_port,handoff_1,26.8,0,12.6,,,,,hand-off netlist and SPEF and SDC alone in OpenSTA; func and shift at SS and FF; 0 unconstrained endpoints; within 3.6 ps of sign-off on sign-off's SPEF; port_signoff_4 files
+handoff,dstt_top,handoff_1,16.9,0,10.9,,,,,hand-off netlist and SPEF and SDC alone in OpenSTA with the partition's hand-off Liberty; 0 unconstrained endpoints; shift SS 55 ps worse on the flow's SPEF at scan_out[1]; top_signoff_1 files
