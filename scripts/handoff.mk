@@ -8,7 +8,6 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_REBUILD ?= 0
-HANDOFF_REPORTS := build/signoff/dstt_port/report.json build/signoff/dstt_top/report.json
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)
 HANDOFF_DIRTY = $(shell git status --porcelain --untracked-files=no | head -n 1)
 HANDOFF_ORIGIN = written by make handoff from the routed database at commit $(HANDOFF_COMMIT) $(if $(HANDOFF_DIRTY),(tree with uncommitted changes),(clean tree))
@@ -18,7 +17,9 @@ handoff_lower = $(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff))
 
 # Build the hand-off in two passes, so that the copies see the layouts as built
 # The manifest goes before the first copy, so that a run that stops there
-# leaves no manifest over files it does not describe.
+# leaves no manifest over files it does not describe. It fails unless both
+# levels are signed off on the handed files; HANDOFF_UNSIGNED=1 writes it all
+# the same, with NOT SIGNED OFF and the reasons in its first lines.
 handoff:
 	@$(MAKE) --no-print-directory handoff-layouts
 	@rm -f $(HANDOFF)/MANIFEST.txt
