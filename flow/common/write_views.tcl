@@ -37,6 +37,8 @@ if {$routed} {
     }
   }
   puts [format "views: largest register clock pin slew %.1f ps at %s" $worst_slew $worst_pin]
+  set insertion [mean_clock_arrival clk]
+  puts [format "views: mean register clock arrival %.2f ps behind clk" $insertion]
 }
 
 # Write the timing view of this session's corner
@@ -48,6 +50,14 @@ file mkdir $::env(VIEW_DIR)
 set view $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
   -cell_name $::env(DESIGN_NAME) $view
+
+# Note the registers' mean clock arrival in the view, since the partition's
+# budgets count from it and the budget views of the top are built on it
+if {$routed} {
+  set channel [open $view a]
+  puts $channel [format "/* mean register clock arrival behind clk: %.2f ps */" $insertion]
+  close $channel
+}
 puts "views: wrote $view"
 
 # Write the abstract once, with every layer in use blocked over the die
