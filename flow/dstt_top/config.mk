@@ -58,10 +58,12 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] pclk}
 export SKIP_REPORT_METRICS = 1
 
-# Corners from the clock tree on, each with the partition's own view
+# Corners from the clock tree on, each with the partition's own view, or with
+# its budget view where routing repairs the top against the partition's budgets
 export CORNERS ?= slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/dstt_port_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/dstt_port_FF.lib
+export PORT_TIMING_VIEWS ?= $(PORT_VIEWS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_TIMING_VIEWS)/dstt_port_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_TIMING_VIEWS)/dstt_port_FF.lib
 
 # Clock tree
 # The tree's step skips its own repair, because the port budgets move with
