@@ -248,8 +248,29 @@ grt-top: cts-top
 	$(TOP_FLOW) grt
 	$(call pnr_def,$(TOP_RESULTS),5_1_grt)
 
+# Budget views of the partition, by which the routed repair holds the top to the
+# partition's budgets. The offsets, in ps, move the input setup and hold checks and
+# the output late and early arcs so that the router's own timing of each pin agrees
+# with the share that flat timing measures there: on the top of top_signoff_1 they
+# put the MAC ready pins within 1.6 ps and the read data pins within 4.4 ps of
+# flat_timing_2. The input hold offset at SS is 5 ps under its correlated 26, since
+# on the first rebuilt top the ready pins' early shares came out up to 10 ps under
+# the router's figure (runs/top_budget_1.rst).
+TOP_BUDGET = $(TOP_WORK)/budget
+TOP_BUDGET_OFFSETS_SS = 55 21 27 41
+TOP_BUDGET_OFFSETS_FF = 28.5 16.8 19.5 25
+
+# Route again where a budget view changed
 route-top: grt-top
-	$(TOP_FLOW) route
+	@mkdir -p $(TOP_BUDGET)
+	@$(foreach corner,SS FF,python3 scripts/budget_view.py --view $(TOP_PARTITION)/dstt_port_$(corner).lib \
+	  --constraints $(PORT_SDC) --top-constraints $(TOP_SDC) --offsets "$(TOP_BUDGET_OFFSETS_$(corner))" \
+	  --out $(TOP_BUDGET)/dstt_port_$(corner).new && \
+	  { cmp -s $(TOP_BUDGET)/dstt_port_$(corner).new $(TOP_BUDGET)/dstt_port_$(corner).lib || \
+	    { mv $(TOP_BUDGET)/dstt_port_$(corner).new $(TOP_BUDGET)/dstt_port_$(corner).lib && \
+	      rm -f $(TOP_RESULTS)/5_2_route.* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/6_* && \
+	      echo "layout: budget view $(corner) changed, routing stages removed"; }; } &&) true
+	$(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) route
 	$(call pnr_def,$(TOP_RESULTS),5_route)
 
 # Fill and the GDS, with the one partition GDS merged into all six places
