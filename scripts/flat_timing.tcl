@@ -133,13 +133,24 @@ set groups {
 }
 
 # Average the clock arrival over each partition's registers
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+# The sign-off command's constraint helper gives each register's arrival midway
+# between early and late, through the procs of the timer at hand.
+if {[info commands ::clock_arrival::latencies] ne ""} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set arrivals [dict map {pin corners} $latencies { lindex [dict values $corners] 0 }]
+} elseif {[info commands ::clock_arrival::sinks] ne ""} {
+  set arrivals [lindex [dict values [::clock_arrival::sinks clk]] 0]
+  set arrivals [dict map {pin time} $arrivals { expr {$time * 1e-12} }]
+} else {
+  fail "no clock arrival procs from the constraints' helper"
+}
+if {[dict size $arrivals] == 0} { fail "no register clock arrivals" }
 set sums {}
-dict for {pin corners} $latencies {
+dict for {pin time} $arrivals {
   set name [get_full_name $pin]
   set owner [lindex [split $name /] 0]
   if {$owner ni $partitions} { set owner top }
-  dict lappend sums $owner [lindex [dict values $corners] 0]
+  dict lappend sums $owner $time
 }
 set reference {}
 foreach owner [list top {*}$partitions] {
