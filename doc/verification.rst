@@ -61,7 +61,9 @@ It runs at both levels, and CI runs both checks beside its other steps. The top'
 over the whole design and puts each mutant in one instance. The partition's check draws over
 ``dstt_port`` alone, and because the bench holds six copies of the partition, each of its
 mutants stands in all six ports. A draw depends only on the RTL, so every run of the frozen RTL
-draws the same mutants.
+draws the same mutants. CI gives the top's check 6 threads and the partition's 4. In a clean
+clone the whole CI run took 1,340 s, and the two checks took 1,130 s and 536 s beside the other
+steps (run ``ci_mut``, with another full build on the machine at the same time).
 
 Most survivors of the top's first check (19 of 30 and 11 of 20) were in heaps, ports or cells
 that no run reached: a heap node of one class of one port, a register file of one level, one
