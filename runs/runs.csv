@@ -35,3 +35,11 @@ flat,dstt_top,flat_timing_2,26.8,0,10.9,,,,,func and shift at SS and FF; all six
 signoff,dstt_top,top_signoff_1,13.6,0,10.2,,0,8387.3,344797,SIGNOFF PASS with --record (record written not compared); all modes and corners; IR 1.561% VDD 1.587% VSS (estimates); levels check on port_signoff_4
 handoff,dstt_port,handoff_1,26.8,0,12.6,,,,,hand-off netlist and SPEF and SDC alone in OpenSTA; func and shift at SS and FF; 0 unconstrained endpoints; within 3.6 ps of sign-off on sign-off's SPEF; port_signoff_4 files
 handoff,dstt_top,handoff_1,16.9,0,10.9,,,,,hand-off netlist and SPEF and SDC alone in OpenSTA with the partition's hand-off Liberty; 0 unconstrained endpoints; shift SS 55 ps worse on the flow's SPEF at scan_out[1]; top_signoff_1 files
+signoff,both,make_signoff_1,13.6,0,10.2,,0,,,make signoff in a clean clone at 112ddd4; SIGNOFF PASS at both levels with records compared; flat timing stopped for memory at FF; 2 h 8 min
+route,dstt_top,top_c,,,,,0,,,routed repair against the partition's budget views with the correlated offsets; u_port1 ready 0.3 ps early of its budget at SS (router's flat look); not kept
+route,dstt_top,top_f,13.7,0,10.4,,0,,,routed repair against the budget views with the SS input hold offset at 21 ps; sign-off slack electrical and clocks pass
+flat,dstt_top,flat_timing_3,23.1,0,11.2,,,,,top_f on port_signoff_4; func and shift at SS and FF; every share within the partition's budgets; cfg out of u_port1 491.0 ps; earliest tready -11.2 ps
+mutants,dstt_port,mut_port,,,,,,,,sign-off mutants on the old bench; 90% and 85%; same 6 survivors as port_signoff_4; 418 s at -j 6
+mutants,dstt_port,mut_port2,,,,,,,,sign-off mutants on the new bench; 93.3% (28 of 30) and 100% (20 of 20); 318 s at -j 6
+mutants,dstt_top,mut_top,,,,,,,,sign-off mutants on the new bench; 96.7% (29 of 30) and 85% (17 of 20); 959 s at -j 6
+ci,both,ci_mut,,,,,,,,clean-clone CI rehearsal with both levels' mutant checks; 16 passed 0 failed; 1340 s
