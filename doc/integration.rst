@@ -265,32 +265,32 @@ largest share that the top takes in any of the six contexts is given before and 
      - First budget (max, min)
      - Largest share, ``flat_timing_1``
      - Rebudget (max, min)
-     - Largest share, ``flat_timing_2``
+     - Largest share, ``flat_timing_3``
    * - north inputs (``ing_*``, ``t5g_time``, ``cfg_*`` inputs, ``rst_n``)
      - 273, 0
      - 465 (``u_port1``)
      - 500, 0
-     - 445.9 (``u_port1``)
+     - 452.2 (``u_port1``)
    * - north outputs (``cfg_rvalid``, ``cfg_rdata``)
      - 273, 0
      - 398 (``u_port2``)
      - 500, 0
-     - 511.3 (``u_port1``)
+     - 491.0 (``u_port1``)
    * - ``m_axis_tready``
      - 400, 0
      - 480 late (``u_port3``), -14 early (``u_port5``)
      - 490, -18
-     - 488.1 late (``u_port3``), -20.1 early (``u_port2``)
+     - 481.2 late (``u_port5``), -11.2 early (``u_port3``)
    * - other ``m_axis_*`` outputs
      - 400, 0
      - 536 (``u_port0``)
      - 560, 0
-     - 551.6 (``u_port2``)
+     - 498.9 (``u_port1``)
    * - scan pins, ``shift``
      - 273, 0
      - 1,988 (``u_port5`` ``scan_out``)
      - 3,000, 0
-     - 2,206.8 (``u_port5`` ``scan_out``)
+     - 2,237.2 (``u_port5`` ``scan_out``)
    * - scan pins, ``func``
      - 273, 0
      - 643 (``scan_in``)
@@ -299,9 +299,12 @@ largest share that the top takes in any of the six contexts is given before and 
 
 Before the rebudget, flat timing missed setup by up to 4.8 ps at SS on the MAC ready inputs,
 which then reached the enables of the skid buffer's clock gates. That input now ends on
-register data pins, and flat timing meets setup by 26.8 ps at SS and hold by 10.9 ps at FF in every
-context (``flat_timing_2``). Two shares there lie outside the new budgets, and both paths
-still meet in flat timing (see Caveats).
+register data pins. After the rebudget two shares lay outside the new budgets
+(``flat_timing_2``): the read data out of ``u_port1`` took 511.3 ps and the ready input of
+``u_port2`` arrived at -20.1 ps. The top's routed repair now times each partition pin
+against its budget through a budget view of the partition (``top_budget_1``), and every
+share lies within its budget in all six contexts. Flat timing meets setup by 23.1 ps at SS
+and hold by 11.2 ps at FF (``flat_timing_3``).
 
 Resets
 ------
@@ -377,23 +380,17 @@ Caveats
    * - Memory timing
      - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so
        every slack through a memory is an estimate.
-     - ``port_signoff_4``, ``top_signoff_1``, ``flat_timing_2``
+     - ``port_signoff_4``, ``top_signoff_1``, ``flat_timing_3``
    * - Power and IR drop
      - The memory powers are fixed estimates, so the power and both drops are estimates.
      - ``top_signoff_1``
    * - Flat timing at TT
      - Not run. Flat timing covers SS and FF in both modes.
-     - ``flat_timing_2``
+     - ``flat_timing_3``
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
        2,480. The other windows were not checked.
      - ``port_signoff_3``, ``top_signoff_1``
-   * - Partition budgets
-     - The register read data out of ``u_port1`` takes 511.3 ps of the top against 500 ps,
-       and ``m_axis_tready`` reaches ``u_port2`` at -20.1 ps against -18 ps. Flat timing meets
-       on both (+100.3 ps setup out of ``u_port1``, +15.2 ps hold into ``u_port2`` at FF).
-       Both stand in ``signoff/pending``.
-     - ``flat_timing_2``
    * - Scan paths in equivalence
      - The top was proved equal to its RTL with ``scan_en`` and ``test_mode`` at 0, and its
        scan outputs were not compared.
@@ -409,14 +406,20 @@ GDS                     top with the six partition placements merged in, and the
 LEF                     top and partition abstracts, pins on their edges
 Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
-SPEF                    extracted parasitics of both levels at each corner
+SPEF                    extracted parasitics of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``flat_timing_2``), and the rebudget record (``flat_timing_1``)
+flat timing             setup and hold across both levels at SS and FF (``flat_timing_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 
-``make handoff`` builds these views into ``build/handoff/``, and ``build/handoff/MANIFEST``
-lists them. The partition's Liberty views are written one corner at a time from its
-constraints without their driving cell lines, because the driving cell would otherwise be
-counted into every arc of the view. The sign-off runs behind the views are
-``port_signoff_4`` for the partition and ``top_signoff_1`` for the top.
+``make handoff`` gathers these views into ``build/handoff/`` from the routed layouts that
+sign-off judged, and builds a level only where no routed layout exists. Each Liberty corner
+of either level is written in a session of its own, from the constraints without their
+driving cell lines, because the driving cell would otherwise be counted into every arc.
+Each SDC is written from the routed database and counts every port budget from an explicit
+reference pin, so you can read it without the sign-off command's helper. The target writes
+``build/handoff/MANIFEST.txt``, which lists every file with its size and SHA-256, the commit,
+and each level's sign-off verdict, and says whether the handed GDS files, partition views
+and netlists are the ones that sign-off judged. The target fails where a report is missing
+or not SIGNOFF PASS. ``make check-handoff`` times each level's hand-off alone in OpenSTA in
+both modes at SS and FF, and fails on any unconstrained endpoint (``handoff_1``).
