@@ -417,7 +417,7 @@ sign-off judged, and builds a level only where no routed layout exists. Each Lib
 of either level is written in a session of its own, from the constraints without their
 driving cell lines, because the driving cell would otherwise be counted into every arc.
 Each SDC is written from the routed database and counts every port budget from an explicit
-reference pin, so you can read it without the sign-off command's helper. The target writes
+reference pin, so you can read it without the sign-off command's SDC procedures. The target writes
 ``build/handoff/MANIFEST.txt``, which lists every file with its size and SHA-256, the commit,
 and each level's sign-off verdict, and says whether the handed GDS files, partition views
 and netlists are the ones that sign-off judged. The target fails where a report is missing

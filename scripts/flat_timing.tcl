@@ -133,7 +133,7 @@ set groups {
 }
 
 # Average the clock arrival over each partition's registers
-# The sign-off command's constraint helper gives each register's arrival midway
+# The sign-off command's SDC procedures give each register's arrival midway
 # between early and late, through the procs of the timer at hand.
 if {[info commands ::clock_arrival::latencies] ne ""} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -142,7 +142,7 @@ if {[info commands ::clock_arrival::latencies] ne ""} {
   set arrivals [lindex [dict values [::clock_arrival::sinks clk]] 0]
   set arrivals [dict map {pin time} $arrivals { expr {$time * 1e-12} }]
 } else {
-  fail "no clock arrival procs from the constraints' helper"
+  fail "no clock arrival procs from the sign-off command's SDC procedures"
 }
 if {[dict size $arrivals] == 0} { fail "no register clock arrivals" }
 set sums {}
