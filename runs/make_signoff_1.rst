@@ -1,5 +1,5 @@
 First make signoff from a clean clone
-====================================
+=====================================
 
 ``make signoff`` ran in a fresh clone of main at commit ``112ddd4`` (the frozen outlines in the
 limits, the make fragments read with ``include``, and a flat summary that fails on any share

@@ -43,3 +43,5 @@ mutants,dstt_port,mut_port,,,,,,,,sign-off mutants on the old bench; 90% and 85%
 mutants,dstt_port,mut_port2,,,,,,,,sign-off mutants on the new bench; 93.3% (28 of 30) and 100% (20 of 20); 318 s at -j 6
 mutants,dstt_top,mut_top,,,,,,,,sign-off mutants on the new bench; 96.7% (29 of 30) and 85% (17 of 20); 959 s at -j 6
 ci,both,ci_mut,,,,,,,,clean-clone CI rehearsal with both levels' mutant checks; 16 passed 0 failed; 1340 s
+signoff,both,make_signoff_2,13.7,0,10.4,,0,8387.4,,make signoff in a clean clone at 9d4701c; SIGNOFF PASS at both levels with records compared; equivalence own checks IR sum and flat timing pass; 9 of 9 steps; 1 h 52 min
+handoff,both,handoff_2,8.8,0,11.2,,,,,make handoff and make check-handoff in the make_signoff_2 clone; 34 files; 0 unconstrained endpoints; check fails on slack gaps of the flow's SPEF (top shift SS -82.6 ps at scan_out[1])
