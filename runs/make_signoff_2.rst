@@ -58,8 +58,17 @@ FF, and the check failed as it must on constraints without output delays. It fai
 slack comparison: on the flow's own SPEF, which the hand-off carries, the top's worst setup in
 shift at SS reads 82.6 ps under sign-off's (``scan_out[1]``, 7,536.0 against 7,618.6 ps, over
 the 1% bound), and the top's in func at SS 4.9 ps under (+8.8 against +13.7 ps). The flow's
-extraction and sign-off's differ on the long scan output wire, as ``handoff_1`` found. This
-stays open with the hand-off.
+extraction and sign-off's differ on the long scan output wire, as ``handoff_1`` found. On
+sign-off's own extraction (``make check-handoff HANDOFF_CHECK_SPEF=signoff``) the same
+constraints pass at every level, mode and corner, the largest gap being 7.0 ps at the top in
+func at SS::
+
+  dstt_top   func   SS     setup                 6.7       13.7     -7.0  time_now[61]$_DFF_P_/D
+  dstt_top   shift  SS     setup              7618.7     7618.6      0.1  u_apb_bridge.apb_prdata[29]$_DFFE_PP_/D
+  check-handoff: PASS every level, mode and corner
+
+The hand-off's SPEF therefore stays open: it is the flow's extraction, which reads the top's
+scan output wire 82 ps slower than sign-off's.
 
 Results
 -------
