@@ -20,6 +20,18 @@ levels' IR drops add to 1.92% at most, and flat timing across both levels meets 
 hold with every share of the top inside the partition's budgets in all six contexts.
 `signoff/pending` is empty. The RTL freeze and the frozen outlines are given below.
 
+## Open items
+
+- `make check-handoff` fails on the hand-off's own SPEF, the flow's extraction, which reads
+  the top's `scan_out[1]` wire 82.6 ps slower in shift at SS than sign-off's extraction does
+  (over its 1% bound). On sign-off's extraction every level, mode and corner passes
+  (`make_signoff_2`).
+- Release 1.0 has not been made: the release run (`signoff run --release` at both levels and
+  `make handoff` from a clean clone) and its release notes are still to come.
+- Two of the partition's sign-off mutants survive without a test, one that no port or
+  register can see and one that needs a cell collision too costly to reach; the verification
+  plan gives both.
+
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Figures from placement use
