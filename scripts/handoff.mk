@@ -84,11 +84,13 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-# Partition: the files sign-off read, the flow's extraction and the hand-off constraints
+# Partition: the files sign-off read, its extraction and the hand-off constraints
+# The SPEF is sign-off's own, one file for every corner, since the kit's rules have
+# one RC corner. The flow's extraction read the top's scan output wire 82 ps slower.
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.gds,$(PORT_FINAL)/dstt_port.gds))
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.lef,$(PORT_FINAL)/dstt_port.lef))
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.v,$(PORT_FINAL)/dstt_port.v))
-$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.spef,$(PORT_RESULTS)/6_final.spef))
+$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.spef,build/signoff/dstt_port/parasitics/SS.spef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port_$(corner).lib,$(PORT_FINAL)/dstt_port_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port_$(mode).sdc,$(HANDOFF_SDC_DIR)/dstt_port_$(mode).sdc)))
 
@@ -96,7 +98,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.gds,$(TOP_FINAL)/dstt_top.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.lef,$(TOP_VIEWS)/dstt_top.lef))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.v,$(TOP_FINAL)/dstt_top.v))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.spef,$(TOP_RESULTS)/6_final.spef))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.spef,build/signoff/dstt_top/parasitics/SS.spef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top_$(corner).lib,$(TOP_VIEWS)/dstt_top_$(call handoff_lower,$(corner)).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top_$(mode).sdc,$(HANDOFF_SDC_DIR)/dstt_top_$(mode).sdc)))
 
@@ -111,8 +113,8 @@ handoff-files: $(HANDOFF_FILES)
 
 # Time each level's hand-off alone in OpenSTA: kit cells with the clock gate
 # arc of flat timing, memories, the partition's views at the top
-# HANDOFF_CHECK_SPEF=signoff times the same constraints on sign-off's own
-# extraction, which tells a gap of the constraints from one of the wires.
+# HANDOFF_CHECK_SPEF=signoff reads the SPEF from sign-off's own folder instead of
+# the hand-off's copy of it.
 HANDOFF_CHECK_SPEF ?= handoff
 HANDOFF_CHECK := $(HANDOFF_WORK)/check$(if $(filter signoff,$(HANDOFF_CHECK_SPEF)),_signoff_spef)
 HANDOFF_CHECK_CORNERS := SS FF

@@ -403,7 +403,7 @@ def main():
     text.append("-------")
     if corners == 1:
         text.append("The kit's extraction rules (the ASAP7 platform's rcx_patterns.rules) hold one RC corner")
-        text.append("only. Each level therefore has one SPEF, which serves the SS, TT and FF Liberty corners;")
+        text.append("only. Each level therefore has one SPEF, sign-off's own extraction, which serves the SS, TT and FF Liberty corners;")
         text.append("no RC corner was made up.")
     else:
         text.append(f"The kit's extraction rules hold {corners} RC corners, and each level has one SPEF, of the first.")
