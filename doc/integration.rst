@@ -414,7 +414,7 @@ GDS                     top with the six partition placements merged in, and the
 LEF                     top and partition abstracts, pins on their edges
 Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
-SPEF                    extracted parasitics of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
+SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
 flat timing             setup and hold across both levels at SS and FF (``flat_timing_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
@@ -430,4 +430,5 @@ reference pin, so you can read it without the sign-off command's SDC procedures.
 and each level's sign-off verdict, and says whether the handed GDS files, partition views
 and netlists are the ones that sign-off judged. The target fails where a report is missing
 or not SIGNOFF PASS. ``make check-handoff`` times each level's hand-off alone in OpenSTA in
-both modes at SS and FF, and fails on any unconstrained endpoint (``handoff_1``).
+both modes at SS and FF, and fails on any unconstrained endpoint or on a worst slack more than
+15 ps or 1% from sign-off's (``handoff_1``, ``make_signoff_2``).

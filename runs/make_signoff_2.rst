@@ -67,8 +67,17 @@ func at SS::
   dstt_top   shift  SS     setup              7618.7     7618.6      0.1  u_apb_bridge.apb_prdata[29]$_DFFE_PP_/D
   check-handoff: PASS every level, mode and corner
 
-The hand-off's SPEF therefore stays open: it is the flow's extraction, which reads the top's
-scan output wire 82 ps slower than sign-off's.
+The hand-off now carries sign-off's own extraction as each level's SPEF. With that change
+(commit ``45357e4``) ``make handoff`` ran again in the same clone on the same layouts, and
+``make check-handoff`` passed::
+
+  Commit 45357e4baad9d977002de9d852a41256b6152edf (clean tree).
+  dstt_port  func   SS     setup                36.6       36.6     -0.0  g_heap[1]...value[13]$_DFF_P_/D
+  dstt_top   func   SS     setup                 6.7       13.7     -7.0  time_now[61]$_DFF_P_/D
+  check-handoff: PASS every level, mode and corner
+
+The top's 7.0 ps at SS in func remains between the hand-off constraints, whose budgets count
+from one reference pin at every corner, and sign-off's.
 
 Results
 -------

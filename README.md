@@ -22,10 +22,6 @@ hold with every share of the top inside the partition's budgets in all six conte
 
 ## Open items
 
-- `make check-handoff` fails on the hand-off's own SPEF, the flow's extraction, which reads
-  the top's `scan_out[1]` wire 82.6 ps slower in shift at SS than sign-off's extraction does
-  (over its 1% bound). On sign-off's extraction every level, mode and corner passes
-  (`make_signoff_2`).
 - Release 1.0 has not been made: the release run (`signoff run --release` at both levels and
   `make handoff` from a clean clone) and its release notes are still to come.
 - Two of the partition's sign-off mutants survive without a test, one that no port or
