@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff handoff
+.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff release handoff
 
 all: synth
 
@@ -61,6 +61,11 @@ ci:
 # Full build of both levels to GDS, their sign-off runs and the project's own checks
 signoff:
 	bash scripts/signoff.sh
+
+# The same with the sign-off command's release bars, then the hand-off views
+# built from those layouts and timed alone
+release:
+	RELEASE=1 bash scripts/signoff.sh
 
 # Layout stages, filled in by the layout include
 floorplan:

@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
 # Full build and sign-off of both levels
+# With RELEASE=1 (make release) both sign-off runs take the release bars
+# (--release: nothing may be open), and the hand-off views are built from the
+# signed-off layouts and checked at the end.
 
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 layout_threads=${PNR_THREADS:-8}
+release=${RELEASE:-0}
+signoff_args=()
+if [ "$release" = 1 ]; then
+  signoff_args=(--release)
+fi
 source scripts/steps.sh
 
 # Run the sign-off command on a level, and pass only on its full verdict
@@ -14,7 +22,8 @@ sign_off() {
   local design=$1
   local log=build/signoff/$design.log
   mkdir -p build/signoff
-  signoff run "signoff/$design.toml" -j "$jobs" 2>&1 | tee "$log"
+  echo "signoff run signoff/$design.toml -j $jobs ${signoff_args[*]}"
+  signoff run "signoff/$design.toml" -j "$jobs" "${signoff_args[@]}" 2>&1 | tee "$log"
   tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
@@ -34,5 +43,11 @@ step "equivalence of the routed netlists" make equivalence-final
 step "own checks" make checks
 step "IR drop of both levels together" make check-ir-sum
 step "flat timing across both levels" make flat-timing
+
+# At a release, build the hand-off views from these layouts and time them alone
+if [ "$release" = 1 ]; then
+  step "hand-off views" make handoff
+  step "hand-off views timed alone" make check-handoff
+fi
 
 finish_steps

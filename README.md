@@ -85,6 +85,7 @@ beside the rest. Other targets:
 | `make check-ir-sum` | the IR drops of both levels' sign-off reports added per rail, against 3% |
 | `make flat-timing` | flat timing of both levels with the six partition copies at SS and FF in both modes, failing on any negative slack or any share of the top outside the partition's budgets (about 35 minutes) |
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on the partition and then the top, the equivalence of the routed netlists, the own checks, the IR sum and flat timing; passes only on SIGNOFF PASS at both levels (about 2 hours; flat timing needs about 16 GB to itself) |
+| `make release` | `make signoff` with the sign-off command's release bars at both levels (`--release`: nothing may be open), then `make handoff` and `make check-handoff` on the layouts just signed off |
 | `make handoff` | gathers the views of both levels (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, self-contained SDC of each mode), the flat timing results and records into `build/handoff/`, with `MANIFEST.txt`; stops unless both levels are SIGNOFF PASS on those files |
 | `make check-handoff` | times each level's hand-off alone in OpenSTA in both modes at SS and FF, and fails on any unconstrained endpoint |
 
