@@ -47,3 +47,4 @@ signoff,both,make_signoff_2,13.7,0,10.4,,0,8387.4,,make signoff in a clean clone
 handoff,both,handoff_2,8.8,0,11.2,,,,,make handoff and make check-handoff in the make_signoff_2 clone; 34 files; 0 unconstrained endpoints; check fails on slack gaps of the flow's SPEF (top shift SS -82.6 ps at scan_out[1])
 ci,both,ci_rehearsal_3,,,,,,,,clean-clone CI at d8ed86d with the budget-view route and both mutant checks; 16 passed 0 failed; 17 min 38 s
 handoff,both,handoff_3,6.7,0,11.2,,,,,make handoff and make check-handoff in the make_signoff_2 clone at 45357e4 with sign-off's SPEF handed over; check passes at every level mode and corner; top func SS 7.0 ps under sign-off
+release,both,release_1,13.7,0,10.4,,0,8387.4,,make release in a clean clone at fdf2a42; SIGNOFF PASS under --release at both levels with lock judged; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; 11 of 11 steps; 1 h 55 min
