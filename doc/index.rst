@@ -12,3 +12,4 @@ time-ordered Ethernet with gPTP correction, built in ASAP7 for a 1.1 GHz core cl
    integration
    verification
    design_review
+   release_1.0

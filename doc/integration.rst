@@ -10,13 +10,14 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of ``make_signoff_2``, a clean build of both levels in
-which both passed sign-off. Its partition is the one that ``port_signoff_4`` judged, byte for
-byte apart from the dates in the GDS. Its top differs from the one that ``top_signoff_1``
-judged only in the routed repair, which now holds the top to the partition's budgets
-(``top_budget_1``): floorplan, pins, power grid and clock tree are the same, and sign-off
-gave the same IR drops and power. Figures named after ``top_signoff_1`` below come from that
-earlier build.
+The layouts that you receive are those of release 1.0 (run ``release_1``), a clean build of
+both levels in which both passed sign-off under its release bars. Their routed DEFs and
+netlists are byte for byte those of ``make_signoff_2``, the clean build before it. That
+partition is the one that ``port_signoff_4`` judged, apart from the dates in the GDS. The top
+differs from the one that ``top_signoff_1`` judged only in the routed repair, which now holds
+the top to the partition's budgets (``top_budget_1``). Floorplan, pins, power grid and clock
+tree are the same, and sign-off gave the same IR drops and power. Figures named after
+``top_signoff_1`` below come from that earlier build.
 
 Outline
 -------

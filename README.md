@@ -6,58 +6,72 @@ strips their ingress timestamp, looks them up in a 32-entry stream table and hol
 in one of six identical port partitions until its release time, when the frame leaves to its
 Ethernet MAC with the gPTP correction field updated in flight. The top level also translates
 5G system time into four TSN time domains and holds the APB register file. The design has two
-hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about
-350,000 cells and 90 SRAM macros in all.
+hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about 345,000
+synthesized cells and 90 SRAM macros in all.
 
-![Routed top level with its six partitions, run make_signoff_2](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run release_1](doc/images/dstt_top.png)
 
-**Status: signed off, RTL frozen.** One `make signoff` from a clean clone at commit
-`9d4701c` (`make_signoff_2`, 1 hour 52 minutes) built both levels from RTL to GDS and gave
-SIGNOFF PASS at both, with their records compared: the port partition `dstt_port` and the
-top `dstt_top` on that partition's GDS, in both modes at SS, TT and FF. In the same run the
-routed netlists were proved equal to the RTL, the project's own checks passed, the two
-levels' IR drops add to 1.92% at most, and flat timing across both levels meets setup and
-hold with every share of the top inside the partition's budgets in all six contexts.
-`signoff/pending` is empty. The RTL freeze and the frozen outlines are given below.
-
-## Open items
-
-- Release 1.0 has not been made: the release run (`signoff run --release` at both levels and
-  `make handoff` from a clean clone) and its release notes are still to come.
-- Two of the partition's sign-off mutants survive without a test, one that no port or
-  register can see and one that needs a cell collision too costly to reach; the verification
-  plan gives both.
+**Release 1.0** is commit `fdf2a42`. One `make release` from a clean clone at that commit
+(run `release_1`, 1 hour 55 minutes) built both levels from RTL to GDS and gave SIGNOFF PASS at both
+under the sign-off command's release bars (`--release`, with nothing open): the port partition
+`dstt_port` and the top `dstt_top` on that partition's GDS, in both modes at SS, TT and FF.
+In the same run the routed netlists were proved equal to the RTL, the project's own checks
+passed, the two levels' IR drops add to 1.92% at most, flat timing across both levels met
+setup and hold with every share of the top inside the partition's budgets, and the hand-off
+views were built and timed alone. The release notes (`doc/release_1.0.rst`) list what the
+release holds and its known limits.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). Figures from placement use
-placement parasitics with ideal clocks, and figures that rest on the SRAMs' typical-only
-views are estimates.
+Every measured figure comes from run `release_1` at commit `fdf2a42` (record in `runs/`),
+from the sign-off report of the level named or from the project's own check named. Figures that rest
+on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (`release_1`) | From |
 |---|---|---|---|
-| Sizing parameter `HEAPS` | 1 to 3, nearest 50,000 cells a partition | 3 | `synth_trial` |
-| Partition cells (synthesis) | about 50,000 | 51,832 at the trial, 52,003 frozen | `synth_trial`, `port_signoff_4` |
-| Top cells of its own (synthesis) | about 30,000 | 33,625 | `synth_trial` |
-| SRAM macros | 90 | 90 (15 a partition) | `synth_trial` |
-| Core clock, partition placed | 909 ps at SS | WNS +30.7 ps, TNS 0 | `port_place_2` |
-| Core clock, partition routed | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +36.6 ps, hold +12.5 ps, all modes and corners | `port_signoff_4` |
-| Core clock, top placed | 909 ps at SS | WNS -27.0 ps, TNS -42.1 ps (placement may leave 45 ps) | `top_place_4` |
-| Core clock, partition and top routed, one clean build | 909 ps, setup at SS, hold at SS and FF | partition setup +36.6 ps, hold +12.5 ps; top setup +13.7 ps, hold +10.4 ps; all modes and corners | `make_signoff_2` |
-| Core clock, top routed (earlier build) | 909 ps, setup at SS, hold at SS and FF | sign-off: setup +13.6 ps, hold +10.2 ps, all modes and corners | `top_signoff_1` |
-| Flat timing, both levels | the one partition constraint set closes in all six contexts | setup +23.1 ps at SS, hold +11.2 ps at FF, every context met, every share of the top within the partition's budgets | `flat_timing_3`, `make_signoff_2` |
+| Size | about 330,000 cells, 90 SRAM macros | 344,797 synthesized cells over both levels, 90 SRAM macros (15 a partition) | top sign-off |
+| Partition size | about 50,000 cells, `HEAPS` 1 to 3 | 52,003 synthesized cells with `HEAPS` = 3 | partition sign-off |
+| Top size | about 30,000 cells | 33,634 synthesized cells | top sign-off |
+| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +36.6 ps, hold +12.5 ps; top setup +13.7 ps, hold +10.4 ps | sign-off of each level |
+| Flat timing | the partition's one constraint set closes in all six contexts | setup +23.1 ps at SS, hold +11.2 ps at FF, every share of the top within the partition's budgets | `make flat-timing` |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | `constraints/` |
-| Port budgets | 410, 500, 365 ps, APB 1.8 ns; partition pins from flat timing | in the SDC, from the mean clock arrival; partition 500 ps north, 490 ps MAC ready, 560 ps egress | `constraints/`, `port_signoff_3` |
-| Vt mix | SLVT at most 25% of cells | routed partition 10.5%, routed top 13.5% | `make check-vt` in `make_signoff_2` |
-| Partition utilization | 62% | 62.6% routed (cells, taps and macros over the core) | `port_signoff_4` |
-| Channels between partitions | at most 12 um | 8.64 um | `top_place_3`, `top_route_3` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | partition on M2 to M6, top to M7, 0 router and 0 DRC violations at both | `make_signoff_2` |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.334%, top 1.561% on VDD and 1.587% on VSS, together 1.895% and 1.919% (estimates) | `make_signoff_2` |
-| Power at TT | none set | 670 mW, each partition 108.4 mW (estimates) | `make_signoff_2` |
-| Bench throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 3,402 Mb/s, 100% of burst words accepted | sign-off bench check, workload run |
-| Bench runs | every run passes | 12 of 12 in Verilator and in the simulator, heap unit test passes | sign-off bench check, `make test` |
-| Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | `make_signoff_2` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 96.7% and 85% | `make_signoff_2` |
+| Port budgets | 410, 500 and 365 ps, APB 1.8 ns | in the SDC of every mode, counted from the mean clock arrival, and met with the slacks above | sign-off of each level |
+| Vt mix | SLVT at most 25% of cells | partition 10.5%, top 13.5% | `make check-vt` |
+| Partition utilization | 62% | 62.6% (cells, taps and macros over the core) | partition sign-off |
+| Channels between partitions | at most 12 um | 8.64 um | `make check-channels` |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition on M2 to M6, top on M2 to M7, 0 router and 0 DRC violations at both | sign-off of each level |
+| Static IR drop | 3% a rail, 0.5% in a partition and 2.5% at the top | partition 0.334%, top 1.561% on VDD and 1.587% on VSS, together 1.895% and 1.919% (estimates) | sign-off of each level, `make check-ir-sum` |
+| Power at TT | none set | 670 mW, 108.4 mW a partition (estimates) | top and partition sign-off |
+| Throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 7,115 Mb/s, 100% of burst words accepted | sign-off bench |
+| Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | sign-off of each level |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 93.3% and 100%, top 96.7% and 85% | sign-off of each level |
+
+## Closed and open
+
+Every target of the specification is met, and `signoff/pending` is empty, so no check of the
+sign-off command is open at either level. These remain, and the release notes give each:
+
+- The SRAMs have typical-only views, so memory timing, power and IR drop are estimates.
+- Flat timing was not run at TT, and the sign-off command's DRC covers the windows that it
+  samples (61 of the partition's 304 windows, 496 of the top's 2,480).
+- Two of the partition's sign-off mutants survive without a test: one that no port or
+  register can see, and one that only a run far longer than the bench would reach. The
+  verification plan gives both, with the top's four survivors.
+
+## Hand-off views
+
+    make release          # or, on layouts that sign-off has passed: make handoff
+    make check-handoff
+
+`make handoff` gathers every view of both levels into `build/handoff/` from the routed
+layouts that sign-off judged: GDS (the top with the six partitions merged), LEF abstract,
+Liberty at SS, TT and FF, routed netlist, SPEF, and a self-contained SDC of each mode
+(`func`, `shift`), with the flat timing results and the rebudget record. It writes
+`build/handoff/MANIFEST.txt` with every file's size and SHA-256, the commit and each level's
+sign-off verdict, and stops unless both levels are SIGNOFF PASS on the handed files.
+`make check-handoff` then times each level's views alone in OpenSTA in both modes at SS and
+FF. The integration notes (`doc/integration.rst`) say how to place, power, clock and test
+the block.
 
 ## Building and testing
 
