@@ -399,7 +399,7 @@ Caveats
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
        2,480. The other windows were not checked.
-     - ``port_signoff_3``, ``top_signoff_1``
+     - ``release_1``, as in ``port_signoff_3`` and ``top_signoff_1``
    * - Scan paths in equivalence
      - The top was proved equal to its RTL with ``scan_en`` and ``test_mode`` at 0, and its
        scan outputs were not compared.

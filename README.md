@@ -120,7 +120,7 @@ than they give.
 | `dstt_port` | 188.352 x 159.840 | 30,106 | 186.624 x 157.680 | 29,427 |
 | `dstt_top` | 1,233.792 x 196.560 | 242,514 | 1,232.064 x 194.400 | 239,513 |
 
-The partition's core is sized for 62% utilization (62.6% routed, `port_signoff_4`).
+The partition's core is sized for 62% utilization (62.6% routed, `release_1`).
 
 ## Repository
 
