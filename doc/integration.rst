@@ -394,8 +394,10 @@ Caveats
      - The memory powers are fixed estimates, so the power and both drops are estimates.
      - ``top_signoff_1``
    * - Flat timing at TT
-     - Not run. Flat timing covers SS and FF in both modes.
-     - ``flat_timing_3``
+     - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
+       release layouts, and meets setup by 128.9 ps and hold by 19.9 ps with every share
+       within the partition's budgets.
+     - ``flat_timing_4``
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
        2,480. The other windows were not checked.

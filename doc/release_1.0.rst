@@ -111,9 +111,11 @@ Each limit below is written in the sign-off reports or in the notes that the run
        drops are estimates.
      - sign-off ``slack``, ``power`` and ``ir`` notes
    * - Flat timing corners
-     - Flat timing across both levels covers SS and FF in both modes. TT was not run flat.
-       Each level alone was signed off at SS, TT and FF.
-     - ``make flat-timing``
+     - The release run's flat timing covers SS and FF in both modes, and each level alone
+       was signed off at SS, TT and FF. TT was timed flat on the same layouts after the
+       release run and passes (setup +128.9 ps, hold +19.9 ps), but ``make flat-timing``
+       runs it only when asked (``FLAT_CORNERS=TT``).
+     - ``flat_timing_4``
    * - DRC sample
      - The sign-off command ran the deck on 61 of the partition's 304 windows and on
        496 of the top's 2,480. The other windows were not checked.

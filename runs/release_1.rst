@@ -74,7 +74,7 @@ Flat timing
 -----------
 
 Flat timing across both levels (``make flat-timing``, the top with the six partition copies
-and sign-off's extraction of each level) gave the figures of ``flat_timing_3`` and
+and the flow's extraction of each level) gave the figures of ``flat_timing_3`` and
 ``make_signoff_2``, since both layouts are the same. Every share of the top lies within the
 partition's budgets in all six contexts::
 

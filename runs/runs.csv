@@ -48,3 +48,5 @@ handoff,both,handoff_2,8.8,0,11.2,,,,,make handoff and make check-handoff in the
 ci,both,ci_rehearsal_3,,,,,,,,clean-clone CI at d8ed86d with the budget-view route and both mutant checks; 16 passed 0 failed; 17 min 38 s
 handoff,both,handoff_3,6.7,0,11.2,,,,,make handoff and make check-handoff in the make_signoff_2 clone at 45357e4 with sign-off's SPEF handed over; check passes at every level mode and corner; top func SS 7.0 ps under sign-off
 release,both,release_1,13.7,0,10.4,,0,8387.4,,make release in a clean clone at fdf2a42; SIGNOFF PASS under --release at both levels with lock judged; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; 11 of 11 steps; 1 h 55 min
+ci,both,ci_rehearsal_4,,,,,,,,clean-clone CI at dffbfec after the release run; 16 passed 0 failed; 16 min 40 s
+flat,both,flat_timing_4,128.9,0,19.9,,,,,flat timing of the release layouts at TT in both modes; every share within budget; shift setup 7800.6; 17 min

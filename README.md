@@ -52,8 +52,10 @@ Every target of the specification is met, and `signoff/pending` is empty, so no 
 sign-off command is open at either level. These remain, and the release notes give each:
 
 - The SRAMs have typical-only views, so memory timing, power and IR drop are estimates.
-- Flat timing was not run at TT, and the sign-off command's DRC covers the windows that it
-  samples (61 of the partition's 304 windows, 496 of the top's 2,480).
+- The sign-off command's DRC covers the windows that it samples (61 of the partition's 304
+  windows, 496 of the top's 2,480).
+- The release run's flat timing covers SS and FF. TT was timed flat on the release layouts
+  afterwards and passes (`flat_timing_4`).
 - Two of the partition's sign-off mutants survive without a test: one that no port or
   register can see, and one that only a run far longer than the bench would reach. The
   verification plan gives both, with the top's four survivors.
