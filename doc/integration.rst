@@ -400,8 +400,9 @@ Caveats
      - ``flat_timing_4``
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
-       2,480. The other windows were not checked.
-     - ``release_1``, as in ``port_signoff_3`` and ``top_signoff_1``
+       2,480 in each run. Eight more draws on the partition and one more on the top passed
+       on the release layouts. Windows that no draw reached were not checked.
+     - ``release_1``, ``drc_windows_1``
    * - Scan paths in equivalence
      - The top was proved equal to its RTL with ``scan_en`` and ``test_mode`` at 0, and its
        scan outputs were not compared.

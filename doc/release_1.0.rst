@@ -118,8 +118,10 @@ Each limit below is written in the sign-off reports or in the notes that the run
      - ``flat_timing_4``
    * - DRC sample
      - The sign-off command ran the deck on 61 of the partition's 304 windows and on
-       496 of the top's 2,480. The other windows were not checked.
-     - sign-off ``drc`` notes
+       496 of the top's 2,480. Eight more draws of the partition's windows and one more of
+       the top's passed on the same layouts after the release run. Windows that no draw
+       reached were not checked.
+     - sign-off ``drc`` notes, ``drc_windows_1``
    * - Scan in equivalence
      - Both levels were proved equal to their RTL with ``scan_en`` and ``test_mode`` at 0,
        and the scan outputs were not compared. The scan chains are checked by the project's

@@ -50,3 +50,5 @@ handoff,both,handoff_3,6.7,0,11.2,,,,,make handoff and make check-handoff in the
 release,both,release_1,13.7,0,10.4,,0,8387.4,,make release in a clean clone at fdf2a42; SIGNOFF PASS under --release at both levels with lock judged; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; 11 of 11 steps; 1 h 55 min
 ci,both,ci_rehearsal_4,,,,,,,,clean-clone CI at dffbfec after the release run; 16 passed 0 failed; 16 min 40 s
 flat,both,flat_timing_4,128.9,0,19.9,,,,,flat timing of the release layouts at TT in both modes; every share within budget; shift setup 7800.6; 17 min
+drc,dstt_port,drc_windows_1,,,,,0,,,sign-off DRC on the release partition with seeds 1 to 8; 61 of 304 windows each; all PASS
+drc,dstt_top,drc_windows_1,,,,,0,,,sign-off DRC on the release top with seed 1; 496 of 2480 windows; PASS; 60 min

@@ -53,7 +53,9 @@ sign-off command is open at either level. These remain, and the release notes gi
 
 - The SRAMs have typical-only views, so memory timing, power and IR drop are estimates.
 - The sign-off command's DRC covers the windows that it samples (61 of the partition's 304
-  windows, 496 of the top's 2,480).
+  windows, 496 of the top's 2,480). Eight more draws on the partition and one more on the
+  top passed on the release layouts (`drc_windows_1`), and windows that no draw reached were
+  not checked.
 - The release run's flat timing covers SS and FF. TT was timed flat on the release layouts
   afterwards and passes (`flat_timing_4`).
 - Two of the partition's sign-off mutants survive without a test: one that no port or
@@ -136,5 +138,5 @@ The partition's core is sized for 62% utilization (62.6% routed, `release_1`).
 | `tools/` | the make includes and scripts that hold the four tools' commands |
 | `scripts/` | the project's own checks and the CI step runner |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
-| `doc/` | specification, interface, integration notes, verification plan, design review |
+| `doc/` | specification, interface, integration notes, verification plan, design review, release notes |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
