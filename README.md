@@ -64,8 +64,9 @@ sign-off command is open at either level. These remain, and the release notes gi
 
 ## Hand-off views
 
-    make release          # or, on layouts that sign-off has passed: make handoff
-    make check-handoff
+    make release          # from a clean clone: build, sign off, hand off and check (about 2 hours)
+    make handoff          # on layouts that sign-off has passed
+    make check-handoff    # time the handed views alone
 
 `make handoff` gathers every view of both levels into `build/handoff/` from the routed
 layouts that sign-off judged: GDS (the top with the six partitions merged), LEF abstract,
