@@ -52,3 +52,4 @@ ci,both,ci_rehearsal_4,,,,,,,,clean-clone CI at dffbfec after the release run; 1
 flat,both,flat_timing_4,128.9,0,19.9,,,,,flat timing of the release layouts at TT in both modes; every share within budget; shift setup 7800.6; 17 min
 drc,dstt_port,drc_windows_1,,,,,0,,,sign-off DRC on the release partition with seeds 1 to 8; 61 of 304 windows each; all PASS
 drc,dstt_top,drc_windows_1,,,,,0,,,sign-off DRC on the release top with seed 1; 496 of 2480 windows; PASS; 60 min
+ci,both,ci_rehearsal_5,,,,,,,,clean-clone CI at 0ab80ea with the release records; 16 passed 0 failed; 17 min 7 s
