@@ -35,3 +35,8 @@ fakeregfile_64x64 = 1.2
 [[goal]]
 figure = "die_area_um2"
 max = 30107
+
+# Power at TT on the workload, half of release 1.0 (108.4 mW)
+[[goal]]
+figure = "power_mw"
+max = 54

@@ -73,3 +73,8 @@ min = 100
 [[goal]]
 figure = "die_area_um2"
 max = 242515
+
+# Power of the whole design at TT on the workload, half of release 1.0 (670 mW)
+[[goal]]
+figure = "power_mw"
+max = 335
