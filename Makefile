@@ -78,3 +78,4 @@ include tools/pnr.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include scripts/recovery.mk
