@@ -6,7 +6,7 @@ SIM_MODELS := $(wildcard tb/cells/*.sv tb/macros/*.sv)
 BENCH_RUNS := workload:1 gptp:2 heap_order:3 late_stall:4 core_reset:5 apb_reset:6 \
               both_resets:7 deviation:8 errors:9 time_step:10 registers:11 heap_fill:12
 
-.PHONY: test test-bench test-heap
+.PHONY: test test-bench test-heap enables-bench
 
 test:
 	@$(MAKE) --no-print-directory -k test-heap test-bench; \
@@ -50,3 +50,18 @@ test-heap: | $(SIM_DIR)
 	  else \
 	    echo "  FAIL: see $(SIM_DIR)/heap_unit.log"; exit 1; \
 	  fi
+
+# Count the memories' read and write enables in one bench run, with the counters
+# bound into the memory models from a file beside the bench. ENABLES_WATCHDOG_NS
+# cuts a trial run short, which then ends as a bench failure by design.
+ENABLES_RUN ?= heap_fill:12
+ENABLES_WATCHDOG_NS ?=
+enables-bench: | $(SIM_DIR)
+	@printf '%s\n' $(TOP_RTL) $(SIM_MODELS) model/dstt_model_pkg.sv tb/dstt_tb.sv \
+	  tests/activity/macro_enables.sv > $(SIM_DIR)/enables.f
+	@name=$(firstword $(subst :, ,$(ENABLES_RUN))); seed=$(lastword $(subst :, ,$(ENABLES_RUN))); \
+	echo "simulate: memory enables in bench run $$name, seed $$seed, log in $(SIM_DIR)/enables_$$name.log"; \
+	poppy sim -f $(SIM_DIR)/enables.f --top dstt_tb --threads $(SIM_THREADS) --seed $$seed \
+	  +test=$$name +seed=$$seed +period_ns=0.909 $(if $(ENABLES_WATCHDOG_NS),+watchdog_ns=$(ENABLES_WATCHDOG_NS)) \
+	  > $(SIM_DIR)/enables_$$name.log 2>&1; \
+	python3 scripts/enable_rates.py $(SIM_DIR)/enables_$$name.log | tee $(SIM_DIR)/enables_$$name.txt
