@@ -108,6 +108,7 @@ beside the rest. Other targets:
 | `make handoff` | gathers the views of both levels (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, self-contained SDC of each mode), the flat timing results and records into `build/handoff/`, with `MANIFEST.txt`; stops unless both levels are SIGNOFF PASS on those files |
 | `make check-handoff` | times each level's hand-off alone in OpenSTA in both modes at SS and FF, and fails on any unconstrained endpoint |
 | `make report-recovery LEVEL=port` | power at TT by group, hold buffers by the pin their chain ends at, placed cells and area, the memory clock pins at SS and FF and the slack of each mode and corner of a level (`port` or `top`), from `RECOVERY_BUILD` (default `build`) and its sign-off run, into `build/recovery/NAME/` (about a minute) |
+| `make enables-bench` | the read and write enables of every memory in one bench run (`ENABLES_RUN=heap_fill:12`) in the simulator, counted from `tests/activity/macro_enables.sv` beside the unchanged bench |
 
 The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator and the team's synthesis,
