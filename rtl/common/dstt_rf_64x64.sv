@@ -2,6 +2,7 @@
 
 module dstt_rf_64x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -11,9 +12,27 @@ module dstt_rf_64x64 (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each side of the macro only in cycles that use it
+  dstt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .clk_gated   (read_clk)
+  );
+
+  dstt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .clk_gated   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

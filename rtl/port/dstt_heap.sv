@@ -328,6 +328,7 @@ module dstt_heap
     // Write one half of the word
     dstt_rf_64x64 u_ram (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data),

@@ -229,6 +229,7 @@ module dstt_port
 
     dstt_sram_256x128 u_sram (
       .clk          (clk),
+      .test_mode    (test_mode),
       .chip_enable  (read | line_valid[k]),
       .write_enable (~read & line_valid[k]),
       .address      (read ? payload_read_row : line_row[k]),
@@ -242,6 +243,7 @@ module dstt_port
 
   dstt_sram_256x64 u_desc_bank0 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (desc_read | desc_write),
     .write_enable (~desc_read & desc_write),
     .address      (desc_read ? desc_read_row : desc_write_row),
@@ -251,6 +253,7 @@ module dstt_port
 
   dstt_sram_256x64 u_desc_bank1 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .chip_enable  (desc_read | desc_write),
     .write_enable (~desc_read & desc_write),
     .address      (desc_read ? desc_read_row : desc_write_row),
