@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, and again
 first fixes. Every finding below was shown with a concrete failing case, and each has been
 fixed in the specification. The first nine (R1 to R9) are those of the Kariba-DSTT design
 review of the architecture plan. S1 to S4 come from the second review, which worked cases
-through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbench, and
+through the fixed plan. P1 and P2 come from the review of the power and area recovery of
+release 1.1, which also worked through memory function with gated clocks, same-address reads and
+writes on separate gates, enables from reset flops, test mode, chain ends and lengths after the
+scan reorder, and the power arithmetic, and found them sound. Bench runs are named as ``+test=NAME`` of the top testbench, and
 ``heap_unit`` is the heap's cycle-level unit test.
 
 .. list-table::
@@ -113,3 +116,26 @@ through the fixed plan. Bench runs are named as ``+test=NAME`` of the top testbe
      - medium
      - The advance is TIME_LATENCY x TIME_STEP, with TIME_STEP the nominal step register.
      - time_step, which steps ``t5g_time`` with frames queued
+   * - P1
+     - A memory clock gate of the wrapper's size (``ICGx1``) drives a 25 fF macro clock pin and
+       its wire with a 246 ps rise at TT and about 390 ps at SS, over the 60 ps clock pin slew
+       and the memory view's 227 ps transition limit, where release 1.0's ``BUFx12f`` gave 25 and
+       35 ps.
+     - high
+     - After the tree is built, each memory gate becomes an ``ICGx8DC`` placed at its macro pin.
+     - sign-off electrical and clocks checks at SS, TT and FF, and the slew at every memory gate
+       output and macro clock pin in the run record (Release 1.1, section Memory clocks)
+   * - P2
+     - Fed from the leaf's input like the release 1.0 buffer, an ``ICGx1`` clocks the macro
+       about 175 ps later at SS with derate. The compare-and-swap from the register file's read
+       clock loses all of it, and at FF every memory input's hold moves about 65 ps, so about
+       1,100 input nets need three or four more hold buffers each.
+     - high
+     - Each macro pin keeps its release 1.0 clock arrival within about 10 ps at SS and FF. The
+       strong gate's delay equals the release 1.0 buffer's, so it takes that buffer's tree
+       point, and its enable is timed against the clock at the gate. The clock tree scripts
+       take the gates off the net before the tree and hang them on it after, and a check of the
+       routed partition fails where any memory clock pin is not behind its own gate.
+     - macro clock pin arrivals at SS and FF, 1.0 against 1.1, the heap compare paths from the
+       register files at SS after routing, hold buffers at the memory pins, sign-off slack and
+       flat timing (Release 1.1 run record)

@@ -290,6 +290,16 @@ The macros have typical timing views only (218 ps clock to output, 50 ps setup a
 sign-off derates them by 10%. Every figure in this document that rests on these views is marked
 as an estimate. SRAM contents are undefined after reset, and no behaviour depends on them.
 
+Each wrapper clocks its macro through a clock gate (``dstt_clock_gate``), since the macros'
+views charge the clock pin's energy on every edge, enabled or not. The SRAM's ``clk`` is opened
+by its chip enable, and the register file's ``rclk`` and ``wclk`` by its read and write enables.
+The test enable of every memory gate is ``test_mode``, as for every other gate, so all memories
+are clocked in shift and capture. The models act and change their read data only when enabled,
+so the gates change no function. A read and a write of one register file address in the same
+cycle still go through the heap's forwarding, with the read and write sides on gates of their
+own. The enables come from flops that reset to 0, so every memory gate is closed through reset
+and in the first cycle after it.
+
 Floorplan
 ---------
 
@@ -445,10 +455,16 @@ arrival and pads the clock pin of any partition that leads (all within 13 ps at 
 route). ``pclk`` has a small tree in the west block.
 
 Inside a partition the tree uses LVT buffers (``BUFx4f`` to ``BUFx16f``) built for a 60 ps slew
-and 25 ps of skew. The memories' clock pins are taken off the net before the tree is built, and
-each is driven by a ``BUFx12f`` at its pin, fed from the input of the nearest ungated leaf
-buffer, so that the memories hang on the register tree and a gated leaf never clocks a memory.
-Any clock path slew limit in the constraints is met at the slow corner.
+and 25 ps of skew. The memory clock gates are taken off the clock net before the tree is built.
+Once it stands, each gate becomes an ``ICGx8DC`` and is fed from the input of the nearest
+ungated leaf buffer, beside the macro pin that it drives, so that the memories hang on the
+register tree and no register's gate ever clocks a memory. The wrapper's ``ICGx1`` would give a
+246 ps edge at the macro pin at TT, where the strong gate gives about 35 ps. Its delay into the
+pin equals that of the ``BUFx12f`` that drove each memory clock pin in release 1.0 within 2 ps
+at SS by the library's tables, so every macro pin keeps its release 1.0 clock arrival. The gate's
+enable is timed against the clock at the gate's input, about 35 ps before the macro pin at SS,
+and the gate's setup is about 85 ps at SS. Any clock path slew limit in the constraints is met
+at the slow corner.
 
 The top's port budgets are given in the functional mode, counted from the mean clock arrival at
 the registers, with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.

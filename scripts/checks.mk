@@ -10,7 +10,7 @@ CHECK_PENDING ?= signoff/pending
 include tools/checks.mk
 
 CHECK_TARGETS := check-vt check-reset-x check-channels check-flow-port check-flow-top \
-                 scan-shift-port scan-shift-top
+                 check-memory-gates scan-shift-port scan-shift-top
 .PHONY: checks $(CHECK_TARGETS) check-ir-sum
 
 # Run every check that needs no sign-off report, and list the ones that failed
@@ -130,6 +130,20 @@ check-channels:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON) scripts/check_channels.py --def "$(CHECK_CHANNELS_DEF)" \
 	  --lef $(CHECK_CHANNELS_LEFS) 2>&1 | tee $(CHECKS)/channels.log
+
+# Clock gates in front of every memory clock pin of the routed partition
+CHECK_GATES_DEF ?= $(call latest_placed_def,port,dstt_port)
+CHECK_MEMORY_GATE ?= $(shell sed -n 's/^export MEMORY_CLOCK_GATE = //p' flow/dstt_port/config.mk)
+
+check-memory-gates:
+	@mkdir -p $(CHECKS)
+	@if [ -z "$(CHECK_GATES_DEF)" ]; then echo "gates: FAIL  no placed layout of dstt_port"; exit 1; fi
+	CHECK_LEFS="$(CHECK_PORT_LEFS)" CHECK_DEF=$(CHECK_GATES_DEF) CHECK_GATE=$(CHECK_MEMORY_GATE) \
+	  CHECK_CLOCK_PINS="clk rclk wclk" $(CHECK_OPENROAD) -no_init -exit scripts/check_memory_gates.tcl \
+	  > $(CHECKS)/memory_gates.log 2>&1; \
+	status=$$?; \
+	grep -E "^gates:|ERROR|^Error" $(CHECKS)/memory_gates.log; \
+	exit $$status
 
 # Static IR drop of both levels, from the sign-off reports
 CHECK_IR_REPORTS ?= dstt_port=build/signoff/dstt_port/report.json dstt_top=build/signoff/dstt_top/report.json

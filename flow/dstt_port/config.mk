@@ -66,7 +66,7 @@ export PRE_CTS_TCL = $(PORT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/dstt_port.sdc
-export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 
 # Repair margins, in ps
 # Hold inside a partition reads a few ps worse in flat timing than alone.

@@ -58,20 +58,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $leaf_drivers] ungated tree cells drive register clock pins"
 
-# Hang each memory on the register tree beside the nearest leaf
-# Each memory gets a strong buffer at its clock pin, fed from the leaf's own
-# input, so its clock arrives with the registers around it. A memory's clock
-# pins weigh as much as a whole leaf's registers.
-set memory_buffer [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
-set memories [dict create]
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name pin_name
-  dict lappend memories $inst_name $pin_name
-}
+# Hang each memory's clock gates on the register tree beside the nearest leaf
+# The gate takes the strong gate cell, since the wrapper's small gate gives a
+# slow edge at a macro clock pin. Its delay into the pin is that of a strong
+# buffer, so feeding it from the leaf's own input clocks the memory with the
+# registers around it, and its enable is timed against that earlier point.
+set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
 set count 0
-dict for {inst_name pin_names} $memories {
+foreach entry $::memory_gates {
+  lassign $entry gate_name inst_name pin_name
+  set gate [$block findInst $gate_name]
   set macro [$block findInst $inst_name]
-  set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
+  set box [[$macro findITerm $pin_name] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -88,30 +86,46 @@ dict for {inst_name pin_names} $memories {
   foreach iterm [$nearest getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set input_net [$iterm getNet]
-      set input_pin [[$iterm getMTerm] getName]
     }
   }
-  set buffer [odb::dbInst_create $block $memory_buffer "memory_clock_buffer_$count"]
-  set clock_net [odb::dbNet_create $block "memory_clock_$count"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm $input_pin] connect $input_net
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $clock_net
-    }
-  }
-  foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $clock_net
-  }
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $input_net
 
-  # Place the buffer just outside the memory's pin edge, for the legalizer to settle
+  # Place the gate just outside the memory's pin edge, for the legalizer to settle
   set macro_box [$macro getBBox]
   set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
-  set x [expr {$outward ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + 2 * $dbu}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed beside %s, %.1f um away" $inst_name [$nearest getName] \
-    [expr {double($best) / $dbu}]]
+  set x [expr {$outward ? [$macro_box xMin] - 3 * $dbu : [$macro_box xMax] + 2 * $dbu}]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s/%s gated by %s, fed beside %s, %.1f um away" $inst_name $pin_name \
+    $gate_name [$nearest getName] [expr {double($best) / $dbu}]]
   incr count
 }
+
+# Check that every memory clock pin is gated from the register tree
+foreach entry $::memory_gates {
+  lassign $entry gate_name inst_name pin_name
+  set driver ""
+  foreach iterm [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver getName] ne $gate_name || [[$driver getMaster] getName] ne $::env(MEMORY_CLOCK_GATE)} {
+    error "cts: $inst_name/$pin_name is not driven by its strong clock gate"
+  }
+  set tree_driver ""
+  foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tree_driver [$iterm getInst]
+    }
+  }
+  if {$tree_driver eq "" || ![regexp {^BUF} [[$tree_driver getMaster] getName]] || ![ungated_tree_cell $tree_driver]} {
+    error "cts: the clock gate of $inst_name/$pin_name is not on the register tree"
+  }
+  if {[[$driver findITerm ENA] getNet] eq "NULL"} {
+    error "cts: the clock gate of $inst_name/$pin_name has no enable"
+  }
+}
+puts "cts: $count memory clock pins gated from the register tree"
 detailed_placement
