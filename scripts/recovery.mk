@@ -8,10 +8,11 @@ RECOVERY_PYTHON ?= python3
 LEVEL ?= port
 
 # Layout, wires and sign-off run of the level
+# RECOVERY_SIGNOFF and RECOVERY_PORT_SIGNOFF take sign-off runs in other folders.
 recovery_design = $(if $(filter top,$(LEVEL)),dstt_top,dstt_port)
 recovery_netlist = $(RECOVERY_BUILD)/pnr/$(LEVEL)/final/$(recovery_design).v
 recovery_spef = $(RECOVERY_BUILD)/pnr/$(LEVEL)/results/asap7/$(recovery_design)/base/6_final.spef
-recovery_signoff = $(RECOVERY_BUILD)/signoff/$(recovery_design)
+recovery_signoff = $(or $(RECOVERY_SIGNOFF),$(RECOVERY_BUILD)/signoff/$(recovery_design))
 
 # Kit views of a corner, every Vt, and the partition's view the top was built on
 recovery_libs = $(foreach vt,L R SL,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(subst %,$(vt),\
@@ -42,5 +43,5 @@ report-recovery:
 	done; \
 	exit $$status
 	$(RECOVERY_PYTHON) scripts/recovery_report.py --level $(recovery_design) --config signoff/$(recovery_design).toml \
-	  --signoff $(recovery_signoff) --partition-signoff $(RECOVERY_BUILD)/signoff/dstt_port \
+	  --signoff $(recovery_signoff) --partition-signoff $(or $(RECOVERY_PORT_SIGNOFF),$(RECOVERY_BUILD)/signoff/dstt_port) \
 	  --measured $(RECOVERY_OUT)/$(LEVEL) 2>&1 | tee $(RECOVERY_OUT)/$(recovery_design).txt

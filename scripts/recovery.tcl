@@ -169,7 +169,7 @@ set memories [lmap cell [get_cells *] {
 }]
 if {$spef ne "" && [llength $memories] > 0} {
   set table [open $out/clock_pins_$corner.tsv w]
-  puts $table "pin\tarrival_ps\tslew_ps\tdriver\tdriver_cell\tdriver_slew_ps"
+  puts $table "pin\tarrival_ps\tslew_ps\tdriver\tdriver_cell\tdriver_slew_ps\tfeed_arrival_ps"
   set count 0
   foreach cell $memories {
     foreach pin [get_pins -of_objects $cell] {
@@ -181,9 +181,19 @@ if {$spef ne "" && [llength $memories] > 0} {
       if {[string map {\\ {}} [get_full_name $driver]] in $bare} { fail "the clock net of [get_full_name $pin] has no wires" }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || abs($arrival) > 1e6} { fail "no clock arrival at [get_full_name $pin]" }
+
+      # Time the tree point that feeds the driver: the buffer's input or the gate's clock
+      set feed [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input && is_clock"]
+      if {[llength $feed] != 1} {
+        set feed [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      }
+      if {[llength $feed] != 1} { fail "the driver of [get_full_name $pin] has no single clock input" }
+      set feed_arrival [get_property [lindex $feed 0] arrival_max_rise]
+      if {$feed_arrival eq "" || abs($feed_arrival) > 1e6} { fail "no clock arrival at [get_full_name [lindex $feed 0]]" }
       puts $table [join [list [string map {\\ {}} [get_full_name $pin]] [format %.1f $arrival] \
         [format %.1f [get_property $pin slew_max_rise]] [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]] \
-        [get_property [get_cells -of_objects $driver] ref_name] [format %.1f [get_property $driver slew_max_rise]]] \t]
+        [get_property [get_cells -of_objects $driver] ref_name] [format %.1f [get_property $driver slew_max_rise]] \
+        [format %.1f $feed_arrival]] \t]
       incr count
     }
   }

@@ -259,8 +259,11 @@ def cell_table(args, cells, report_path, report):
     count = sum(groups[group] for group in CLASS_NAMES)
     area = sum(areas[group] for group in CLASS_NAMES)
     rows.append(["standard cells", count, f"{area:.2f}"])
-    rows.append(["report.json placed_cells, cell_area_um2", figure(report, "placed_cells", report_path),
-                 f"{figure(report, 'cell_area_um2', report_path):.2f}"])
+    if report.get("verdict") == "PARTIAL" and "placed_cells" not in report.get("figures", {}):
+        rows.append(["report.json placed_cells, cell_area_um2", "not in this partial run", "not compared"])
+    else:
+        rows.append(["report.json placed_cells, cell_area_um2", figure(report, "placed_cells", report_path),
+                     f"{figure(report, 'cell_area_um2', report_path):.2f}"])
     for group in ("memory", "partition"):
         if groups[group]:
             rows.append([{"memory": "memories", "partition": "partitions"}[group], groups[group], f"{areas[group]:.2f}"])
@@ -279,14 +282,19 @@ def clock_pin_table(args):
     for pin in pins:
         slow, fast = corners["SS"][pin], corners["FF"][pin]
         rows.append([pin, slow["arrival_ps"], slow["slew_ps"], fast["arrival_ps"], fast["slew_ps"],
+                     f"{float(slow['arrival_ps']) - float(slow['feed_arrival_ps']):.1f}",
+                     f"{float(fast['arrival_ps']) - float(fast['feed_arrival_ps']):.1f}",
                      slow["driver"], slow["driver_cell"].replace("_ASAP7_75t", ""), slow["driver_slew_ps"], fast["driver_slew_ps"]])
     table(f"Memory clock pins of {args.level}, func mode, extracted wires, late rising edge (ps)",
           [args.measured / "clock_pins_SS.tsv", args.measured / "clock_pins_FF.tsv"],
-          ["pin", "SS arrival", "SS slew", "FF arrival", "FF slew", "driver", "cell", "SS out slew", "FF out slew"], rows)
+          ["pin", "SS arrival", "SS slew", "FF arrival", "FF slew", "SS from feed", "FF from feed", "driver", "cell",
+           "SS out slew", "FF out slew"], rows)
     for corner in ("SS", "FF"):
         arrivals = [float(row["arrival_ps"]) for row in corners[corner].values()]
         slews = [float(row["slew_ps"]) for row in corners[corner].values()]
-        print(f"  {corner}: {len(arrivals)} pins, arrival {min(arrivals):.1f} to {max(arrivals):.1f} ps, slew up to {max(slews):.1f} ps")
+        feeds = [float(row["arrival_ps"]) - float(row["feed_arrival_ps"]) for row in corners[corner].values()]
+        print(f"  {corner}: {len(arrivals)} pins, arrival {min(arrivals):.1f} to {max(arrivals):.1f} ps, slew up to {max(slews):.1f} ps, "
+              f"{min(feeds):.1f} to {max(feeds):.1f} ps from the tree point that feeds the driver")
 
 
 def slack_table(args, report_path, report):

@@ -23,10 +23,12 @@ module macro_enable_count #(
 
 endmodule
 
-// Count reads and writes at every memory model, from outside the bench
-bind fakeregfile_64x64 macro_enable_count #(.KIND("fakeregfile_64x64")) u_read_enables (.clock(rclk), .enable(ren_in));
-bind fakeregfile_64x64 macro_enable_count #(.KIND("fakeregfile_64x64")) u_write_enables (.clock(wclk), .enable(wen_in));
-bind fakeram_256x128 macro_enable_count #(.KIND("fakeram_256x128")) u_read_enables (.clock(clk), .enable(ce_in && !we_in));
-bind fakeram_256x128 macro_enable_count #(.KIND("fakeram_256x128")) u_write_enables (.clock(clk), .enable(ce_in && we_in));
-bind fakeram_256x64 macro_enable_count #(.KIND("fakeram_256x64")) u_read_enables (.clock(clk), .enable(ce_in && !we_in));
-bind fakeram_256x64 macro_enable_count #(.KIND("fakeram_256x64")) u_write_enables (.clock(clk), .enable(ce_in && we_in));
+// Count reads and writes at every memory wrapper, from outside the bench
+// The wrappers see the ungated clock, so the rates are per core clock cycle
+// whether or not the macro clocks are gated.
+bind dstt_rf_64x64 macro_enable_count #(.KIND("fakeregfile_64x64")) u_read_enables (.clock(clk), .enable(read_enable));
+bind dstt_rf_64x64 macro_enable_count #(.KIND("fakeregfile_64x64")) u_write_enables (.clock(clk), .enable(write_enable));
+bind dstt_sram_256x128 macro_enable_count #(.KIND("fakeram_256x128")) u_read_enables (.clock(clk), .enable(chip_enable && !write_enable));
+bind dstt_sram_256x128 macro_enable_count #(.KIND("fakeram_256x128")) u_write_enables (.clock(clk), .enable(chip_enable && write_enable));
+bind dstt_sram_256x64 macro_enable_count #(.KIND("fakeram_256x64")) u_read_enables (.clock(clk), .enable(chip_enable && !write_enable));
+bind dstt_sram_256x64 macro_enable_count #(.KIND("fakeram_256x64")) u_write_enables (.clock(clk), .enable(chip_enable && write_enable));
