@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Stitch the scan chains by location, ahead of the reorder on the clock tree
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
@@ -60,8 +61,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Clock tree
 # The tree's step skips its own repair, because the port budgets move with
-# the tree: the hook reads the constraints again once the tree stands, then
-# repairs setup and hold.
+# the tree: the hook reads the constraints again once the tree stands,
+# restitches the scan chains along the tree, then repairs setup and hold.
 export PRE_CTS_TCL = $(PORT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

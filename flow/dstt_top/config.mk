@@ -53,6 +53,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Stitch the scan chains by location, ahead of the reorder on the clock tree
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = {scan_in[4] scan_out[4] clk} {scan_in[5] scan_out[5] pclk}
@@ -67,8 +68,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_TIMING_VIEWS)/dstt_port_FF.l
 
 # Clock tree
 # The tree's step skips its own repair, because the port budgets move with
-# the tree: the hook reads the constraints again once the tree stands, then
-# repairs setup and hold.
+# the tree: the hook reads the constraints again once the tree stands,
+# restitches the scan chains along the tree, then repairs setup and hold.
 export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,6 +1,7 @@
 # Top level clock tree completion
 
 source $::env(COMMON_FLOW_DIR)/cts_finish.tcl
+source $::env(COMMON_FLOW_DIR)/scan_reorder.tcl
 source $::env(TOP_FLOW_DIR)/partition_clocks.tcl
 
 # Compare each partition's registers with the top's own
