@@ -92,4 +92,4 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, stitched by location after global placement and reordered along the clock tree once it is built"
