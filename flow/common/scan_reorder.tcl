@@ -28,6 +28,14 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] || [is_inverter $inst]}]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -86,24 +94,27 @@ proc scan_output_buffer {block port_name} {
   return [$driver getInst]
 }
 
-# Follow a net through buffers to the scan inputs and scan output buffers it feeds
+# Follow a net through buffers and inverters to the scan inputs and scan output buffers it feeds
+# The placement repair may rebuffer a link with a pair of inverters. A link with
+# an odd number of them would change the chain's polarity once restitched.
 proc scan_loads {net out_buffer} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {$inst eq $out_buffer} {
+      if {$inst eq $out_buffer || [is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {$inverted} {
+          error "scan: the link into [$inst getName] passes an odd number of inverters"
+        }
         lappend found $iterm
-      } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [is_inverter $inst]}]]
       }
     }
   }
@@ -136,13 +147,13 @@ proc trace_chain {block start_net out_buffer} {
   }
 }
 
-# Collect the buffers between a scan load and the flop or port that feeds it
+# Collect the buffers and inverters between a scan load and the flop or port that feeds it
 proc path_buffers {iterm} {
   set buffers {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} {
       break
     }
     lappend buffers [$driver getInst]
