@@ -116,3 +116,19 @@ if {$heaps > 0 && $corners ne ""} {
     }
   }
 }
+
+# Report the compare paths that start at each register file's read clock
+# These paths carry the memory's own clock arrival, which its gate sets.
+if {$heaps > 0 && $corners ne ""} {
+  puts [format "heap: %-40s %-10s %s" "register file" setup_$slow "worst setup path at $slow"]
+  foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
+    set name [get_full_name $macro]
+    set path [find_timing_paths -from [get_pins $name/rclk] -path_delay max -corner $slow -group_path_count 1]
+    if {[llength $path] == 0} {
+      puts "heap: $name no timed path from its read clock"
+      continue
+    }
+    puts [format "heap: %-40s %-10.1f %s -> %s" [string map {\\ {}} $name] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
