@@ -109,7 +109,9 @@ control  ``dstt_heap_stage.sv:50`` in heap 2,    heap_order. A replace leaves it
 =======  ======================================  ==================================================
 
 The survivors below change no output that a run can reach at the top's pins, except the
-partition's link 89, which only a run of a size out of proportion to it would reach. The check
+partition's link 89, which only a run of a size out of proportion to it would reach. The
+partition's figures are those of ``mut_port_11`` on the RTL of release 1.1, which draws the same
+two survivors as release 1.0 (mutants 12 and 26). The check
 could not decide them within its time limit, so they count as survivors, not as equivalent.
 
 ============  ======================================  ==================================================
@@ -135,13 +137,14 @@ top, control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 on
               ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
               ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
                                                       4 of a release), so no first word is offered then.
-port, all     ``dstt_rf_64x64.sv:14`` in heap 1,      The pending flops hold the level's last node write,
-              write enable of the level 6 register    so the register file stores that half word again in
-              file stuck at 1                         every cycle, which changes nothing. Before the
-                                                      level's first write after power-up it stores the
-                                                      flops' start value into a pair that the subtree
-                                                      counts mark empty, and such a pair differs only in
-                                                      the mark bits, which only assertions read.
+port, all     ``dstt_rf_64x64.sv:33`` in heap 1,      The macro's write clock comes from the write gate,
+              the level 6 register file's ``wen_in``  which opens only in cycles with the write enable,
+              pin stuck at 1                          so the pin is 1 in every cycle in which the macro
+                                                      is clocked for a write, with or without the
+                                                      mutant. In release 1.0, with the clock ungated,
+                                                      the same mutant stored the pending half word again
+                                                      in every cycle, which also changed nothing a run
+                                                      can see.
 port, all     ``dstt_buffer_manager.sv:90``, link 89  Visible only when a sent frame whose last cell is
               matched against cell 93 in the join     89 or 93 ends in the cycle in which a stale drop
               of a sent frame to a stale drop         returns its cells, and a later fill walks the free
@@ -152,6 +155,14 @@ port, all     ``dstt_buffer_manager.sv:90``, link 89  Visible only when a sent f
                                                       heap_fill meets it only on the first cells of a
                                                       fresh port 3.
 ============  ======================================  ==================================================
+
+No run can see a memory clock gate whose enable is held open. The macro then sees every clock
+edge, as in release 1.0, and its own enable pins still decide what it reads and writes, so only
+the power changes. Such a mutant of ``dstt_clock_gate``'s enable in ``dstt_sram_256x128``,
+``dstt_sram_256x64`` or ``dstt_rf_64x64`` survives the bench by design, and the bench is not
+changed to reach it. The routed partition's gate check (``make check-memory-gates``) fails where
+a memory clock pin is not behind its own gate on the ungated tree, and the sign-off power check
+gives the saving, but neither reads the enable's logic.
 
 Code coverage
 -------------
