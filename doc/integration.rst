@@ -363,8 +363,8 @@ Chain    Clock  Contents, from scan_in to scan_out                          Flop
                                                                             partition)
 1 to 3   clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,122 (2,687 a   not inverting
                                                                             partition)
-4        clk    the top's ``clk`` flops, out east and back                  11,398            not inverting
-5        pclk   the top's ``pclk`` flops, out east and back                 86                not inverting
+4        clk    the top's ``clk`` flops, in the order of the clock tree      11,398            not inverting
+5        pclk   the top's ``pclk`` flops, in the order of the clock tree     86                not inverting
 =======  =====  ==========================================================  ================  =============
 
 ``make scan-shift-top`` traced these chains in the stitched netlists of the build that

@@ -412,10 +412,12 @@ feed register above each partition, so all six partitions see the same latency.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Its last change took the MAC ready input off the skid buffer's clock gates,
-which flat timing of both levels had shown to be short at SS (``flat_timing_1``). From the
-freeze on, an RTL change needs a reason from a report, a review or a failing test, and neither
-outline grows. The outlines stand in the layout settings (``DIE_AREA`` and ``CORE_AREA`` in
+The RTL is frozen. Before release 1.0 its last change took the MAC ready input off the skid
+buffer's clock gates, which flat timing of both levels had shown to be short at SS
+(``flat_timing_1``). From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and neither outline grows. Release 1.1 changed the memory wrappers alone,
+which now gate their macros' clocks (section Memories), because sign-off's power report put 71
+of the partition's 108.4 mW in the memories' clock pins. The outlines stand in the layout settings (``DIE_AREA`` and ``CORE_AREA`` in
 ``flow/dstt_port/config.mk`` and ``flow/dstt_top/config.mk``), and the floorplan scripts stop
 where a netlist needs more core than they give.
 
@@ -560,7 +562,11 @@ Scan and clock gating
 
 Full scan uses mux-D scan flops. After the floorplan a script swaps every flop for its scan
 version (``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``) with its scan enable on ``scan_en``,
-and after the first global placement it stitches the chains by location. ASAP7's scan flop has
+and after the first global placement it stitches the chains by location. Once the clock tree
+is built, a second script stitches them again along the tree, with the flops of one leaf or
+gated leaf together and each link between leaves placed where its hold slack allows, keeping
+every chain's ends and length. Links that cross clock branches had carried most of release
+1.0's hold buffers. ASAP7's scan flop has
 only an inverted output, and with the inverters that the flow adds a chain's polarity follows
 from the build; the integration notes give it for the handed-over netlist. No chain mixes clock domains, and none ends on
 a synchronizer's first stage, which the stitch script finds by its instance name.
@@ -568,13 +574,13 @@ a synchronizer's first stage, which the stitch script finds by its instance name
 =======  =============================================  ====================================
 Chain    Contents                                       Flops at first placement
 =======  =============================================  ====================================
-0 to 3   chain c of u_port0 to u_port5, west to east    2,651 or 2,652 a partition, about 15,900 in all
+0 to 3   chain c of u_port0 to u_port5, west to east    2,686 or 2,687 a partition, about 16,100 in all
 4        the top's clk flops                            11,398
 5        the top's pclk flops                           86
 =======  =============================================  ====================================
 
-Chains 4 and 5 run out east and back, so they end next to their pins on the west edge. A shift
-of the longest chain takes about 15,900 cycles, 159 us at 100 MHz. Every clock gate is an
+Chains 4 and 5 start and end next to their pins on the west edge. A shift
+of the longest chain takes 16,122 cycles, 161 us at 100 MHz. Every clock gate is an
 integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
 ``test_mode``.
 
