@@ -27,6 +27,7 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/dstt_port/base
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_port/config.mk WORK_HOME=$(PORT_WORK) \
   PORT_NETLIST=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) \
   CONSTRAINTS_SDC=$(abspath $(PORT_SDC)) CTS_ARGS="$(PORT_CTS_ARGS)" \
+  PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/grt_repair.tcl \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
 
