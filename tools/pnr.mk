@@ -234,6 +234,19 @@ report-route-port:
 	@grep -h "^report:\|^worst slack\|^tns\|^heap:" $(PORT_WORK)/logs/asap7/dstt_port/base/5_1_grt_timing.log \
 	  $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing.log $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_timing_tt.log
 
+# Count the routed partition's hold cells by the stage that put them in and by the
+# kind of end of their worst hold path, in the mode that the repairs time
+PORT_HOLD_LISTS = $(PORT_WORK)/reports/asap7/dstt_port/base
+.PHONY: report-hold-port
+report-hold-port:
+	$(foreach stage,4_cts 5_1_grt,$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb HOLD_LIST=$(PORT_HOLD_LISTS)/hold_$(stage).txt \
+	  run > /dev/null &&) true
+	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl RUN_LOG_NAME_STEM=6_final_hold \
+	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(PORT_SDC)) HOLD_LAST_STAGE=route \
+	  HOLD_STAGE_LISTS="cts $(PORT_HOLD_LISTS)/hold_4_cts.txt grt $(PORT_HOLD_LISTS)/hold_5_1_grt.txt" run > /dev/null
+	@grep -h "^hold:" $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_hold.log
+
 # Top level clock tree, routing and hand-off
 .PHONY: cts-top grt-top route-top final-top report-route-top final
 cts: cts-top
