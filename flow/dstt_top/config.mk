@@ -95,3 +95,15 @@ export HOLD_SLACK_MARGIN = 10
 # block, and left hold at the fast corner 0.4 ps short with a 3 ps margin.
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 10
+
+# Budget views at routing, in ps
+# The routed repair times the partitions by budget views, whose input setup and
+# hold checks and output late and early arcs these offsets move, so that the
+# router's timing of each partition pin matches the share that flat timing
+# measures there. Correlated on the top of top_signoff_1 against flat_timing_2,
+# they left the MAC ready pins within 1.6 ps and the read data pins within 4.4 ps.
+# The input hold offset at SS stands 5 ps below its correlated 26, because the
+# ready pins' early shares on the first rebuilt top came out up to 10 ps below
+# the router's figure (runs/top_budget_1.rst).
+TOP_BUDGET_OFFSETS_SS = 55 21 27 41
+TOP_BUDGET_OFFSETS_FF = 28.5 16.8 19.5 25
