@@ -249,16 +249,12 @@ grt-top: cts-top
 	$(call pnr_def,$(TOP_RESULTS),5_1_grt)
 
 # Budget views of the partition, by which the routed repair holds the top to the
-# partition's budgets. The offsets, in ps, move the input setup and hold checks and
-# the output late and early arcs so that the router's own timing of each pin agrees
-# with the share that flat timing measures there: on the top of top_signoff_1 they
-# put the MAC ready pins within 1.6 ps and the read data pins within 4.4 ps of
-# flat_timing_2. The input hold offset at SS is 5 ps under its correlated 26, since
-# on the first rebuilt top the ready pins' early shares came out up to 10 ps under
-# the router's figure (runs/top_budget_1.rst).
+# partition's budgets, with the offsets of the top's layout settings
 TOP_BUDGET = $(TOP_WORK)/budget
-TOP_BUDGET_OFFSETS_SS = 55 21 27 41
-TOP_BUDGET_OFFSETS_FF = 28.5 16.8 19.5 25
+TOP_SETTINGS = flow/dstt_top/config.mk
+top_setting = $(shell sed -n 's/^\(export \)\?$(1) *[:?]\?= *//p' $(TOP_SETTINGS))
+TOP_BUDGET_OFFSETS_SS = $(call top_setting,TOP_BUDGET_OFFSETS_SS)
+TOP_BUDGET_OFFSETS_FF = $(call top_setting,TOP_BUDGET_OFFSETS_FF)
 
 # Route again where a budget view changed
 route-top: grt-top
