@@ -5,7 +5,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 
 # Annotate each corner with the stage's parasitics

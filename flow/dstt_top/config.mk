@@ -45,8 +45,12 @@ export TOP_BAND = 30.24
 export TOP_CHANNEL = 8.64
 
 # Routing layers: signals to M7, M8 and M9 for power only
+# The tree's trunks are kept to M6 and M7, where the detailed router puts them
+# for their lower resistance. With M4 open to them the global router laid 60%
+# of their horizontal length on M4, at 20 ohm/um in the estimate against 12 on
+# M6, where 88% of it ended. The nets at the registers keep the signal layers.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement
