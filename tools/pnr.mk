@@ -125,11 +125,14 @@ TOP_SDC ?= constraints/dstt_top.sdc
 TOP_WORK = $(PNR_BUILD)/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dstt_top/base
 TOP_PARTITION = $(TOP_WORK)/partition
+# Estimates from the extraction rules; empty for the layer values alone
+TOP_ESTIMATE_RULES ?= $(PNR_ROOT)/tools/hooks/estimate_rules.tcl
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
   PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   TEST_CONTROL_REPAIR_TCL=$(PNR_ROOT)/tools/hooks/test_control_buffers.tcl \
+  ESTIMATE_RULES_TCL=$(TOP_ESTIMATE_RULES) \
   ROUTED_DESIGN_ARGS="-case_ports -slew_margin 10" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LEFS = $(PNR_LEFS) $(TOP_PARTITION)/dstt_port.lef
@@ -290,6 +293,20 @@ report-route-top:
 	  REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/dstt_top/base/5_1_grt_timing.log \
 	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing_tt.log
+
+# Time the routed top at SS and at FF on its global routes and on extracted wires,
+# and compare the clock arrivals and the ends under the hold margin
+TOP_CORRELATION = $(TOP_WORK)/correlation
+.PHONY: correlate-top
+correlate-top:
+	@mkdir -p $(TOP_CORRELATION)
+	$(foreach corner,ss:WC:SS ff:BC:FF,SIGNOFF_MODE=func $(TOP_FLOW) CORNERS= \
+	  CORNER=$(word 2,$(subst :, ,$(corner))) ADDITIONAL_LIBS=$(TOP_PARTITION)/dstt_port_$(lastword $(subst :, ,$(corner))).lib \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_correlation.tcl RUN_LOG_NAME_STEM=6_correlation_$(firstword $(subst :, ,$(corner))) \
+	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(TOP_SDC)) \
+	  CORRELATION_OUT=$(TOP_CORRELATION)/$(firstword $(subst :, ,$(corner))) run > /dev/null &&) true
+	python3 scripts/estimate_correlation.py --partition dstt_port --tolerance 0.03 \
+	  --hold-margin $(call top_setting,HOLD_SLACK_MARGIN) SS=$(TOP_CORRELATION)/ss FF=$(TOP_CORRELATION)/ff
 
 # Hand-off views of the routed top and hand-off constraints of both levels
 HANDOFF_WORK ?= $(CURDIR)/build/handoff_work
