@@ -272,6 +272,17 @@ route-top: grt-top
 	$(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) route
 	$(call pnr_def,$(TOP_RESULTS),5_route)
 
+# Time each partition pin of the routed top on the budget views at SS and FF, as
+# the routed repair does, and set the router's shares against those of flat timing
+# (make flat-timing)
+.PHONY: budget-shares-top
+budget-shares-top:
+	SIGNOFF_MODE=func $(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_budget_pins.tcl \
+	  RUN_LOG_NAME_STEM=6_budget_pins REPORT_ODB=6_final.odb REPORT_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  BUDGET_PARTITION=dstt_port BUDGET_PINS_OUT=$(TOP_BUDGET)/pins run > /dev/null
+	python3 scripts/budget_shares.py --constraints $(PORT_SDC) --summary $(FLAT)/summary.txt \
+	  "SS=$(TOP_BUDGET)/pins.slow=$(TOP_BUDGET_OFFSETS_SS)" "FF=$(TOP_BUDGET)/pins.fast=$(TOP_BUDGET_OFFSETS_FF)"
+
 # Fill and the GDS, with the one partition GDS merged into all six places
 TOP_FINAL = $(TOP_WORK)/final
 final-top: route-top
