@@ -126,11 +126,14 @@ TOP_SDC ?= constraints/dstt_top.sdc
 TOP_WORK = $(PNR_BUILD)/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dstt_top/base
 TOP_PARTITION = $(TOP_WORK)/partition
+# Estimates from the extraction rules; empty for the layer values alone
+TOP_ESTIMATE_RULES ?= $(PNR_ROOT)/tools/hooks/estimate_rules.tcl
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
   PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   TEST_CONTROL_REPAIR_TCL=$(PNR_ROOT)/tools/hooks/test_control_buffers.tcl \
+  ESTIMATE_RULES_TCL=$(TOP_ESTIMATE_RULES) \
   ROUTED_DESIGN_ARGS="-case_ports -slew_margin 10" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LEFS = $(PNR_LEFS) $(TOP_PARTITION)/dstt_port.lef
@@ -263,16 +266,12 @@ grt-top: cts-top
 	$(call pnr_def,$(TOP_RESULTS),5_1_grt)
 
 # Budget views of the partition, by which the routed repair holds the top to the
-# partition's budgets. The offsets, in ps, move the input setup and hold checks and
-# the output late and early arcs so that the router's own timing of each pin agrees
-# with the share that flat timing measures there: on the top of top_signoff_1 they
-# put the MAC ready pins within 1.6 ps and the read data pins within 4.4 ps of
-# flat_timing_2. The input hold offset at SS is 5 ps under its correlated 26, since
-# on the first rebuilt top the ready pins' early shares came out up to 10 ps under
-# the router's figure (runs/top_budget_1.rst).
+# partition's budgets, with the offsets of the top's layout settings
 TOP_BUDGET = $(TOP_WORK)/budget
-TOP_BUDGET_OFFSETS_SS = 55 21 27 41
-TOP_BUDGET_OFFSETS_FF = 28.5 16.8 19.5 25
+TOP_SETTINGS = flow/dstt_top/config.mk
+top_setting = $(shell sed -n 's/^\(export \)\?$(1) *[:?]\?= *//p' $(TOP_SETTINGS))
+TOP_BUDGET_OFFSETS_SS = $(call top_setting,TOP_BUDGET_OFFSETS_SS)
+TOP_BUDGET_OFFSETS_FF = $(call top_setting,TOP_BUDGET_OFFSETS_FF)
 
 # Route again where a budget view changed
 route-top: grt-top
@@ -286,6 +285,17 @@ route-top: grt-top
 	      echo "layout: budget view $(corner) changed, routing stages removed"; }; } &&) true
 	$(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) route
 	$(call pnr_def,$(TOP_RESULTS),5_route)
+
+# Time each partition pin of the routed top on the budget views at SS and FF, as
+# the routed repair does, and set the router's shares against those of flat timing
+# (make flat-timing)
+.PHONY: budget-shares-top
+budget-shares-top:
+	SIGNOFF_MODE=func $(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_budget_pins.tcl \
+	  RUN_LOG_NAME_STEM=6_budget_pins REPORT_ODB=6_final.odb REPORT_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  BUDGET_PARTITION=dstt_port BUDGET_PINS_OUT=$(TOP_BUDGET)/pins run > /dev/null
+	python3 scripts/budget_shares.py --constraints $(PORT_SDC) --summary $(FLAT)/summary.txt \
+	  "SS=$(TOP_BUDGET)/pins.slow=$(TOP_BUDGET_OFFSETS_SS)" "FF=$(TOP_BUDGET)/pins.fast=$(TOP_BUDGET_OFFSETS_FF)"
 
 # Fill and the GDS, with the one partition GDS merged into all six places
 TOP_FINAL = $(TOP_WORK)/final
@@ -308,6 +318,20 @@ report-route-top:
 	  REPORT_ODB=6_final.odb REPORT_PARASITICS=extracted REPORT_SDC=$(abspath $(TOP_SDC)) run > /dev/null
 	@grep -h "^report:\|^worst slack\|^tns" $(TOP_WORK)/logs/asap7/dstt_top/base/5_1_grt_timing.log \
 	  $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing.log $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_timing_tt.log
+
+# Time the routed top at SS and at FF on its global routes and on extracted wires,
+# and compare the clock arrivals and the ends under the hold margin
+TOP_CORRELATION = $(TOP_WORK)/correlation
+.PHONY: correlate-top
+correlate-top:
+	@mkdir -p $(TOP_CORRELATION)
+	$(foreach corner,ss:WC:SS ff:BC:FF,SIGNOFF_MODE=func $(TOP_FLOW) CORNERS= \
+	  CORNER=$(word 2,$(subst :, ,$(corner))) ADDITIONAL_LIBS=$(TOP_PARTITION)/dstt_port_$(lastword $(subst :, ,$(corner))).lib \
+	  RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_correlation.tcl RUN_LOG_NAME_STEM=6_correlation_$(firstword $(subst :, ,$(corner))) \
+	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(TOP_SDC)) \
+	  CORRELATION_OUT=$(TOP_CORRELATION)/$(firstword $(subst :, ,$(corner))) run > /dev/null &&) true
+	python3 scripts/estimate_correlation.py --partition dstt_port --tolerance 0.03 \
+	  --hold-margin $(call top_setting,HOLD_SLACK_MARGIN) SS=$(TOP_CORRELATION)/ss FF=$(TOP_CORRELATION)/ff
 
 # Hand-off views of the routed top and hand-off constraints of both levels
 HANDOFF_WORK ?= $(CURDIR)/build/handoff_work

@@ -45,8 +45,12 @@ export TOP_BAND = 30.24
 export TOP_CHANNEL = 8.64
 
 # Routing layers: signals to M7, M8 and M9 for power only
+# The tree's trunks are kept to M6 and M7, where the detailed router puts them
+# for their lower resistance. With M4 open to them the global router laid 60%
+# of their horizontal length on M4, at 20 ohm/um in the estimate against 12 on
+# M6, where 88% of it ended. The nets at the registers keep the signal layers.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement
@@ -96,3 +100,17 @@ export HOLD_SLACK_MARGIN = 10
 # block, and left hold at the fast corner 0.4 ps short with a 3 ps margin.
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 10
+
+# Budget views at routing, in ps
+# The routed repair times the partitions by budget views, whose input setup and
+# hold checks and output late and early arcs these offsets move, so that the
+# router's timing of each partition pin matches the share that flat timing
+# measures there. They were correlated again on the top of top_grt_1 against its
+# flat timing, on the mean gap of the MAC ready and read data pins at each corner
+# (make budget-shares-top). The input setup offset at SS is taken from the ready
+# pin of u_port3 instead, 3.3 ps below the mean, because that pin came out 1.7 ps
+# over its budget in flat timing with the offsets of release 1.0. With these, flat
+# timing found u_port2's ready pin 0.6 ps past its early budget at FF, for which the
+# same rule gives an FF input hold offset of 14.2 (runs/top_grt_1.rst).
+TOP_BUDGET_OFFSETS_SS = 45.6 14.7 24.2 46.9
+TOP_BUDGET_OFFSETS_FF = 28.1 16.3 16.3 29.9
