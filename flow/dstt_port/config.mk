@@ -73,6 +73,10 @@ export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Hold cells that the global routes show to be spare by this much beyond the
+# margin are taken out before the repair at global routing, which covers the
+# few ps by which that estimate and extraction differ
+export HOLD_TRIM_GUARD = 5
 
 # Repair margins after detailed routing, in ps
 export ROUTED_SETUP_MARGIN = 5

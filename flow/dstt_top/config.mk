@@ -93,6 +93,10 @@ export CONSTRAINTS_MODE = func
 # Repair margins, in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Hold cells that the global routes show to be spare by this much beyond the
+# margin are taken out before the repair at global routing, which covers the
+# few ps by which that estimate and extraction differ
+export HOLD_TRIM_GUARD = 5
 
 # Repair margins after detailed routing, in ps
 # Both keep 10 ps, because the repair's quick extraction leaves out the fill,
