@@ -131,6 +131,7 @@ TOP_ESTIMATE_RULES ?= $(PNR_ROOT)/tools/hooks/estimate_rules.tcl
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/dstt_top/config.mk WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(TOP_PARTITION) \
   PORT_FINAL=$(PORT_FINAL) CONSTRAINTS_SDC=$(abspath $(TOP_SDC)) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/grt_repair.tcl \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/hooks/route_repair.tcl \
   TEST_CONTROL_REPAIR_TCL=$(PNR_ROOT)/tools/hooks/test_control_buffers.tcl \
   ESTIMATE_RULES_TCL=$(TOP_ESTIMATE_RULES) \
