@@ -125,6 +125,24 @@ only three of the partition's four chains, the clock tree step stopped with::
 
   Error: cts.tcl, 90 scan: the chains on clk hold 8060 of 10747 scan flops
 
+On the gated partition
+----------------------
+
+On the partition with gated memory clocks, whose placement differs from release 1.0's, the
+reorder stopped at its first chain::
+
+  Error: cts.tcl, 90 scan: chain from scan_in[0] splits or stops after 0 flops
+
+The placement repair had driven ``scan_in[0]`` through a pair of inverters (``rebuffer5274``,
+an ``INVx1``), which the trace followed no further. The reorder now follows a link through
+buffers and inverters alike, removes them with the old link, and stops if a link passes an
+odd number of inverters, since the restitched chain would then change its polarity. That
+partition's reorder then gave::
+
+  scan: 10351 links within a clock group, 392 between groups, worst predicted hold skew between groups 59.5 ps at fast
+  scan: scan inputs on clk under the hold margin at the fast corner: 1077 before, 43 after
+  scan: 12 buffers removed from the old scan links
+
 Not checked
 -----------
 
