@@ -150,6 +150,30 @@ register, which carries two hold cells from the clock tree step in both builds; 
 routing the worst setup slack in mode ``func`` went from 17.6 to 6.3 ps, on the compare path
 of heap 0 level 5. It stays above the 5 ps setup margin, and its cause was not traced.
 
+In the flow
+-----------
+
+Release 1.1 takes the padding of missed ends only at global routing, at both levels
+(``tools/hooks/grt_repair.tcl``), and not the routed margin of 15 ps nor the option after
+routing. With the scan chains reordered along the tree (``scan_reorder_1``) the repair after
+routing adds few cells, and the reserve that it used to keep is no longer needed to reach
+the margin. The trim sketched above is in the flow too (``flow/common/hold_trim.tcl``), run
+by the same hook just before that repair: each hold cell whose worst hold path keeps the
+margin plus a 5 ps guard (``HOLD_TRIM_GUARD``) without the cell's delay, at both corners, is
+taken out. On the partition of release 1.1, with gated memory clocks and the reorder, the
+integration build ``port_int_4`` (``make final-port PNR_THREADS=8``) gave::
+
+  [INFO RSZ-0032] Inserted 4314 hold buffers.
+  trim: 310 of 3980 hold cells with more than 15 ps taken out
+  [INFO RSZ-0032] Inserted 51 hold buffers.
+  [INFO RSZ-0032] Inserted 697 hold buffers.
+
+the lines of the clock tree step, the global route step and the repair after routing, for
+4,761 hold cells in the routed partition. Most cells over 15 ps sit in chains of three or
+four in front of a memory input, where no single cell can go without taking the path under
+15 ps, so the trim takes few of them. The release record (``release_2``) gives the routed
+figures of the release layouts.
+
 Not checked
 -----------
 
