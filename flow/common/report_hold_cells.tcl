@@ -21,7 +21,11 @@ if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 
 # Annotate both corners with extracted wires
@@ -59,6 +63,9 @@ proc end_class {pin} {
   set name [get_property $pin lib_pin_name]
   if {[string match fake* $lib_cell]} {
     return memory_input
+  }
+  if {![string match *_ASAP7_* $lib_cell]} {
+    return partition_pin
   }
   if {[string match ICG* $lib_cell]} {
     return gate_enable
