@@ -251,6 +251,18 @@ report-hold-port:
 	  HOLD_STAGE_LISTS="cts $(PORT_HOLD_LISTS)/hold_4_cts.txt grt $(PORT_HOLD_LISTS)/hold_5_1_grt.txt" run > /dev/null
 	@grep -h "^hold:" $(PORT_WORK)/logs/asap7/dstt_port/base/6_final_hold.log
 
+# The same for the routed top, in the functional mode that its flow times from the tree on
+TOP_HOLD_LISTS = $(TOP_WORK)/reports/asap7/dstt_top/base
+.PHONY: report-hold-top
+report-hold-top:
+	$(foreach stage,4_cts 5_1_grt,$(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb HOLD_LIST=$(TOP_HOLD_LISTS)/hold_$(stage).txt \
+	  run > /dev/null &&) true
+	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl RUN_LOG_NAME_STEM=6_final_hold \
+	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(TOP_SDC)) HOLD_LAST_STAGE=route \
+	  HOLD_STAGE_LISTS="cts $(TOP_HOLD_LISTS)/hold_4_cts.txt grt $(TOP_HOLD_LISTS)/hold_5_1_grt.txt" run > /dev/null
+	@grep -h "^hold:" $(TOP_WORK)/logs/asap7/dstt_top/base/6_final_hold.log
+
 # Top level clock tree, routing and hand-off
 .PHONY: cts-top grt-top route-top final-top report-route-top final
 cts: cts-top
