@@ -109,12 +109,11 @@ export ROUTED_HOLD_MARGIN = 10
 # The routed repair times the partitions by budget views, whose input setup and
 # hold checks and output late and early arcs these offsets move, so that the
 # router's timing of each partition pin matches the share that flat timing
-# measures there. They were correlated again on the top of top_grt_1 against its
-# flat timing, on the mean gap of the MAC ready and read data pins at each corner
-# (make budget-shares-top). The input setup offset at SS is taken from the ready
-# pin of u_port3 instead, 3.3 ps below the mean, because that pin came out 1.7 ps
-# over its budget in flat timing with the offsets of release 1.0. With these, flat
-# timing found u_port2's ready pin 0.6 ps past its early budget at FF, for which the
-# same rule gives an FF input hold offset of 14.2 (runs/top_grt_1.rst).
-TOP_BUDGET_OFFSETS_SS = 45.6 14.7 24.2 46.9
-TOP_BUDGET_OFFSETS_FF = 28.1 16.3 16.3 29.9
+# measures there. They are correlated on the mean gap of the MAC ready and read
+# data pins at each corner (make budget-shares-top after make flat-timing), last on
+# the integration build of release 1.1. There the offsets of top_grt_1 had the
+# router read the ready pins' late shares 13 to 16 ps later than flat timing at SS,
+# which left the repair no room to delay the ready inputs of u_port1 and u_port3,
+# and flat timing found them up to 11.9 ps before their early budget.
+TOP_BUDGET_OFFSETS_SS = 60.0 11.8 20.6 44.8
+TOP_BUDGET_OFFSETS_FF = 33.3 12.9 13.0 29.9
