@@ -1,21 +1,21 @@
 name,figure,value
 dstt_port,bench_ingress_burst_pct,100
 dstt_port,bench_port_min_mbps,7115
-dstt_port,cell_area_um2,9165.91
+dstt_port,cell_area_um2,9022.37
 dstt_port,core_area_um2,29426.9
 dstt_port,die_area_um2,30106.2
 dstt_port,excepted_endpoints,8
 dstt_port,exceptions,6
 dstt_port,hold_slack_ns,0.012494
 dstt_port,period_ns,0.909
-dstt_port,power_mw,108.373
+dstt_port,power_mw,37.0382
 dstt_port,setup_slack_ns,0.036615
 dstt_port,synth_cells,52003
 dstt_port,timed_endpoints,47362
-dstt_port,wire_length_um,459465
+dstt_port,wire_length_um,447196
 dstt_top,bench_ingress_burst_pct,100
 dstt_top,bench_port_min_mbps,7115
-dstt_top,cell_area_um2,8387.28
+dstt_top,cell_area_um2,7816.83
 dstt_top,core_area_um2,239513
 dstt_top,die_area_um2,242514
 dstt_top,excepted_endpoints,350
@@ -23,8 +23,8 @@ dstt_top,exceptions,14
 dstt_top,hold_slack_ns,0.010157
 dstt_top,max_delays_ns,14.909
 dstt_top,period_ns,0.909
-dstt_top,power_mw,669.953
+dstt_top,power_mw,242.219
 dstt_top,setup_slack_ns,0.013558
 dstt_top,synth_cells,33634
 dstt_top,timed_endpoints,50254
-dstt_top,wire_length_um,878031
+dstt_top,wire_length_um,877643
