@@ -53,3 +53,12 @@ flat,both,flat_timing_4,128.9,0,19.9,,,,,flat timing of the release layouts at T
 drc,dstt_port,drc_windows_1,,,,,0,,,sign-off DRC on the release partition with seeds 1 to 8; 61 of 304 windows each; all PASS
 drc,dstt_top,drc_windows_1,,,,,0,,,sign-off DRC on the release top with seed 1; 496 of 2480 windows; PASS; 60 min
 ci,both,ci_rehearsal_5,,,,,,,,clean-clone CI at 0ab80ea with the release records; 16 passed 0 failed; 17 min 7 s
+signoff,dstt_port,port_gate_1,31.2,0,11.2,,,9404.1,64849,memory clock gates (ICGx8DC from the leaf input) on the release 1.0 flow; signoff --only power slack clocks electrical all pass; power 37.07 mW against 108.4; 8911 hold buffers
+route,dstt_port,scan_reorder_1,26.9,0,12.4,,0,9020.1,62014,scan chains restitched along the clock tree on release 1.0 RTL; flow report; hold buffers 7598 to 4983 (3144 to 103 at scan inputs)
+route,dstt_top,scan_reorder_1,7.8,0,10.5,,0,8036.4,51744,top reordered on the reordered partition; flow report; hold buffers 8070 to 4159 (3104 to 47 at scan inputs)
+route,dstt_top,top_grt_1,6.1,0,4.3,,0,8115.1,53664,clock trunks on M6 and M7 and estimates from the extraction rules on the release 1.0 partition; global route clock within 1% of extraction; hold buffers 8070 to 6170; flat 12.5 setup 4.9 hold with one share 0.6 ps outside
+route,dstt_port,port_hold_1,12.5,0,15.1,,0,9252.1,62674,hold padding of missed ends only at global routing and after routing with a 15 ps routed margin; hold cells 8911 to 6736; sign-off setup 18.0 hold 13.1; route stage parts not taken into the flow
+signoff,dstt_port,port_int_4,28.3,0,11.3,,,9022.4,61885,integration build at 8 threads: gates reorder trim and missed-only padding at global routing; signoff --only slack clocks electrical power all pass; power 37.04 mW; 4761 hold buffers
+signoff,dstt_top,top_int_4b,12.4,0,6.3,,,7816.8,49743,integration top with the estimate fix and the offsets of top_grt_1; signoff --only slack clocks electrical all pass; 2039 hold buffers
+flat,both,flat_int_4,24.3,0,2.5,,,,,flat timing of the integration build; 8 misses: ready pins of u_port1 and u_port3 up to 11.9 ps before their early budget at SS and FF
+flat,both,flat_int_8,24.3,0,4.4,,,,,flat timing after the offsets were correlated on the integration build (60.0 11.8 20.6 44.8 and 33.3 12.9 13.0 29.9); 2 misses: ready pin of u_port1 2.0 ps before its early budget at FF
