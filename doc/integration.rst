@@ -10,14 +10,13 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of release 1.0 (run ``release_1``), a clean build of
-both levels in which both passed sign-off under its release bars. Their routed DEFs and
-netlists are byte for byte those of ``make_signoff_2``, the clean build before it. That
-partition is the one that ``port_signoff_4`` judged, apart from the dates in the GDS. The top
-differs from the one that ``top_signoff_1`` judged only in the routed repair, which now holds
-the top to the partition's budgets (``top_budget_1``). Floorplan, pins, power grid and clock
-tree are the same, and sign-off gave the same IR drops and power. Figures named after
-``top_signoff_1`` below come from that earlier build.
+The layouts that you receive are those of release 1.1 (run ``release_2``), a clean build of
+both levels in which both passed sign-off under its release bars. Release 1.1 has the ports,
+outlines, constraints and budgets of release 1.0. Its memories are clocked through gates, its
+scan chains follow the clock tree, and the top's repair works from a corrected estimate, so
+every layout figure below is that of ``release_2`` unless it names an earlier run. Figures
+named after ``top_signoff_1`` or ``top_ir_1`` come from the release 1.0 builds, whose floorplan,
+pins and power grid are unchanged.
 
 Outline
 -------
@@ -171,15 +170,19 @@ top, because the drops of the two levels add.
 =============  =====  ========  ========  =====================================================
 Level          Limit  VDD       VSS       Run
 =============  =====  ========  ========  =====================================================
-dstt_port      0.5%   0.334%    0.332%    ``port_signoff_3``, repeated in ``port_signoff_4``
-dstt_top       2.5%   1.561%    1.587%    ``top_signoff_1``
-both levels    3%     1.895%    1.919%    ``make check-ir-sum`` on those reports (``top_signoff_1``)
+dstt_port      0.5%   0.219%    0.140%    ``release_2``
+dstt_top       2.5%   0.534%    0.543%    ``release_2``
+both levels    3%     0.753%    0.683%    ``make check-ir-sum`` on those reports (``release_2``)
 =============  =====  ========  ========  =====================================================
 
-The block draws 670 mW at TT, 108.4 mW in each partition (``top_signoff_1``), about 0.96 A on
-each rail at 0.7 V (``top_ir_1``). These figures and the drops are estimates, because they rest on
-the SRAMs' typical-only views and on fixed memory powers of 3.0 mW (256x128), 1.8 mW (256x64)
-and 1.2 mW (64x64 two-port).
+The block draws 242 mW at TT on the workload, 37.0 mW in each partition (``release_2``),
+against 670 and 108.4 mW in release 1.0, because the memories are now clocked only in cycles
+that use them. The workload never enables the heap register files. At the enable rates of
+the bench's ``heap_fill`` run they would add about 0.3 mW a partition. These figures and the
+drops are estimates, because they rest on the SRAMs' typical-only views and on fixed memory
+powers of 3.0 mW (256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port). The views charge
+every clock edge, so a compiled memory that gates its own clock on its enable would show a
+smaller saving.
 
 Clocking
 --------
@@ -194,21 +197,30 @@ pclk       4.0 ns (250 MHz)   10 ns (100 MHz)   asynchronous to clk, APB only
 The uncertainty is 27 ps for setup and 8 ps for hold. ``clk`` runs on a trunk along the band
 to the centre of the row and fans out both ways to the six partition clock pins and the band's
 registers. ``pclk`` has a small tree in the west block. Sign-off of the routed top reads
-802 ps of ``clk`` latency, 78 ps of skew and 48.2 ps of slew at TT (``top_signoff_1``).
+798 ps of ``clk`` latency at SS, 64 ps of skew and at most 44.6 ps of slew at the
+register clock pins at TT (``release_2``).
 
 Inside each partition the clock runs from its ``clk`` pin to the registers and memories with
 this insertion delay (rising edge, 5% derates included, the latest at a register file's clock
 pin). ``make final-port`` prints these figures at its end (``views: clock tree at corner`` in
 ``build/pnr/port/logs/asap7/dstt_port/base/6_views_*.log``), and they come from the partition
-build that ``port_signoff_4`` judged. No run record holds them. The first route gave 208 to
-296, 154 to 218 and 123 to 175 ps (``port_route_1``).
+of ``release_2``. Release 1.0's partition gave 202.0 to 291.9, 148.8 to 214.3 and 118.4 to
+170.4 ps.
+
+Every memory clock pin is driven by its own ``ICGx8DC`` clock gate beside the pin, opened by
+the memory's enable and by ``test_mode``, and fed from the input of the nearest ungated leaf
+buffer. At SS the memory clock pins see the clock 268.1 to 304.7 ps after ``clk`` with at most
+42.9 ps of slew, and at FF 159.5 to 193.9 ps with at most 27.7 ps (``release_2``). The memories
+are clocked only in cycles that use them, so the partition's power follows the memory
+traffic. ``make check-memory-gates`` checks on the routed partition that no memory clock pin
+bypasses its gate.
 
 ======  ================  =============  ==========
 Corner  Earliest (ps)     Latest (ps)    Skew (ps)
 ======  ================  =============  ==========
-SS      202.0             291.9          89.9
-TT      148.8             214.3          65.4
-FF      118.4             170.4          52.0
+SS      208.7             300.0          91.3
+TT      155.9             231.4          75.5
+FF      126.5             193.1          66.6
 ======  ================  =============  ==========
 
 The top is timed at the slow and fast corners from its clock tree on (``CORNERS`` in
@@ -222,19 +234,19 @@ register arrival at SS, and puts ``BUFx4_ASAP7_75t_L`` delay buffers (``PARTITIO
 26 ps each) in front of any clock pin that leads by more than half a buffer. A partition that
 lags cannot be mended this way. ``make final-top`` prints the result in its clock tree step
 (``cts:`` lines in ``build/pnr/top/logs/asap7/dstt_top/base/4_1_cts.log``), on placement
-parasitics. These figures come from the top build that ``top_signoff_1`` judged and stand in
-no run record (the first route's are in ``top_route_1``). The partitions' registers end
-between 8.3 ps behind and 12.4 ps ahead of the top's mean.
+parasitics. These figures come from the top of ``release_2``. The partitions' registers end
+between 4.7 ps behind and 12.1 ps ahead of the top's mean, and no partition needed a delay
+buffer.
 
 =========  ============  ==============  ==========
 Partition  Lead at SS    Delay buffers   Left
 =========  ============  ==============  ==========
-u_port0    16.2 ps       1               -6.5 ps
-u_port1    12.4 ps       0               12.4 ps
-u_port2    18.7 ps       1               -7.5 ps
-u_port3    23.2 ps       1               -1.3 ps
-u_port4    18.0 ps       1               -4.1 ps
-u_port5    15.1 ps       1               -8.3 ps
+u_port0    9.5 ps        0               9.5 ps
+u_port1    4.0 ps        0               4.0 ps
+u_port2    12.1 ps       0               12.1 ps
+u_port3    -4.7 ps       0               -4.7 ps
+u_port4    -4.6 ps       0               -4.6 ps
+u_port5    -3.5 ps       0               -3.5 ps
 =========  ============  ==============  ==========
 
 Timing budgets
@@ -389,14 +401,20 @@ Caveats
    * - Memory timing
      - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so
        every slack through a memory is an estimate.
-     - ``port_signoff_4``, ``top_signoff_1``, ``flat_timing_3``
+     - ``release_2``
    * - Power and IR drop
      - The memory powers are fixed estimates, so the power and both drops are estimates.
-     - ``top_signoff_1``
+     - ``release_2``
+   * - Flat budget share
+     - Flat timing finds the MAC ready input of ``u_port1`` 20.0 ps before the partition's
+       mean clock at FF, 2.0 ps past its early budget of 18 ps. Flat hold on that pin is
+       positive, and every other share lies within the budgets. If your MAC drives
+       ``mac1_tready`` earlier than the block's budget assumes, time that pin again.
+     - ``release_2``
    * - Flat timing at TT
      - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
-       release layouts, and meets setup by 128.9 ps and hold by 19.9 ps with every share
-       within the partition's budgets.
+       release 1.0 layouts, and met setup by 128.9 ps and hold by 19.9 ps with every share
+       within the partition's budgets. It was not run on the layouts of release 1.1.
      - ``flat_timing_4``
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
@@ -420,7 +438,7 @@ Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``flat_timing_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
+flat timing             setup and hold across both levels at SS and FF (``release_2``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 
