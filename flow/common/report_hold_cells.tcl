@@ -1,8 +1,6 @@
 # Hold cell report
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+source $::env(COMMON_FLOW_DIR)/report_load.tcl
 
 # List the stage's hold cells and stop, when asked for a list
 if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
@@ -18,15 +16,6 @@ if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
   puts "hold: $count hold cells in $::env(REPORT_ODB) listed in $::env(HOLD_LIST)"
   exit 0
 }
-
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-set_propagated_clock [all_clocks]
 
 # Annotate both corners with extracted wires
 define_process_corner -ext_model_index 0 X
