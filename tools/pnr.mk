@@ -244,7 +244,7 @@ PORT_HOLD_LISTS = $(PORT_WORK)/reports/asap7/dstt_port/base
 .PHONY: report-hold-port
 report-hold-port:
 	$(foreach stage,4_cts 5_1_grt,$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl \
-	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb HOLD_LIST=$(PORT_HOLD_LISTS)/hold_$(stage).txt \
+	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb REPORT_SDC=$(abspath $(PORT_SDC)) HOLD_LIST=$(PORT_HOLD_LISTS)/hold_$(stage).txt \
 	  run > /dev/null &&) true
 	$(PORT_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl RUN_LOG_NAME_STEM=6_final_hold \
 	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(PORT_SDC)) HOLD_LAST_STAGE=route \
@@ -256,7 +256,7 @@ TOP_HOLD_LISTS = $(TOP_WORK)/reports/asap7/dstt_top/base
 .PHONY: report-hold-top
 report-hold-top:
 	$(foreach stage,4_cts 5_1_grt,$(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl \
-	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb HOLD_LIST=$(TOP_HOLD_LISTS)/hold_$(stage).txt \
+	  RUN_LOG_NAME_STEM=hold_list_$(stage) REPORT_ODB=$(stage).odb REPORT_SDC=$(abspath $(TOP_SDC)) HOLD_LIST=$(TOP_HOLD_LISTS)/hold_$(stage).txt \
 	  run > /dev/null &&) true
 	SIGNOFF_MODE=func $(TOP_FLOW) RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_hold_cells.tcl RUN_LOG_NAME_STEM=6_final_hold \
 	  REPORT_ODB=6_final.odb REPORT_SDC=$(abspath $(TOP_SDC)) HOLD_LAST_STAGE=route \
