@@ -463,7 +463,7 @@ ungated leaf buffer, beside the macro pin that it drives, so that the memories h
 register tree and no register's gate ever clocks a memory. The wrapper's ``ICGx1`` would give a
 246 ps edge at the macro pin at TT, where the strong gate gives about 35 ps. Its delay into the
 pin equals that of the ``BUFx12f`` that drove each memory clock pin in release 1.0 within 2 ps
-at SS by the library's tables, so every macro pin keeps its release 1.0 clock arrival. The gate's
+at SS by the library's tables, so the memories keep their place on the register tree. The gate's
 enable is timed against the clock at the gate's input, about 35 ps before the macro pin at SS,
 and the gate's setup is about 85 ps at SS. Any clock path slew limit in the constraints is met
 at the slow corner.
