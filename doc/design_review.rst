@@ -124,18 +124,20 @@ scan reorder, and the power arithmetic, and found them sound. Bench runs are nam
      - high
      - After the tree is built, each memory gate becomes an ``ICGx8DC`` placed at its macro pin.
      - sign-off electrical and clocks checks at SS, TT and FF, and the slew at every memory gate
-       output and macro clock pin in the run record (Release 1.1, section Memory clocks)
+       output and macro clock pin in ``release_2``
    * - P2
      - Fed from the leaf's input like the release 1.0 buffer, an ``ICGx1`` clocks the macro
        about 175 ps later at SS with derate. The compare-and-swap from the register file's read
        clock loses all of it, and at FF every memory input's hold moves about 65 ps, so about
        1,100 input nets need three or four more hold buffers each.
      - high
-     - Each macro pin keeps its release 1.0 clock arrival within about 10 ps at SS and FF. The
-       strong gate's delay equals the release 1.0 buffer's, so it takes that buffer's tree
-       point, and its enable is timed against the clock at the gate. The clock tree scripts
-       take the gates off the net before the tree and hang them on it after, and a check of the
-       routed partition fails where any memory clock pin is not behind its own gate.
+     - The strong gate's delay equals the release 1.0 buffer's, so it takes that buffer's tree
+       point and adds no more delay than the buffer did (39.0 to 45.3 ps at SS, against 35.1
+       to 52.8 ps), and its enable is timed against the clock at the gate. The clock tree
+       scripts take the gates off the net before the tree and hang them on it after, and a
+       check of the routed partition fails where any memory clock pin is not behind its own
+       gate. The rebuilt tree moved single macro pins by up to 29.9 ps at SS, with the
+       memories 29.4 to 66.0 ps after the registers' mean arrival (22.9 to 76.0 ps in 1.0).
      - macro clock pin arrivals at SS and FF, 1.0 against 1.1, the heap compare paths from the
        register files at SS after routing, hold buffers at the memory pins, sign-off slack and
-       flat timing (Release 1.1 run record)
+       flat timing (``release_2``)
