@@ -9,58 +9,73 @@ Ethernet MAC with the gPTP correction field updated in flight. The top level als
 hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about 345,000
 synthesized cells and 90 SRAM macros in all.
 
-![Routed top level with its six partitions, run release_1](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run release_2](doc/images/dstt_top.png)
 
-**Release 1.0** is commit `fdf2a42`. One `make release` from a clean clone at that commit
-(run `release_1`, 1 hour 55 minutes) built both levels from RTL to GDS and gave SIGNOFF PASS at both
-under the sign-off command's release bars (`--release`, with nothing open): the port partition
-`dstt_port` and the top `dstt_top` on that partition's GDS, in both modes at SS, TT and FF.
-In the same run the routed netlists were proved equal to the RTL, the project's own checks
-passed, the two levels' IR drops add to 1.92% at most, flat timing across both levels met
-setup and hold with every share of the top inside the partition's budgets, and the hand-off
-views were built and timed alone. The release notes (`doc/release_1.0.rst`) list what the
-release holds and its known limits.
+**Release 1.1** is commit `c1fa953`, the power and area recovery of release 1.0 with the same
+function, ports, outlines, constraints and budgets. Each memory now clocks its macro through a
+clock gate, the scan chains follow the clock tree, and the top's pre-route estimate follows
+extraction, so that far fewer hold cells go in. One `make release` from a clean clone at that commit (run
+`release_2`) built both levels from RTL to GDS and gave SIGNOFF PASS at both under the
+sign-off command's release bars, with both power goals met: 37.0 mW a partition against 54,
+and 242 mW for the whole block against 335, at TT on the workload (1.0: 108.4 and 670 mW).
+The routed netlists were proved equal to the RTL, the project's own checks passed and the
+hand-off views were built and timed alone. Flat timing across both levels met setup and hold
+in all six contexts, but one share of the top lies outside the partition's budgets: the MAC
+ready input of `u_port1` arrives 20.0 ps before the partition's mean clock at FF, against an
+early budget of 18 ps. The release notes (`doc/release_1.1.rst`) give what changed, the
+verdicts and the known limits.
+
+**Release 1.0** is commit `fdf2a42` (run `release_1`, notes in `doc/release_1.0.rst`). A
+checkout of that commit builds it with `make release`, which was not run again after
+`release_1`. Its limits files lack the power goals that the locked limits now hold, so the
+sign-off command's lock check would fail there.
 
 ## Targets and results
 
-Every measured figure comes from run `release_1` at commit `fdf2a42` (record in `runs/`),
+Every measured figure comes from run `release_2` at commit `c1fa953` (record in `runs/`),
 from the sign-off report of the level named or from the project's own check named. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Release 1.0 (`release_1`) | From |
-|---|---|---|---|
-| Size | about 330,000 cells, 90 SRAM macros | 344,797 synthesized cells over both levels, 90 SRAM macros (15 a partition) | top sign-off |
-| Partition size | about 50,000 cells, `HEAPS` 1 to 3 | 52,003 synthesized cells with `HEAPS` = 3 | partition sign-off |
-| Top size | about 30,000 cells | 33,634 synthesized cells | top sign-off |
-| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +36.6 ps, hold +12.5 ps; top setup +13.7 ps, hold +10.4 ps | sign-off of each level |
-| Flat timing | the partition's one constraint set closes in all six contexts | setup +23.1 ps at SS, hold +11.2 ps at FF, every share of the top within the partition's budgets | `make flat-timing` |
-| Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | `constraints/` |
-| Port budgets | 410, 500 and 365 ps, APB 1.8 ns | in the SDC of every mode, counted from the mean clock arrival, and met with the slacks above | sign-off of each level |
-| Vt mix | SLVT at most 25% of cells | partition 10.5%, top 13.5% | `make check-vt` |
-| Partition utilization | 62% | 62.6% (cells, taps and macros over the core) | partition sign-off |
-| Channels between partitions | at most 12 um | 8.64 um | `make check-channels` |
-| Routing layers | partition M1 to M6, top M1 to M7 | partition on M2 to M6, top on M2 to M7, 0 router and 0 DRC violations at both | sign-off of each level |
-| Static IR drop | 3% a rail, 0.5% in a partition and 2.5% at the top | partition 0.334%, top 1.561% on VDD and 1.587% on VSS, together 1.895% and 1.919% (estimates) | sign-off of each level, `make check-ir-sum` |
-| Power at TT | none set | 670 mW, 108.4 mW a partition (estimates) | top and partition sign-off |
-| Throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 7,115 Mb/s, 100% of burst words accepted | sign-off bench |
-| Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | sign-off of each level |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 93.3% and 100%, top 96.7% and 85% | sign-off of each level |
+| Target | Specification | Release 1.1 (`release_2`) | Release 1.0 (`release_1`) | From |
+|---|---|---|---|---|
+| Size | about 330,000 cells, 90 SRAM macros | 344,077 synthesized cells over both levels, 90 SRAM macros (15 a partition) | 344,797 | top sign-off |
+| Partition size | about 50,000 cells, `HEAPS` 1 to 3 | 51,884 synthesized cells with `HEAPS` = 3 | 52,003 | partition sign-off |
+| Top size | about 30,000 cells | 33,634 synthesized cells | 33,634 | top sign-off |
+| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +28.3 ps, hold +11.3 ps; top setup +12.8 ps, hold +6.3 ps | partition +36.6 / +12.5 ps; top +13.7 / +10.4 ps | sign-off of each level |
+| Flat timing | the partition's one constraint set closes in all six contexts | setup +24.3 ps at SS, hold +4.4 ps at FF; one share outside the budgets (`u_port1` ready, 2.0 ps early at FF) | +23.1 / +11.2 ps, every share within | `make flat-timing` |
+| Power at TT on the workload | goals: 54 mW a partition, 335 mW in all | 37.0 mW a partition, 242 mW in all (estimates) | 108.4 and 670 mW | sign-off power and goals |
+| Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | same | `constraints/` |
+| Port budgets | 410, 500 and 365 ps, APB 1.8 ns | in the SDC of every mode, counted from the mean clock arrival, and met with the slacks above | same | sign-off of each level |
+| Vt mix | SLVT at most 25% of cells | partition 8.3%, top 6.6% | 10.5%, 13.5% | `make check-vt` |
+| Partition utilization | 62% | 62.1% (cells, taps and macros over the core) | 62.6% | partition sign-off |
+| Channels between partitions | at most 12 um | 8.64 um | 8.64 um | `make check-channels` |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition on M2 to M6, top on M2 to M7, 0 router and 0 DRC violations at both | same | sign-off of each level |
+| Static IR drop | 3% a rail, 0.5% in a partition and 2.5% at the top | partition 0.219%, top 0.53% on VDD and 0.54% on VSS, together 0.753% and 0.683% (estimates) | 1.895% and 1.919% together | sign-off of each level, `make check-ir-sum` |
+| Hold cells | none set; aim of release 1.1: half | partition 4,761 of 61,885 cells, top 2,003 of 49,707 | 7,598 of 64,376; 8,070 of 56,526 | `make report-hold-port`, `make report-hold-top` |
+| Throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 7,115 Mb/s, 100% of burst words accepted | same | sign-off bench |
+| Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | 99.0 / 99.2%, 99.8 / 99.6% | sign-off of each level |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 93.3% and 100%, top 96.7% and 85% | 93.3 / 100%, 96.7 / 85% | sign-off of each level |
 
 ## Closed and open
 
-Every target of the specification is met, and `signoff/pending` is empty, so no check of the
-sign-off command is open at either level. These remain, and the release notes give each:
+Both levels are SIGNOFF PASS under the release bars with `signoff/pending` empty, and both
+power goals are met. These remain open, and the release notes give each:
 
-- The SRAMs have typical-only views, so memory timing, power and IR drop are estimates.
-- The sign-off command's DRC covers the windows that it samples (61 of the partition's 304
-  windows, 496 of the top's 2,480). Eight more draws on the partition and one more on the
-  top passed on the release layouts (`drc_windows_1`), and windows that no draw reached were
-  not checked.
-- The release run's flat timing covers SS and FF. TT was timed flat on the release layouts
-  afterwards and passes (`flat_timing_4`).
-- Two of the partition's sign-off mutants survive without a test: one that no port or
-  register can see, and one that only a run far longer than the bench would reach. The
-  verification plan gives both, with the top's four survivors.
+- Flat timing finds the MAC ready input of `u_port1` 20.0 ps before the partition's mean clock
+  at FF, 2.0 ps past its early budget of 18 ps (`release_2`). Flat hold slack on that pin
+  stays positive. The top's routed repair could not add the few ps there without taking the
+  same pin past its late budget at SS, so the pin needs a finer fix than a whole hold cell.
+- The hold cells fell to 63% of release 1.0's in the partition and to 25% in the top. Most of
+  the partition's remaining cells sit in front of the memories' inputs, whose typical views
+  ask 50 ps of hold, and about 3,550 of those 3,792 cells have more than 30 ps of hold slack after routing.
+- Setup and hold margins moved, as the release record explains: partition +28.3 and +11.3 ps
+  (1.0: +36.6 and +12.5), top +12.8 and +6.3 ps (+13.7 and +10.4), flat hold +4.4 ps (+11.2).
+- The SRAMs have typical-only views, so memory timing, power and IR drop are estimates. The
+  views charge every clock edge, so a compiled memory that gates its own clock on its enable
+  would show a smaller saving than release 1.1's.
+- The sign-off command's DRC covers the windows that it samples.
+- Two of the partition's sign-off mutants survive without a test, as do a memory clock gate
+  held open, which changes only power, and the top's four survivors (verification plan).
 
 ## Hand-off views
 
@@ -100,7 +115,8 @@ beside the rest. Other targets:
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
 | `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/` |
 | `make equivalence-final` | equivalence of each routed netlist with its RTL |
-| `make checks` | the project's own checks (Vt mix, reset X, channels, flow, scan shift and capture) |
+| `make checks` | the project's own checks (Vt mix, reset X, channels, flow, memory clock gates, scan shift and capture) |
+| `make check-memory-gates` | fails where a memory clock pin of the routed partition is not driven by its own strong clock gate on the ungated tree |
 | `make check-ir-sum` | the IR drops of both levels' sign-off reports added per rail, against 3% |
 | `make flat-timing` | flat timing of both levels with the six partition copies at SS and FF in both modes, failing on any negative slack or any share of the top outside the partition's budgets (about 35 minutes) |
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on the partition and then the top, the equivalence of the routed netlists, the own checks, the IR sum and flat timing; passes only on SIGNOFF PASS at both levels (about 2 hours; flat timing needs about 16 GB to itself) |
@@ -108,6 +124,9 @@ beside the rest. Other targets:
 | `make handoff` | gathers the views of both levels (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, self-contained SDC of each mode), the flat timing results and records into `build/handoff/`, with `MANIFEST.txt`; stops unless both levels are SIGNOFF PASS on those files |
 | `make check-handoff` | times each level's hand-off alone in OpenSTA in both modes at SS and FF, and fails on any unconstrained endpoint |
 | `make report-recovery LEVEL=port` | power at TT by group, hold buffers by the pin their chain ends at, placed cells and area, the memory clock pins at SS and FF and the slack of each mode and corner of a level (`port` or `top`), from `RECOVERY_BUILD` (default `build`) and its sign-off run, into `build/recovery/NAME/` (about a minute) |
+| `make report-hold-port`, `make report-hold-top` | each routed level's hold cells by the stage that put them in and by the kind of end of their worst hold path |
+| `make correlate-top` | the routed top's clock and data arrivals on its global routes against extraction, at SS and FF |
+| `make budget-shares-top` | the router's share at each partition pin group on the budget views against flat timing, with the offsets that would cancel the gap (run `make flat-timing` first) |
 | `make enables-bench` | the read and write enables of every memory in one bench run (`ENABLES_RUN=heap_fill:12`) in the simulator, counted from `tests/activity/macro_enables.sv` beside the unchanged bench |
 
 The project needs the installed `signoff` command, which is its sign-off, the ASAP7 platform
@@ -118,7 +137,8 @@ versions and the step that each runs.
 ## RTL freeze
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a review or a
-failing test, and neither outline grows. The outlines stand in `flow/dstt_port/config.mk`
+failing test, and neither outline grows. Release 1.1 changed the memory wrappers alone, for
+the power report of release 1.0. The outlines stand in `flow/dstt_port/config.mk`
 and `flow/dstt_top/config.mk`, and the floorplan scripts stop where a netlist needs more core
 than they give.
 
@@ -127,7 +147,7 @@ than they give.
 | `dstt_port` | 188.352 x 159.840 | 30,106 | 186.624 x 157.680 | 29,427 |
 | `dstt_top` | 1,233.792 x 196.560 | 242,514 | 1,232.064 x 194.400 | 239,513 |
 
-The partition's core is sized for 62% utilization (62.6% routed, `release_1`).
+The partition's core is sized for 62% utilization (62.1% routed, `release_2`).
 
 ## Repository
 
