@@ -105,6 +105,25 @@ export HOLD_TRIM_GUARD = 5
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 10
 
+# Budget ECO after routing (flow/common/budget_eco.tcl), on the budget views
+# The routed repair pads an early miss at a partition input with whole hold
+# cells. On the layout of release_2 the ready input of u_port1
+# read -3.8 ps early at FF with 13.9 ps of late slack at SS, where one more
+# hold cell costs more than that, and flat timing found that pin 2.0 ps before
+# its early budget. The ECO sizes the top's buffers on such a path instead, to
+# the sizes that reach the early target with the most late slack kept. The
+# list holds the plain buffers up to x12 in RVT and LVT. As that pin's input
+# buffer, x16f and x24 took about half of their gain at FF from the port's load
+# on the driving cell that the constraints assume, which chip integration does
+# not keep, and x12 a fifth.
+export ECO_PARTITION = dstt_port
+export ECO_EARLY_TARGET = 0
+export ECO_MAX_CELLS = 3
+export ECO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
 # Budget views at routing, in ps
 # The routed repair times the partitions by budget views, whose input setup and
 # hold checks and output late and early arcs these offsets move, so that the

@@ -1,0 +1,208 @@
+# Budget ECO on the routed top
+#
+# The routed repair mends an early miss at a partition input with whole hold
+# cells, and where the same pin has less late room at the slow corner than one
+# hold cell costs there, the miss stays. This stage sizes the buffers that the
+# top puts on such a pin's path instead: it tries each size from the layout
+# settings' list on the buffers of the worst early path, keeps the sizes that
+# bring the fast corner's early slack to the target with the most late slack
+# left at the slow corner, then legalizes the sized cells, routes their nets
+# again, and lays the fillers back. Both are timed on the budget views, with
+# the wires extracted from the routed database.
+#
+# Settings (environment):
+#   ECO_INPUT, ECO_OUTPUT   databases in RESULTS_DIR
+#   ECO_PARTITION           master of the partitions whose input pins are mended
+#   ECO_BUFFERS             sizes that a buffer on such a path may take
+#   ECO_EARLY_TARGET        fast corner early slack to reach at a pin, in ps
+#   ECO_MAX_CELLS           most buffers sized on one path, nearest the pin first
+
+set ::env(REPORT_ODB) $::env(ECO_INPUT)
+source $::env(COMMON_FLOW_DIR)/report_load.tcl
+
+proc eco_say {text} {
+  puts "eco: $text"
+  flush stdout
+}
+
+# Extract the wires and annotate every corner with them
+define_process_corner -ext_model_index 0 X
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) eco.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+eco_extract
+lassign $::env(CORNERS) slow fast
+set target $::env(ECO_EARLY_TARGET)
+set buffers $::env(ECO_BUFFERS)
+foreach name $buffers {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "eco: buffer $name of ECO_BUFFERS is in no library"
+  }
+}
+
+# Worst slack of a query, in the constraints' time unit (ps), or the empty
+# string when no path matches
+proc eco_slack {kind corner args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$slack > 1e29} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc eco_ps {time} {
+  if {$time eq ""} { return "-" }
+  format %.2f $time
+}
+proc eco_whole {label} {
+  global slow fast
+  eco_say "$label: whole design setup [eco_ps [eco_slack max $slow]] ps at $slow, [eco_ps [eco_slack max $fast]] at $fast;\
+    hold [eco_ps [eco_slack min $slow]] at $slow, [eco_ps [eco_slack min $fast]] at $fast"
+}
+eco_whole "before"
+
+# Partition input pins that miss the early target at the fast corner
+set misses {}
+foreach cell [get_cells -filter "ref_name == $::env(ECO_PARTITION)"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set early [eco_slack min $fast -to $pin]
+    if {$early ne "" && $early < $target} {
+      lappend misses [get_full_name $pin]
+    }
+  }
+}
+eco_say "[llength $misses] partition input pins under the early target of $::env(ECO_EARLY_TARGET) ps at $fast: [join $misses]"
+
+# Slacks through a set of cells: early at both corners, late at both corners
+proc eco_through {instances} {
+  global slow fast
+  set outputs [get_pins -of_objects [get_cells $instances] -filter "direction == output"]
+  set result {}
+  foreach {kind corner} [list min $fast min $slow max $slow max $fast] {
+    lappend result [eco_slack $kind $corner -through $outputs]
+  }
+  return $result
+}
+
+# All ways of sizing a list of instances from the buffer list
+proc eco_choices {count} {
+  global buffers
+  set choices {{}}
+  for {set index 0} {$index < $count} {incr index} {
+    set longer {}
+    foreach choice $choices {
+      foreach name $buffers { lappend longer [concat $choice [list $name]] }
+    }
+    set choices $longer
+  }
+  return $choices
+}
+
+set sized {}
+foreach pin $misses {
+  # The buffers of the top on the worst early path, nearest the pin first
+  set path [lindex [find_timing_paths -path_delay min -corner $fast -to $pin] 0]
+  set owner [get_name [get_cells -of_objects [get_pins $pin]]]
+  set instances {}
+  foreach point [lreverse [get_property $path points]] {
+    set point_pin [$point pin]
+    if {[get_property $point_pin is_port]} continue
+    set instance [get_cells -of_objects $point_pin]
+    set name [get_full_name $instance]
+    if {$name eq $owner || $name in $instances || $name in [dict keys $sized]} continue
+    if {[get_property $instance ref_name] ni $buffers} continue
+    lappend instances $name
+    if {[llength $instances] >= $::env(ECO_MAX_CELLS)} break
+  }
+  if {$instances eq ""} {
+    eco_say "$pin: no buffer of the list on its path, left as it is"
+    continue
+  }
+  set originals [lmap name $instances { get_property [get_cells $name] ref_name }]
+  lassign [eco_through $instances] early early_slow late late_fast
+  eco_say "$pin: early [eco_ps $early] ps at $fast, late [eco_ps $late] ps at $slow, through [join $instances {, }] ([join $originals {, }])"
+
+  # Keep the sizes that reach the target with the most late slack at the slow
+  # corner, with no slack of another corner below zero; on a tie, fewer changes
+  set best ""
+  foreach choice [eco_choices [llength $instances]] {
+    foreach name $instances master $choice { replace_cell $name $master }
+    lassign [eco_through $instances] e es l lf
+    if {$e eq "" || $l eq "" || $e < $target || $l < 0 || ($es ne "" && $es < 0) || ($lf ne "" && $lf < 0)} continue
+    set changes [llength [lmap master $choice original $originals { if {$master eq $original} continue; set master }]]
+    if {$best eq "" || $l > [lindex $best 1] + 1e-3
+        || (abs($l - [lindex $best 1]) <= 1e-3 && $changes < [lindex $best 2])} {
+      set best [list $choice $l $changes $e]
+    }
+  }
+  foreach name $instances master $originals { replace_cell $name $master }
+  if {$best eq ""} {
+    eco_say "$pin: no sizing reaches the target with the late slack kept, left as it is"
+    continue
+  }
+  lassign $best choice late_after changes early_after
+  eco_say "$pin: sizes [join $choice {, }] give early [eco_ps $early_after] ps at $fast and late [eco_ps $late_after] ps at $slow"
+  foreach name $instances master $choice original $originals {
+    if {$master ne $original} { dict set sized $name $master }
+  }
+}
+
+set block [ord::get_db_block]
+if {[dict size $sized] == 0} {
+  eco_say "nothing sized; the database is written unchanged"
+} else {
+  # Size the cells, and legalize only them, with every other cell locked
+  remove_fillers
+  global_route -start_incremental
+  dict for {name master} $sized {
+    eco_say "size $name from [get_property [get_cells $name] ref_name] to $master"
+    replace_cell $name $master
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Route the sized cells' nets again
+  set nets {}
+  dict for {name master} $sized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[lsearch -exact $nets [$net getName]] < 0} { lappend nets [$net getName] }
+    }
+  }
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  eco_say "routing [llength $nets] nets again: [join $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Time the result on its new wires
+  eco_extract
+  foreach pin $misses {
+    eco_say "$pin after routing: early [eco_ps [eco_slack min $fast -to $pin]] ps at $fast,\
+      late [eco_ps [eco_slack max $slow -to $pin]] ps at $slow"
+  }
+  eco_whole "after"
+}
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+eco_say "wrote $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)"
