@@ -297,7 +297,27 @@ route-top: grt-top
 	      rm -f $(TOP_RESULTS)/5_2_route.* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/6_* && \
 	      echo "layout: budget view $(corner) changed, routing stages removed"; }; } &&) true
 	$(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) route
+	@$(top_eco)
 	$(call pnr_def,$(TOP_RESULTS),5_route)
+
+# Budget ECO on the routed top (flow/common/budget_eco.tcl), on the budget views:
+# the router's filled database stays as 5_3_fillcell, the ECO writes 5_4_eco, and
+# the flow's finish reads that as 5_route. It runs again when the routed database,
+# the ECO script or the top's layout settings change in content.
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_4_eco.inputs
+TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dstt_top/base/5_4_eco.log
+top_eco = cd $(TOP_RESULTS) && sha256sum 5_3_fillcell.odb $(PNR_ROOT)/flow/common/budget_eco.tcl \
+    $(PNR_ROOT)/$(TOP_SETTINGS) | sed 's| .*/| |' > $(TOP_ECO_INPUTS).new && \
+  if [ -f 5_4_eco.odb ] && cmp -s $(TOP_ECO_INPUTS).new $(TOP_ECO_INPUTS); then \
+    rm $(TOP_ECO_INPUTS).new; echo "layout: budget ECO up to date"; \
+  else \
+    rm -f 5_4_eco.odb && cd $(PNR_ROOT) && \
+    SIGNOFF_MODE=func $(TOP_FLOW) PORT_TIMING_VIEWS=$(TOP_BUDGET) RUN_SCRIPT=$(PNR_ROOT)/flow/common/budget_eco.tcl \
+      RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb \
+      REPORT_SDC=$(TOP_RESULTS)/5_route.sdc run > /dev/null && \
+    grep -h "^eco:" $(TOP_ECO_LOG) && cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+    mv $(TOP_ECO_INPUTS).new $(TOP_ECO_INPUTS); \
+  fi
 
 # Time each partition pin of the routed top on the budget views at SS and FF, as
 # the routed repair does, and set the router's shares against those of flat timing
