@@ -62,6 +62,8 @@ signoff,dstt_port,port_int_4,28.3,0,11.3,,,9022.4,61885,integration build at 8 t
 signoff,dstt_top,top_int_4b,12.4,0,6.3,,,7816.8,49743,integration top with the estimate fix and the offsets of top_grt_1; signoff --only slack clocks electrical all pass; 2039 hold buffers
 flat,both,flat_int_4,24.3,0,2.5,,,,,flat timing of the integration build; 8 misses: ready pins of u_port1 and u_port3 up to 11.9 ps before their early budget at SS and FF
 flat,both,flat_int_8,24.3,0,4.4,,,,,flat timing after the offsets were correlated on the integration build (60.0 11.8 20.6 44.8 and 33.3 12.9 13.0 29.9); 2 misses: ready pin of u_port1 2.0 ps before its early budget at FF
+eco,dstt_top,top_eco_1,7.9,0,6.3,,0,,,budget ECO after routing on the integration build: input187 of mac1_tready sized from BUFx2 to BUFx12; budget views early -3.84 to +0.20 ps at FF and late 13.89 to 4.13 ps at SS; top sign-off slack electrical and clocks pass
+flat,both,eco_flat_1,20.6,0,4.4,,,,,flat timing after the budget ECO; every share within the budgets; u_port1 ready late 487.0 ps at SS and early -15.9 ps at FF; 14 min at FLAT_JOBS=4 FLAT_THREADS=3
 release,both,release_2,12.8,0,6.3,,0,7816.8,49707,make release in a clean clone at c1fa953; SIGNOFF PASS under --release at both levels with both power goals met (37.0 and 242.2 mW); equivalence own checks IR sum make handoff and make check-handoff pass; flat timing fails one share (u_port1 ready 2.0 ps before its early budget at FF); 10 of 11 steps; 2 h 19 min
 ci,both,ci_rehearsal_6,,,,,,,,clean-clone CI at c1fa953 beside the release run with reduced threads; 16 passed 0 failed; 26 min
 ci,both,ci_rehearsal_7,,,,,,,,clean-clone CI at d3a104a beside the release run with reduced threads; 16 passed 0 failed; 25 min
