@@ -327,6 +327,13 @@ against its budget through a budget view of the partition (``top_budget_1``), an
 share lies within its budget in all six contexts. Flat timing meets setup by 23.1 ps at SS
 and hold by 11.2 ps at FF (``flat_timing_3``).
 
+In release 1.1 the ready input of ``u_port1`` arrived 20.0 ps before the partition's mean
+clock at FF (``release_2``), with too little late room at SS for one more hold cell. A
+budget ECO after the top's routing now sizes the top's buffers on such a path
+(``flow/common/budget_eco.tcl``). On the integration build it sized that pin's input buffer,
+and the pin's shares became 487.0 ps late at SS and -15.9 ps early at FF, within 490 and -18
+(``top_eco_1``, ``eco_flat_1``).
+
 Resets
 ------
 

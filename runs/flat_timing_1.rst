@@ -79,16 +79,16 @@ Worst slack of each context at SS (setup) and FF (hold), mode ``func``. Paths in
 top registers or top inputs and end in the partition, paths out start in the partition, and
 paths inside start and end there:
 
-======== ============ =========== ============= =========== ============= ============
+========= ============ =========== ============= =========== ============= ============
 Context   In, setup    In, hold    Out, setup    Out, hold   Inside, setup Inside, hold
-======== ============ =========== ============= =========== ============= ============
+========= ============ =========== ============= =========== ============= ============
 u_port0   +3.8         +19.6       +64.0         +54.7       +24.5         +11.8
 u_port1   -2.4         +12.9       +91.8         +72.8       +24.5         +11.8
 u_port2   +4.8         +10.9       +110.3        +82.9       +24.5         +11.8
 u_port3   -3.5         +21.5       +105.2        +53.7       +24.5         +11.8
 u_port4   -4.8         +13.1       +158.3        +82.2       +24.5         +11.8
 u_port5   -2.9         +9.7        +225.1        +85.4       +24.5         +11.8
-======== ============ =========== ============= =========== ============= ============
+========= ============ =========== ============= =========== ============= ============
 
 Every worst path in is ``macN_tready``, in setup to the clock gate enable of the skid
 buffer and in hold to ``u_egress.first_sent_q``. Paths from the band's feed registers

@@ -34,13 +34,13 @@ leaf's input, brought the memories within about 15 ps of the latest register, an
 900 hold buffers off the repair after the tree. These three were built on the first of
 the two netlists:
 
-=================================== ======================== =====================
+==================================== ======================== =====================
 Memory clock driver                  Latest memory (SS, late) Hold buffers, tree
-=================================== ======================== =====================
+==================================== ======================== =====================
 Copy of the leaf buffer at the pin   334 ps                   4,650
 BUFx12f beside the leaf              313 ps                   4,923
 BUFx12f at the memory pin            300 ps                   4,024
-=================================== ======================== =====================
+==================================== ======================== =====================
 
 The tree itself, 10,747 registers and 168 clock gates on LVT buffers with
 ``-max_slew 60`` and ``-max_skew 25``, gave on the final netlist::

@@ -38,9 +38,9 @@ output spans feeds 0 to 2 wherever it stands, which leaves two copies anywhere. 
 grew from 19.44 to 30.24 um, and the feed stages spread along their partition's pins in
 the band's lower third, with the upper two thirds blocked for global placement.
 
-=========================================== ============= ============== ==============
+============================================ ============= ============== ==============
 Run                                          WNS (ps)      TNS (ps)       Over capacity
-=========================================== ============= ============== ==============
+============================================ ============= ============== ==============
 Band registers fenced by name only           -1,557 (flow) -2,455,010     not read
 Soft blockages over band, channels, strip    -2,343        -2,008,027     31.2% of die
 Fences take their own gates                  -1,733        -221,087       13.8% of die
@@ -49,7 +49,7 @@ Band of 30 um, feeds in its lower third      -801          -18,793        388 ed
 Single chains out and back, setup repair     -449          -1,472         not read
 New netlists, band blocked in two layers     -607          -14,650        0.0%
 Repair of every reachable end                -661          -1,850         238 edges
-=========================================== ============= ============== ==============
+============================================ ============= ============== ==============
 
 The last row is the kept placement. Its only misses are the four partition chains' scan
 outputs, which leave ``u_port5`` at the east end and run 1.2 mm to their pins on the west
