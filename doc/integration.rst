@@ -10,11 +10,14 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of release 1.1 (run ``release_2``), a clean build of
-both levels in which both passed sign-off under its release bars. Release 1.1 has the ports,
-outlines, constraints and budgets of release 1.0. Its memories are clocked through gates, its
-scan chains follow the clock tree, and the top's repair works from a corrected estimate, so
-every layout figure below is that of ``release_2`` unless it names an earlier run. Figures
+The layouts that you receive are those of release 1.1 (run ``release_3``), a clean build of
+both levels in which both passed sign-off under its release bars and flat timing met every
+budget share. Release 1.1 has the ports, outlines, constraints and budgets of release 1.0. Its
+memories are clocked through gates, its scan chains follow the clock tree, and the top's repair
+works from a corrected estimate. ``release_3`` rebuilt the partition of the first release run
+``release_2`` byte for byte, and its top differs from ``release_2``'s only in one input buffer
+that the budget ECO sized, so a figure below that names ``release_2`` holds for the layouts
+that you receive, except where it names ``release_3``. Figures
 named after ``top_signoff_1`` or ``top_ir_1`` come from the release 1.0 builds, whose floorplan,
 pins and power grid are unchanged.
 
@@ -327,12 +330,12 @@ against its budget through a budget view of the partition (``top_budget_1``), an
 share lies within its budget in all six contexts. Flat timing meets setup by 23.1 ps at SS
 and hold by 11.2 ps at FF (``flat_timing_3``).
 
-In release 1.1 the ready input of ``u_port1`` arrived 20.0 ps before the partition's mean
-clock at FF (``release_2``), with too little late room at SS for one more hold cell. A
-budget ECO after the top's routing now sizes the top's buffers on such a path
-(``flow/common/budget_eco.tcl``). On the integration build it sized that pin's input buffer,
-and the pin's shares became 487.0 ps late at SS and -15.9 ps early at FF, within 490 and -18
-(``top_eco_1``, ``eco_flat_1``).
+In the first release run of 1.1 the ready input of ``u_port1`` arrived 20.0 ps before the
+partition's mean clock at FF (``release_2``), with too little late room at SS for one more hold
+cell. A budget ECO after the top's routing now sizes the top's buffers on such a path
+(``flow/common/budget_eco.tcl``). It sized that pin's input buffer, and the pin's shares became
+487.0 ps late at SS and -15.9 ps early at FF, within 490 and -18 (``top_eco_1``,
+``release_3``).
 
 Resets
 ------
@@ -412,12 +415,13 @@ Caveats
    * - Power and IR drop
      - The memory powers are fixed estimates, so the power and both drops are estimates.
      - ``release_2``
-   * - Flat budget share
-     - Flat timing finds the MAC ready input of ``u_port1`` 20.0 ps before the partition's
-       mean clock at FF, 2.0 ps past its early budget of 18 ps. Flat hold on that pin is
-       positive, and every other share lies within the budgets. If your MAC drives
-       ``mac1_tready`` earlier than the block's budget assumes, time that pin again.
-     - ``release_2``
+   * - Ready input of ``u_port1``
+     - Flat timing finds the MAC ready input of ``u_port1`` 487.0 ps after the partition's mean
+       clock at SS and 15.9 ps before it at FF, within 490 and -18 ps, after the budget ECO
+       sized its input buffer; the top's setup slack at SS, +7.9 ps, lies on that pin. If your
+       MAC drives ``mac1_tready`` later than the block's input delay assumes, time that pin
+       again.
+     - ``release_3``
    * - Flat timing at TT
      - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
        release 1.0 layouts, and met setup by 128.9 ps and hold by 19.9 ps with every share
@@ -445,7 +449,7 @@ Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``release_2``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
+flat timing             setup and hold across both levels at SS and FF (``release_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 

@@ -1,14 +1,15 @@
 Kariba-DSTT release 1.1
 =======================
 
-Release 1.1 of Kariba-DSTT is commit ``c1fa953`` of this repository, the power and area
+Release 1.1 of Kariba-DSTT is commit ``003b2f0`` of this repository, the power and area
 recovery of release 1.0. One ``make release`` from a clean clone at that commit, run
-``release_2`` (record in ``runs/release_2.rst``), built both levels from RTL to GDS, gave
-SIGNOFF PASS at both with the sign-off command's release bars and both power goals met, and
-built and timed the hand-off views. Its flat timing met setup and hold everywhere but found one
-share of the top 2.0 ps outside the partition's budgets, so the run passed 10 of its 11
-steps. Every figure below comes from that run unless it names
-another. Release 1.0 is commit ``fdf2a42`` (``doc/release_1.0.rst``), from which a checkout
+``release_3`` (record in ``runs/release_3.rst``), built both levels from RTL to GDS, gave
+SIGNOFF PASS at both with the sign-off command's release bars and both power goals met, met
+setup, hold and every budget share in flat timing, and built and timed the hand-off views: all
+eleven steps passed. The first release run, ``release_2`` at ``c1fa953`` (record in
+``runs/release_2.rst``), found one share of the top 2.0 ps outside the partition's budgets; the
+budget ECO below closed it, and the partition's layout is byte for byte that of ``release_2``.
+Every figure below comes from ``release_3`` unless it names another. Release 1.0 is commit ``fdf2a42`` (``doc/release_1.0.rst``), from which a checkout
 builds it again.
 
 What changed
@@ -48,6 +49,12 @@ of release 1.0. It changes these:
      - The offsets stand in ``flow/dstt_top/config.mk`` and were correlated again on the
        integration build of this release.
      - ``top_grt_1``, ``release_2``
+   * - Budget ECO
+     - After the top's routing, ``flow/common/budget_eco.tcl`` sizes the top's buffers on the
+       path of a partition input that still misses its early budget at FF, keeping the sizes
+       that leave the most late slack at SS, and routes only their nets again. In this release
+       it sizes the input buffer of ``mac1_tready`` from BUFx2 to BUFx12.
+     - ``top_eco_1``, ``release_3``
 
 Verdicts
 --------
@@ -73,9 +80,9 @@ The run's other steps:
    * - IR drop of both levels (``make check-ir-sum``)
      - 0.753% on VDD and 0.683% on VSS over both levels, against 3%
    * - Flat timing (``make flat-timing``)
-     - setup +24.3 ps at SS and hold +4.4 ps at FF in all six contexts, and one share outside
-       the partition's budgets: the MAC ready input of ``u_port1`` 20.0 ps before the
-       partition's mean clock at FF, against an early budget of 18 ps
+     - setup +20.6 ps at SS and hold +4.4 ps at FF in all six contexts, and every share of the
+       top within the partition's budgets; the ready input of ``u_port1``, sized by the ECO,
+       at 487.0 ps late at SS and -15.9 ps early at FF, against 490 and -18
    * - Hand-off views (``make handoff``)
      - 35 files with ``MANIFEST.txt``, the GDS and netlists being those that sign-off judged
    * - Hand-off timed alone (``make check-handoff``)
@@ -85,18 +92,19 @@ Figures
 -------
 
 Release 1.0's figures come from ``release_1``, the hold cells from ``make report-hold-port``
-and ``make report-hold-top`` on both releases' layouts.
+and ``make report-hold-top`` on both releases' layouts (for 1.1 on those of ``release_2``,
+which differ from ``release_3``'s only in the top's one sized buffer, no hold cell).
 
 =========================================  ==================  ==================  ==================  ==================
 Figure                                     ``dstt_port`` 1.0   ``dstt_port`` 1.1   ``dstt_top`` 1.0    ``dstt_top`` 1.1
 =========================================  ==================  ==================  ==================  ==================
 Power at TT on the workload (estimate)     108.4 mW            37.0 mW             670 mW              242 mW
-Setup slack, worst mode and corner         +36.6 ps            +28.3 ps            +13.7 ps            +12.8 ps
+Setup slack, worst mode and corner         +36.6 ps            +28.3 ps            +13.7 ps            +7.9 ps
 Hold slack, worst mode and corner          +12.5 ps            +11.3 ps            +10.4 ps            +6.3 ps
 Static IR drop, worst rail                 0.334%              0.219%              1.587%              0.54%
 Hold cells                                 7,598               4,761               8,070               2,003
 Placed cells                               64,376              61,885              56,526              49,707
-Cell area                                  9,165.9 um2         9,022.4 um2         8,387.4 um2         7,816.8 um2
+Cell area                                  9,165.9 um2         9,022.4 um2         8,387.4 um2         7,817.0 um2
 Synthesized cells                          52,003              51,884              33,634              33,634
 =========================================  ==================  ==================  ==================  ==================
 
@@ -117,17 +125,17 @@ Known limits
    * - Limit
      - What it means for you
      - Where
-   * - Flat budget share
-     - The MAC ready input of ``u_port1`` arrives 20.0 ps before the partition's mean clock
-       at FF, 2.0 ps earlier than the partition's early budget. Flat hold on that pin is
-       positive. The top's routed repair could not add so little delay with whole hold cells
-       without taking the pin past its late budget at SS, so the share needs a finer fix.
-     - ``release_2``, ``flat_int_8``
+   * - Budget ECO
+     - The ready input of ``u_port1`` had 10.7 ps of its budget window left in flat timing, all
+       on the late side. Meeting its early budget at FF took 9.7 ps of late slack at SS on the
+       same pin, so the top's setup at SS fell to +7.9 ps there, and flat setup to +20.6 ps.
+     - ``top_eco_1``, ``release_3``
    * - Margins
      - Partition setup fell from +36.6 to +28.3 ps and hold from +12.5 to +11.3 ps, top setup
-       from +13.7 to +12.8 ps and hold from +10.4 to +6.3 ps, and flat hold from +11.2 to
-       +4.4 ps. The release record gives each path and its cause.
-     - ``release_2``
+       from +13.7 to +7.9 ps and hold from +10.4 to +6.3 ps, and flat setup from +23.1 to
+       +20.6 ps and hold from +11.2 to +4.4 ps. The release records give each path and its
+       cause.
+     - ``release_2``, ``release_3``
    * - Hold cells
      - The partition keeps 63% of release 1.0's hold cells. Most sit in front of memory
        inputs, whose typical views ask 50 ps of hold, and about 3,550 of those 3,792 keep
@@ -143,7 +151,9 @@ Known limits
    * - Memory clock arrivals
      - Each memory gate adds no more delay than release 1.0's buffer (39.0 to 45.3 ps at SS
        from its tree point, against 35.1 to 52.8 ps), but the tree of the new placement moved
-       single macro pins by up to 29.9 ps at SS and 20.2 ps at FF.
+       single macro pins by up to 29.9 ps at SS and 20.2 ps at FF, and 16 of the 24 pins lie
+       more than 10 ps from their 1.0 arrival at SS, where the design review's P2 asks about
+       10 ps. The heap compare paths and sign-off slacks that P2 guards are met.
      - ``release_2``
    * - Heap power
      - The workload never enables the heap register files, so sign-off's power leaves their
@@ -168,7 +178,7 @@ Known limits
        survivors. The verification plan gives the reasons.
      - sign-off ``mutants``, verification plan
    * - Budget views
-     - The top's route stage repairs against budget views of the partition, whose offsets
-       were correlated on the integration build of this release. Flat timing stays the judge
-       of the partition's budgets.
-     - ``top_grt_1``, ``release_2``
+     - The top's route stage and its budget ECO work on budget views of the partition, whose
+       offsets were correlated on the integration build of this release. Flat timing stays the
+       judge of the partition's budgets.
+     - ``top_grt_1``, ``release_2``, ``top_eco_1``

@@ -9,21 +9,22 @@ Ethernet MAC with the gPTP correction field updated in flight. The top level als
 hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about 345,000
 synthesized cells and 90 SRAM macros in all.
 
-![Routed top level with its six partitions, run release_2](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run release_3](doc/images/dstt_top.png)
 
-**Release 1.1** is commit `c1fa953`, the power and area recovery of release 1.0 with the same
+**Release 1.1** is commit `003b2f0`, the power and area recovery of release 1.0 with the same
 function, ports, outlines, constraints and budgets. Each memory now clocks its macro through a
 clock gate, the scan chains follow the clock tree, and the top's pre-route estimate follows
-extraction, so that far fewer hold cells go in. One `make release` from a clean clone at that commit (run
-`release_2`) built both levels from RTL to GDS and gave SIGNOFF PASS at both under the
-sign-off command's release bars, with both power goals met: 37.0 mW a partition against 54,
+extraction, so that far fewer hold cells go in. One `make release` from a clean clone at that
+commit (run `release_3`) built both levels from RTL to GDS and gave SIGNOFF PASS at both under
+the sign-off command's release bars, with both power goals met: 37.0 mW a partition against 54,
 and 242 mW for the whole block against 335, at TT on the workload (1.0: 108.4 and 670 mW).
-The routed netlists were proved equal to the RTL, the project's own checks passed and the
-hand-off views were built and timed alone. Flat timing across both levels met setup and hold
-in all six contexts, but one share of the top lies outside the partition's budgets: the MAC
-ready input of `u_port1` arrives 20.0 ps before the partition's mean clock at FF, against an
-early budget of 18 ps. The release notes (`doc/release_1.1.rst`) give what changed, the
-verdicts and the known limits.
+The routed netlists were proved equal to the RTL, the project's own checks passed, flat timing
+across both levels met setup and hold in all six contexts with every share of the top within
+the partition's budgets, and the hand-off views were built and timed alone: all eleven steps
+passed. The first release run of 1.1 (`release_2`, commit `c1fa953`) had found the MAC ready
+input of `u_port1` 2.0 ps before its early budget at FF; a budget ECO after the top's routing
+now sizes that pin's input buffer (`top_eco_1`). The release notes (`doc/release_1.1.rst`) give
+what changed, the verdicts and the known limits.
 
 **Release 1.0** is commit `fdf2a42` (run `release_1`, notes in `doc/release_1.0.rst`). A
 checkout of that commit builds it with `make release`, which was not run again after
@@ -32,17 +33,17 @@ sign-off command's lock check would fail there.
 
 ## Targets and results
 
-Every measured figure comes from run `release_2` at commit `c1fa953` (record in `runs/`),
+Every measured figure comes from run `release_3` at commit `003b2f0` (record in `runs/`),
 from the sign-off report of the level named or from the project's own check named. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Release 1.1 (`release_2`) | Release 1.0 (`release_1`) | From |
+| Target | Specification | Release 1.1 (`release_3`) | Release 1.0 (`release_1`) | From |
 |---|---|---|---|---|
 | Size | about 330,000 cells, 90 SRAM macros | 344,077 synthesized cells over both levels, 90 SRAM macros (15 a partition) | 344,797 | top sign-off |
 | Partition size | about 50,000 cells, `HEAPS` 1 to 3 | 51,884 synthesized cells with `HEAPS` = 3 | 52,003 | partition sign-off |
 | Top size | about 30,000 cells | 33,634 synthesized cells | 33,634 | top sign-off |
-| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +28.3 ps, hold +11.3 ps; top setup +12.8 ps, hold +6.3 ps | partition +36.6 / +12.5 ps; top +13.7 / +10.4 ps | sign-off of each level |
-| Flat timing | the partition's one constraint set closes in all six contexts | setup +24.3 ps at SS, hold +4.4 ps at FF; one share outside the budgets (`u_port1` ready, 2.0 ps early at FF) | +23.1 / +11.2 ps, every share within | `make flat-timing` |
+| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +28.3 ps, hold +11.3 ps; top setup +7.9 ps, hold +6.3 ps | partition +36.6 / +12.5 ps; top +13.7 / +10.4 ps | sign-off of each level |
+| Flat timing | the partition's one constraint set closes in all six contexts | setup +20.6 ps at SS, hold +4.4 ps at FF, every share within the budgets | +23.1 / +11.2 ps, every share within | `make flat-timing` |
 | Power at TT on the workload | goals: 54 mW a partition, 335 mW in all | 37.0 mW a partition, 242 mW in all (estimates) | 108.4 and 670 mW | sign-off power and goals |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | same | `constraints/` |
 | Port budgets | 410, 500 and 365 ps, APB 1.8 ns | in the SDC of every mode, counted from the mean clock arrival, and met with the slacks above | same | sign-off of each level |
@@ -61,15 +62,18 @@ on the SRAMs' typical-only views are estimates.
 Both levels are SIGNOFF PASS under the release bars with `signoff/pending` empty, and both
 power goals are met. These remain open, and the release notes give each:
 
-- Flat timing finds the MAC ready input of `u_port1` 20.0 ps before the partition's mean clock
-  at FF, 2.0 ps past its early budget of 18 ps (`release_2`). Flat hold slack on that pin
-  stays positive. The top's routed repair could not add the few ps there without taking the
-  same pin past its late budget at SS, so the pin needs a finer fix than a whole hold cell.
+- The design review's P2 asks each macro clock pin to keep its release 1.0 arrival within about
+  10 ps at SS and FF. The memory gates add no more delay than release 1.0's buffers, but the
+  tree of the new placement moved single pins by up to 29.9 ps at SS and 20.2 ps at FF, and 16
+  of the 24 pins lie more than 10 ps from their 1.0 arrival at SS (`release_2`). The heap
+  compare paths and the sign-off slacks that P2 guards are met.
 - The hold cells fell to 63% of release 1.0's in the partition and to 25% in the top. Most of
   the partition's remaining cells sit in front of the memories' inputs, whose typical views
   ask 50 ps of hold, and about 3,550 of those 3,792 cells have more than 30 ps of hold slack after routing.
-- Setup and hold margins moved, as the release record explains: partition +28.3 and +11.3 ps
-  (1.0: +36.6 and +12.5), top +12.8 and +6.3 ps (+13.7 and +10.4), flat hold +4.4 ps (+11.2).
+- Setup and hold margins moved, as the release records explain: partition +28.3 and +11.3 ps
+  (1.0: +36.6 and +12.5), top +7.9 and +6.3 ps (+13.7 and +10.4), flat +20.6 and +4.4 ps (+23.1
+  and +11.2). The top's setup at SS lies on the ready input of `u_port1`, whose budget window
+  the ECO used to meet its early budget (`release_3`).
 - The SRAMs have typical-only views, so memory timing, power and IR drop are estimates. The
   views charge every clock edge, so a compiled memory that gates its own clock on its enable
   would show a smaller saving than release 1.1's.
@@ -113,7 +117,7 @@ beside the rest. Other targets:
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make equivalence` | equivalence of each synthesized netlist with its RTL |
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
-| `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/` |
+| `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/`; the top's routing ends with the budget ECO (`flow/common/budget_eco.tcl`), which sizes the top's buffers on a partition input that misses its early budget |
 | `make equivalence-final` | equivalence of each routed netlist with its RTL |
 | `make checks` | the project's own checks (Vt mix, reset X, channels, flow, memory clock gates, scan shift and capture) |
 | `make check-memory-gates` | fails where a memory clock pin of the routed partition is not driven by its own strong clock gate on the ungated tree |
@@ -147,7 +151,7 @@ than they give.
 | `dstt_port` | 188.352 x 159.840 | 30,106 | 186.624 x 157.680 | 29,427 |
 | `dstt_top` | 1,233.792 x 196.560 | 242,514 | 1,232.064 x 194.400 | 239,513 |
 
-The partition's core is sized for 62% utilization (62.1% routed, `release_2`).
+The partition's core is sized for 62% utilization (62.1% routed, `release_3`).
 
 ## Repository
 
@@ -157,7 +161,7 @@ The partition's core is sized for 62% utilization (62.1% routed, `release_2`).
 | `model/` | untimed reference model used by the bench's scoreboard |
 | `tb/` | top-level bench, heap unit test, reset X test, macro and cell models |
 | `constraints/` | SDC of each level for the modes `func` and `shift` and the flow |
-| `flow/` | floorplan, macro, pin, power grid, scan and placement scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree, repair and ECO scripts |
 | `tools/` | the make includes and scripts that hold the four tools' commands |
 | `scripts/` | the project's own checks and the CI step runner |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
