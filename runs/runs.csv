@@ -69,3 +69,4 @@ ci,both,ci_rehearsal_6,,,,,,,,clean-clone CI at c1fa953 beside the release run w
 ci,both,ci_rehearsal_7,,,,,,,,clean-clone CI at d3a104a beside the release run with reduced threads; 16 passed 0 failed; 25 min
 release,both,release_3,7.9,0,6.3,,0,7817.0,49707,make release in a clean clone at 003b2f0 with the budget ECO; SIGNOFF PASS under --release at both levels with both power goals met (37.0 and 242.2 mW); equivalence own checks IR sum flat timing make handoff and make check-handoff pass; flat setup 20.6 hold 4.4 with every share within the budgets; 11 of 11 steps; 1 h 58 min
 ci,both,ci_rehearsal_8,,,,,,,,clean-clone CI at 8d1c441 beside the release run with reduced threads; 16 passed 0 failed; 24 min
+ci,both,ci_rehearsal_9,,,,,,,,clean-clone CI at 7812e06 alone on the machine; 16 passed 0 failed; 17 min
