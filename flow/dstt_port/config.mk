@@ -81,3 +81,24 @@ export HOLD_TRIM_GUARD = 5
 # Repair margins after detailed routing, in ps
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 10
+
+# Memory clock pins' arrivals in release 1.0 at SS and FF (ps, late rising edge on
+# the flow's extracted wires), from make report-recovery on the release 1.0 layout
+# as tabled in runs/release_2.rst
+export MEMORY_CLOCK_ARRIVALS = g_heap[0].u_heap.g_ram[5].u_ram.u_macro/rclk 304.2 g_heap[0].u_heap.g_ram[5].u_ram.u_macro/wclk 304.8 g_heap[0].u_heap.g_ram[6].u_ram.u_macro/rclk 305.3 g_heap[0].u_heap.g_ram[6].u_ram.u_macro/wclk 304.6 g_heap[0].u_heap.g_ram[7].u_ram.u_macro/rclk 265.5 g_heap[0].u_heap.g_ram[7].u_ram.u_macro/wclk 266.2 g_heap[1].u_heap.g_ram[5].u_ram.u_macro/rclk 274.7 g_heap[1].u_heap.g_ram[5].u_ram.u_macro/wclk 275.3 g_heap[1].u_heap.g_ram[6].u_ram.u_macro/rclk 264.6 g_heap[1].u_heap.g_ram[6].u_ram.u_macro/wclk 265.2 g_heap[1].u_heap.g_ram[7].u_ram.u_macro/rclk 266.5 g_heap[1].u_heap.g_ram[7].u_ram.u_macro/wclk 267.1 g_heap[2].u_heap.g_ram[5].u_ram.u_macro/rclk 270.3 g_heap[2].u_heap.g_ram[5].u_ram.u_macro/wclk 270.9 g_heap[2].u_heap.g_ram[6].u_ram.u_macro/rclk 276.2 g_heap[2].u_heap.g_ram[6].u_ram.u_macro/wclk 276.9 g_heap[2].u_heap.g_ram[7].u_ram.u_macro/rclk 261.4 g_heap[2].u_heap.g_ram[7].u_ram.u_macro/wclk 260.8 g_payload[0].u_sram.u_macro/clk 297.0 g_payload[1].u_sram.u_macro/clk 295.9 g_payload[2].u_sram.u_macro/clk 253.7 g_payload[3].u_sram.u_macro/clk 258.7 u_desc_bank0.u_macro/clk 256.1 u_desc_bank1.u_macro/clk 252.2
+export MEMORY_CLOCK_ARRIVALS_FAST = g_heap[0].u_heap.g_ram[5].u_ram.u_macro/rclk 176.1 g_heap[0].u_heap.g_ram[5].u_ram.u_macro/wclk 176.7 g_heap[0].u_heap.g_ram[6].u_ram.u_macro/rclk 177.1 g_heap[0].u_heap.g_ram[6].u_ram.u_macro/wclk 176.5 g_heap[0].u_heap.g_ram[7].u_ram.u_macro/rclk 159.1 g_heap[0].u_heap.g_ram[7].u_ram.u_macro/wclk 159.6 g_heap[1].u_heap.g_ram[5].u_ram.u_macro/rclk 165.8 g_heap[1].u_heap.g_ram[5].u_ram.u_macro/wclk 166.3 g_heap[1].u_heap.g_ram[6].u_ram.u_macro/rclk 160.8 g_heap[1].u_heap.g_ram[6].u_ram.u_macro/wclk 161.3 g_heap[1].u_heap.g_ram[7].u_ram.u_macro/rclk 158.2 g_heap[1].u_heap.g_ram[7].u_ram.u_macro/wclk 158.8 g_heap[2].u_heap.g_ram[5].u_ram.u_macro/rclk 160.3 g_heap[2].u_heap.g_ram[5].u_ram.u_macro/wclk 160.9 g_heap[2].u_heap.g_ram[6].u_ram.u_macro/rclk 164.0 g_heap[2].u_heap.g_ram[6].u_ram.u_macro/wclk 164.6 g_heap[2].u_heap.g_ram[7].u_ram.u_macro/rclk 157.8 g_heap[2].u_heap.g_ram[7].u_ram.u_macro/wclk 157.2 g_payload[0].u_sram.u_macro/clk 175.0 g_payload[1].u_sram.u_macro/clk 173.9 g_payload[2].u_sram.u_macro/clk 151.0 g_payload[3].u_sram.u_macro/clk 153.7 u_desc_bank0.u_macro/clk 151.3 u_desc_bank1.u_macro/clk 149.8
+
+# Memory clock feeds: how much later the estimate after the tree reads than the
+# routed layout at SS and FF (ps, and ps for each um of the tap's wire, fitted
+# in runs/port_clock_1.rst), the reach of a tap (um), the tap buffer and its
+# first guess of delay at SS and FF, and the delay cells with theirs (ps)
+export MEMORY_CLOCK_ESTIMATE_BIAS = 1.2 0.12
+export MEMORY_CLOCK_ESTIMATE_BIAS_FAST = 0.5 0.07
+export MEMORY_CLOCK_FEED_REACH = 60
+export MEMORY_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export MEMORY_CLOCK_TAP_DELAY = 28 16
+export MEMORY_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_SL 15.9 9.4 BUFx2_ASAP7_75t_L 18.8 10.4 BUFx2_ASAP7_75t_R 24.0 12.1
+export MEMORY_CLOCK_DELAY_MAX = 9
+export MEMORY_CLOCK_CHAIN_FLOOR = 40
+export MEMORY_CLOCK_ROUNDS = 5
+export MEMORY_CLOCK_TOLERANCE = 2
