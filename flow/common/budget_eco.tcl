@@ -8,7 +8,10 @@
 # bring the fast corner's early slack to the target with the most late slack
 # left at the slow corner, then legalizes the sized cells, routes their nets
 # again, and lays the fillers back. Both are timed on the budget views, with
-# the wires extracted from the routed database.
+# the wires extracted from the routed database. The same stage swaps hold
+# cells to a faster Vt of the same size on the top's register paths that end
+# under the late target at the slow corner, where the fast corner's early
+# slack through them allows.
 #
 # Settings (environment):
 #   ECO_INPUT, ECO_OUTPUT   databases in RESULTS_DIR
@@ -16,6 +19,9 @@
 #   ECO_BUFFERS             sizes that a buffer on such a path may take
 #   ECO_EARLY_TARGET        fast corner early slack to reach at a pin, in ps
 #   ECO_MAX_CELLS           most buffers sized on one path, nearest the pin first
+#   ECO_LATE_TARGET         slow corner late slack to reach at a register end, in ps
+#   ECO_HOLD_TARGET         fast corner early slack kept through the swapped cells, in ps
+#   ECO_LATE_BUFFERS        masters that a cell on such a path may take
 
 set ::env(REPORT_ODB) $::env(ECO_INPUT)
 source $::env(COMMON_FLOW_DIR)/report_load.tcl
@@ -155,6 +161,108 @@ foreach pin $misses {
   }
 }
 
+# Masters before sizing, to restore ahead of the legalization step
+set unsized [dict create]
+dict for {name master} $sized { dict set unsized $name [get_property [get_cells $name] ref_name] }
+
+# Top register ends under the late target at the slow corner
+# The routed repair pads hold with whole cells, and on an input path that is
+# narrow at both corners it can leave a cell that the routed wires no longer
+# need, which costs setup at the slow corner that its own repair cannot take
+# back. Such a path's buffers are sized to faster ones wherever the fast
+# corner's early slack through them stays at the hold target.
+set late_target $::env(ECO_LATE_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set late_buffers $::env(ECO_LATE_BUFFERS)
+foreach name $late_buffers {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "eco: buffer $name of ECO_LATE_BUFFERS is in no library"
+  }
+}
+set partitions [get_cells -filter "ref_name == $::env(ECO_PARTITION)"]
+set late_misses {}
+foreach path [find_timing_paths -path_delay max -corner $slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $late_target] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} continue
+  if {[get_cells -of_objects $end] in $partitions} continue
+  lappend late_misses [get_full_name $end]
+}
+eco_say "[llength $late_misses] register ends of the top under the late target of $late_target ps at $slow: [join $late_misses]"
+
+set buffers $late_buffers
+foreach pin $late_misses {
+  # The listed buffers on the worst late path, nearest the end first
+  set path [lindex [find_timing_paths -path_delay max -corner $slow -to $pin] 0]
+  set instances {}
+  foreach point [lreverse [get_property $path points]] {
+    set point_pin [$point pin]
+    if {[get_property $point_pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $point_pin]]
+    if {$name in $instances || $name in [dict keys $sized]} continue
+    if {[get_property [get_cells $name] ref_name] ni $late_buffers} continue
+    lappend instances $name
+    if {[llength $instances] >= $::env(ECO_MAX_CELLS)} break
+  }
+  if {$instances eq ""} {
+    eco_say "$pin: no buffer of the list on its path, left as it is"
+    continue
+  }
+  set originals [lmap name $instances { get_property [get_cells $name] ref_name }]
+  lassign [eco_through $instances] early early_slow late late_fast
+  eco_say "$pin: late [eco_ps $late] ps at $slow, early [eco_ps $early] ps at $fast, through [join $instances {, }] ([join $originals {, }])"
+
+  # Keep the sizes that reach the late target at the slow corner with the most
+  # early slack left at the fast corner, never under the hold target and with no
+  # other slack below zero; where none reaches it, the most late slack
+  # Only masters of the same width are tried, so that no cell moves and
+  # only the sized cells' wires are routed again.
+  set best ""
+  foreach choice [eco_choices [llength $instances]] {
+    set fits 1
+    foreach master $choice original $originals {
+      if {[[[ord::get_db] findMaster $master] getWidth] != [[[ord::get_db] findMaster $original] getWidth]} { set fits 0 }
+    }
+    if {!$fits} continue
+    foreach name $instances master $choice { replace_cell $name $master }
+    lassign [eco_through $instances] e es l lf
+    if {$e eq "" || $l eq "" || $e < $hold_target || ($es ne "" && $es < 0) || ($lf ne "" && $lf < 0)} continue
+    set changes [llength [lmap master $choice original $originals { if {$master eq $original} continue; set master }]]
+    set reached [expr {$l >= $late_target}]
+    if {$best eq ""} {
+      set better 1
+    } else {
+      lassign $best best_choice best_late best_changes best_early best_reached
+      if {$reached != $best_reached} {
+        set better $reached
+      } elseif {$reached} {
+        set better [expr {$e > $best_early + 1e-3 || (abs($e - $best_early) <= 1e-3 && $changes < $best_changes)}]
+      } else {
+        set better [expr {$l > $best_late + 1e-3 || (abs($l - $best_late) <= 1e-3 && $changes < $best_changes)}]
+      }
+    }
+    if {$better} {
+      set best [list $choice $l $changes $e $reached]
+    }
+  }
+  foreach name $instances master $originals { replace_cell $name $master }
+  if {$best eq "" || [lindex $best 1] <= $late + 1e-3} {
+    eco_say "$pin: no sizing gains late slack with the early slack kept, left as it is"
+    continue
+  }
+  lassign $best choice late_after changes early_after
+  eco_say "$pin: sizes [join $choice {, }] give late [eco_ps $late_after] ps at $slow and early [eco_ps $early_after] ps at $fast"
+  foreach name $instances master $choice original $originals {
+    if {$master ne $original} {
+      dict set sized $name $master
+      dict set unsized $name $original
+    }
+  }
+  # Time the later ends with this end's sizes in place
+  dict for {name master} $sized { replace_cell $name $master }
+}
+dict for {name master} $sized { replace_cell $name [dict get $unsized $name] }
+
 set block [ord::get_db_block]
 if {[dict size $sized] == 0} {
   eco_say "nothing sized; the database is written unchanged"
@@ -198,7 +306,7 @@ if {[dict size $sized] == 0} {
 
   # Time the result on its new wires
   eco_extract
-  foreach pin $misses {
+  foreach pin [concat $misses $late_misses] {
     eco_say "$pin after routing: early [eco_ps [eco_slack min $fast -to $pin]] ps at $fast,\
       late [eco_ps [eco_slack max $slow -to $pin]] ps at $slow"
   }

@@ -123,6 +123,18 @@ export ECO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The ECO also swaps hold cells to faster Vt of the same size on the top's
+# register paths that end under the late target at SS, to the masters that
+# reach it with the most early slack left at FF, never under the hold target.
+# On the time input paths the routed repair left more hold padding than the
+# routed wires need (top_eco_2), since it pads with whole cells and its setup
+# repair does not take one out. The hold target is the routed hold margin, and
+# the late target the routed setup margin with 5 ps more, since the flow's own
+# extraction read those paths about 4 ps slower than the ECO's.
+export ECO_LATE_TARGET = 15
+export ECO_HOLD_TARGET = 10
+export ECO_LATE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
+  HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
 
 # Budget views at routing, in ps
 # The routed repair times the partitions by budget views, whose input setup and
