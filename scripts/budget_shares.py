@@ -84,15 +84,18 @@ def flat_shares(path, corner):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--constraints", required=True, help="the partition's constraints")
 parser.add_argument("--summary", required=True, help="summary of flat timing")
-parser.add_argument("corners", nargs="+", help="CORNER=PINS=OFFSETS, the router's pin file and the four offsets")
+parser.add_argument("corners", nargs="+",
+                    help="CORNER=PINS=OFFSETS, the router's pin file and the four or five offsets")
 args = parser.parse_args()
 groups = pin_groups(partition_budgets(args.constraints))
 
 for item in args.corners:
     parts = item.split("=")
-    if len(parts) != 3 or len(parts[2].split()) != 4:
-        fail(f"corner '{item}' wants the form CORNER=PINS='SETUP HOLD LATE EARLY'")
+    if len(parts) != 3 or len(parts[2].split()) not in (4, 5):
+        fail(f"corner '{item}' wants the form CORNER=PINS='SETUP HOLD LATE EARLY [NORTH_HOLD]'")
     corner, pins, offsets = parts[0], parts[1], [float(value) for value in parts[2].split()]
+    if len(offsets) == 4:
+        offsets.append(offsets[1])
     router = router_shares(pins, groups)
     flat = flat_shares(args.summary, corner)
     print(f"budget shares: {corner}, router / flat / router less flat, late and early (ps)")
@@ -114,14 +117,17 @@ for item in args.corners:
     # A late input share that reads high in the router takes a larger setup
     # offset, an early one a smaller hold offset, and the output offsets follow
     # the same rule through the partition's arcs.
-    steer = [("input setup", "m_in", "late", 1), ("input hold", "m_in", "early", -1),
-             ("output late", "cfg_out", "late", 1), ("output early", "cfg_out", "early", -1)]
+    # The north inputs' hold offset follows the mean gap of their four groups.
+    steer = [("input setup", ["m_in"], "late", 1), ("input hold", ["m_in"], "early", -1),
+             ("output late", ["cfg_out"], "late", 1), ("output early", ["cfg_out"], "early", -1),
+             ("north hold", ["ing", "t5g_time", "cfg_in", "rst_n"], "early", -1)]
     moved = []
-    for (name, group, edge, sign), offset in zip(steer, offsets):
-        gap = statistics.mean(gaps[(group, edge)])
-        spread = max(gaps[(group, edge)]) - min(gaps[(group, edge)])
+    for (name, names, edge, sign), offset in zip(steer, offsets):
+        values = [gap for group in names for gap in gaps[(group, edge)]]
+        gap = statistics.mean(values)
+        spread = max(values) - min(values)
         moved.append(offset + sign * gap)
-        print(f"  {name:12s} offset {offset:6.1f}: {group} {edge} shares read {gap:+.1f} ps in the router"
+        print(f"  {name:12s} offset {offset:6.1f}: {'/'.join(names)} {edge} shares read {gap:+.1f} ps in the router"
               f" (spread {spread:.1f} ps), {offset + sign * gap:.1f} would cancel it")
     print(f"budget shares: {corner} offsets in use {' '.join(f'{value:g}' for value in offsets)},"
           f" offsets from this layout {' '.join(f'{value:.1f}' for value in moved)}")

@@ -90,7 +90,8 @@ def main():
     parser.add_argument("--top-constraints", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--offsets", required=True,
-                        help="input setup, input hold, output late and output early offsets in ps")
+                        help="input setup, input hold, output late and output early offsets in ps,"
+                             " and the north inputs' hold offset where it differs")
     args = parser.parse_args()
 
     text = open(args.view).read()
@@ -102,9 +103,10 @@ def main():
     early_derate, late_derate = top_derates(args.top_constraints)
     period = budgets["period"]
     offsets = [float(value) for value in args.offsets.split()]
-    if len(offsets) != 4:
-        fail(f"four offsets wanted, got '{args.offsets}'")
-    input_setup, input_hold, output_late, output_early = offsets
+    if len(offsets) not in (4, 5):
+        fail(f"four or five offsets wanted, got '{args.offsets}'")
+    input_setup, input_hold, output_late, output_early = offsets[:4]
+    north_hold = offsets[4] if len(offsets) == 5 else input_hold
     print(f"budget view: {args.view}, registers {insertion:.2f} ps behind clk, offsets {args.offsets} ps")
 
     # Replace the arcs of each budgeted pin
@@ -144,8 +146,11 @@ def main():
             order = sorted(range(2), key=lambda index: means[index])
             figures = {edges[order[0]]: early_arc, edges[order[1]]: late_arc}
         else:
+            # The north inputs start at the top's registers, whose paths the
+            # router credits with the clock's common path, so their hold takes
+            # an offset of its own.
             setup = period - budgets["setup"] - late - insertion - input_setup
-            hold = insertion + early - budgets["hold"] - input_hold
+            hold = insertion + early - budgets["hold"] - (north_hold if late == budgets["north"] else input_hold)
             figures = {}
             for start, stop in arcs:
                 kind = re.search(r"timing_type\s*:\s*(\w+)", block[start:stop]).group(1)

@@ -20,6 +20,7 @@
 #   ECO_EARLY_TARGET        fast corner early slack to reach at a pin, in ps
 #   ECO_MAX_CELLS           most buffers sized on one path, nearest the pin first
 #   ECO_LATE_TARGET         slow corner late slack to reach at a register end, in ps
+#   ECO_BUDGET_LATE_TARGET  slow corner late slack to reach at a partition input, in ps
 #   ECO_HOLD_TARGET         fast corner early slack kept through the swapped cells, in ps
 #   ECO_LATE_BUFFERS        masters that a cell on such a path may take
 
@@ -98,6 +99,22 @@ proc eco_through {instances} {
   return $result
 }
 
+# Cells of a path whose master is listed, nearest the end first, up to the
+# most that one path may change, leaving out those already sized
+proc eco_path_cells {path masters taken} {
+  set instances {}
+  foreach point [lreverse [get_property $path points]] {
+    set point_pin [$point pin]
+    if {[get_property $point_pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $point_pin]]
+    if {$name in $instances || $name in $taken} continue
+    if {[get_property [get_cells $name] ref_name] ni $masters} continue
+    lappend instances $name
+    if {[llength $instances] >= $::env(ECO_MAX_CELLS)} break
+  }
+  return $instances
+}
+
 # All ways of sizing a list of instances from the buffer list
 proc eco_choices {count} {
   global buffers
@@ -116,18 +133,7 @@ set sized {}
 foreach pin $misses {
   # The buffers of the top on the worst early path, nearest the pin first
   set path [lindex [find_timing_paths -path_delay min -corner $fast -to $pin] 0]
-  set owner [get_name [get_cells -of_objects [get_pins $pin]]]
-  set instances {}
-  foreach point [lreverse [get_property $path points]] {
-    set point_pin [$point pin]
-    if {[get_property $point_pin is_port]} continue
-    set instance [get_cells -of_objects $point_pin]
-    set name [get_full_name $instance]
-    if {$name eq $owner || $name in $instances || $name in [dict keys $sized]} continue
-    if {[get_property $instance ref_name] ni $buffers} continue
-    lappend instances $name
-    if {[llength $instances] >= $::env(ECO_MAX_CELLS)} break
-  }
+  set instances [eco_path_cells $path $buffers [dict keys $sized]]
   if {$instances eq ""} {
     eco_say "$pin: no buffer of the list on its path, left as it is"
     continue
@@ -179,31 +185,31 @@ foreach name $late_buffers {
     error "eco: buffer $name of ECO_LATE_BUFFERS is in no library"
   }
 }
+# Partition input pins that miss their late budget are mended the same way, to
+# the late budget target with the early budget target kept.
 set partitions [get_cells -filter "ref_name == $::env(ECO_PARTITION)"]
 set late_misses {}
+set end_targets [dict create]
 foreach path [find_timing_paths -path_delay max -corner $slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $late_target] {
   set end [get_property $path endpoint]
   if {[get_property $end is_port]} continue
-  if {[get_cells -of_objects $end] in $partitions} continue
+  if {[get_cells -of_objects $end] in $partitions} {
+    if {[get_property $path slack] >= $::env(ECO_BUDGET_LATE_TARGET)} continue
+    dict set end_targets [get_full_name $end] [list $::env(ECO_BUDGET_LATE_TARGET) $target]
+  } else {
+    dict set end_targets [get_full_name $end] [list $late_target $hold_target]
+  }
   lappend late_misses [get_full_name $end]
 }
-eco_say "[llength $late_misses] register ends of the top under the late target of $late_target ps at $slow: [join $late_misses]"
+eco_say "[llength $late_misses] ends of the top under their late target at $slow: [join $late_misses]"
 
 set buffers $late_buffers
 foreach pin $late_misses {
+  lassign [dict get $end_targets $pin] end_late end_early
   # The listed buffers on the worst late path, nearest the end first
   set path [lindex [find_timing_paths -path_delay max -corner $slow -to $pin] 0]
-  set instances {}
-  foreach point [lreverse [get_property $path points]] {
-    set point_pin [$point pin]
-    if {[get_property $point_pin is_port]} continue
-    set name [get_full_name [get_cells -of_objects $point_pin]]
-    if {$name in $instances || $name in [dict keys $sized]} continue
-    if {[get_property [get_cells $name] ref_name] ni $late_buffers} continue
-    lappend instances $name
-    if {[llength $instances] >= $::env(ECO_MAX_CELLS)} break
-  }
+  set instances [eco_path_cells $path $late_buffers [dict keys $sized]]
   if {$instances eq ""} {
     eco_say "$pin: no buffer of the list on its path, left as it is"
     continue
@@ -226,9 +232,9 @@ foreach pin $late_misses {
     if {!$fits} continue
     foreach name $instances master $choice { replace_cell $name $master }
     lassign [eco_through $instances] e es l lf
-    if {$e eq "" || $l eq "" || $e < $hold_target || ($es ne "" && $es < 0) || ($lf ne "" && $lf < 0)} continue
+    if {$e eq "" || $l eq "" || $e < $end_early || ($es ne "" && $es < 0) || ($lf ne "" && $lf < 0)} continue
     set changes [llength [lmap master $choice original $originals { if {$master eq $original} continue; set master }]]
-    set reached [expr {$l >= $late_target}]
+    set reached [expr {$l >= $end_late}]
     if {$best eq ""} {
       set better 1
     } else {

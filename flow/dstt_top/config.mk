@@ -123,28 +123,35 @@ export ECO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The ECO also swaps hold cells to faster Vt of the same size on the top's
+# The ECO also swaps hold cells to a faster Vt of the same size on the top's
 # register paths that end under the late target at SS, to the masters that
 # reach it with the most early slack left at FF, never under the hold target.
 # On the time input paths the routed repair left more hold padding than the
 # routed wires need (top_eco_2), since it pads with whole cells and its setup
 # repair does not take one out. The hold target is the routed hold margin, and
-# the late target the routed setup margin with 5 ps more, since the flow's own
-# extraction read those paths about 4 ps slower than the ECO's.
-export ECO_LATE_TARGET = 15
+# the late target the routed setup margin with 15 ps more, since flat timing
+# read those paths up to 13.5 ps slower than the ECO's extraction.
+export ECO_LATE_TARGET = 25
 export ECO_HOLD_TARGET = 10
+# Partition inputs over their late budget on the budget views get the same swaps,
+# to 3 ps of late slack, the spread of the MAC ready pins' gap to flat timing,
+# with the early target above kept.
+export ECO_BUDGET_LATE_TARGET = 3
 export ECO_LATE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
-  HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
 
 # Budget views at routing, in ps
 # The routed repair times the partitions by budget views, whose input setup and
 # hold checks and output late and early arcs these offsets move, so that the
 # router's timing of each partition pin matches the share that flat timing
-# measures there. They are correlated on the mean gap of the MAC ready and read
-# data pins at each corner (make budget-shares-top after make flat-timing), last on
-# the integration build of release 1.1. There the offsets of top_grt_1 had the
-# router read the ready pins' late shares 13 to 16 ps later than flat timing at SS,
-# which left the repair no room to delay the ready inputs of u_port1 and u_port3,
-# and flat timing found them up to 11.9 ps before their early budget.
-TOP_BUDGET_OFFSETS_SS = 60.0 11.8 20.6 44.8
-TOP_BUDGET_OFFSETS_FF = 33.3 12.9 13.0 29.9
+# measures there: input setup, input hold, output late, output early, and the
+# north inputs' hold. They are correlated on the mean gap of the MAC ready, read
+# data and north input pins at each corner (make budget-shares-top after make
+# flat-timing). With the memory clock feeds of port_clock_1 the offsets of
+# release_3 had the router read the ready pins' late shares 28 to 35 ps earlier
+# than flat timing at SS, and flat timing found every ready input over its late
+# budget (top_eco_2). The north inputs start at the top's registers, whose hold
+# the router credits with the clock's common path, and read 43 ps later in the
+# router at FF than in flat timing, so they take a hold offset of their own.
+TOP_BUDGET_OFFSETS_SS = 27.6 39.3 20.9 42.1 -29.7
+TOP_BUDGET_OFFSETS_FF = 20.3 24.3 13.4 27.6 -18.5
