@@ -70,3 +70,8 @@ ci,both,ci_rehearsal_7,,,,,,,,clean-clone CI at d3a104a beside the release run w
 release,both,release_3,7.9,0,6.3,,0,7817.0,49707,make release in a clean clone at 003b2f0 with the budget ECO; SIGNOFF PASS under --release at both levels with both power goals met (37.0 and 242.2 mW); equivalence own checks IR sum flat timing make handoff and make check-handoff pass; flat setup 20.6 hold 4.4 with every share within the budgets; 11 of 11 steps; 1 h 58 min
 ci,both,ci_rehearsal_8,,,,,,,,clean-clone CI at 8d1c441 beside the release run with reduced threads; 16 passed 0 failed; 24 min
 ci,both,ci_rehearsal_9,,,,,,,,clean-clone CI at 7812e06 alone on the machine; 16 passed 0 failed; 17 min
+signoff,dstt_port,port_clock_1,41.8,0,11.8,,0,8840.3,60358,memory clock gates fed from tree points chosen once for all gates through a tap buffer and a delay chain fitted at SS and FF; every macro clock pin within 5.0 ps of its 1.0 arrival at SS and 4.5 ps at FF; 2962 hold cells; SIGNOFF PASS with --record on the integration build
+eco,dstt_top,top_eco_2,18.2,0,9.0,,0,,,top on the partition of port_clock_1 with budget offsets correlated again and a north input hold offset; routed ECO swaps 135 hold cells to a faster Vt of the same size; flow check slacks; not signed off on the integration build
+flat,both,eco_flat_2,8.5,0,10.3,,,,,flat timing of top_eco_2; every share within the budgets; ready inputs 473.8 to 487.3 ps late at SS and -12.4 to 1.2 ps early at FF; 13 min at FLAT_JOBS=4 FLAT_THREADS=3
+release,both,release_4,21.6,0,9.3,,0,7815.4,49454,make release in a clean clone at decdaaf with the refitted memory clock feeds; SIGNOFF PASS under --release at both levels with both power goals met (37.3 and 243.8 mW); every macro clock pin within 5.0 ps of its 1.0 arrival at SS and 4.5 ps at FF; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; flat setup 8.5 hold 10.3 with every share within the budgets; 11 of 11 steps; 2 h 4 min
+ci,both,ci_rehearsal_10,,,,,,,,clean-clone CI at decdaaf beside the release run with reduced threads; 15 passed 1 failed: the top mutant check stopped on a missing proof file while a process of a stopped earlier rehearsal still ran in the same build folder; run again alone in the same clone it passed
