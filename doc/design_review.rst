@@ -131,13 +131,14 @@ scan reorder, and the power arithmetic, and found them sound. Bench runs are nam
        clock loses all of it, and at FF every memory input's hold moves about 65 ps, so about
        1,100 input nets need three or four more hold buffers each.
      - high
-     - The strong gate's delay equals the release 1.0 buffer's, so it takes that buffer's tree
-       point and adds no more delay than the buffer did (39.0 to 45.3 ps at SS, against 35.1
-       to 52.8 ps), and its enable is timed against the clock at the gate. The clock tree
-       scripts take the gates off the net before the tree and hang them on it after, and a
-       check of the routed partition fails where any memory clock pin is not behind its own
-       gate. The rebuilt tree moved single macro pins by up to 29.9 ps at SS, with the
-       memories 29.4 to 66.0 ps after the registers' mean arrival (22.9 to 76.0 ps in 1.0).
+     - The strong gate adds no more delay than the release 1.0 buffer did (37.9 to 40.8 ps at
+       SS, against 35.1 to 52.8 ps), and its enable is timed against the clock at the gate.
+       The clock tree scripts take the gates off the net before the tree and hang them on it
+       after. Each gate is then fed from a tree point chosen once for all gates, through a
+       buffer of its own at that point and a chain of delay cells fitted to the pin's 1.0
+       arrival at SS and FF, and a check of the routed partition fails where any memory clock
+       pin is not behind its own gate on the ungated tree. Every macro clock pin lies within
+       5.0 ps of its 1.0 arrival at SS and 4.5 ps at FF.
      - macro clock pin arrivals at SS and FF, 1.0 against 1.1, the heap compare paths from the
        register files at SS after routing, hold buffers at the memory pins, sign-off slack and
-       flat timing (``release_2``)
+       flat timing (``port_clock_1``, ``release_4``)

@@ -10,14 +10,13 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of release 1.1 (run ``release_3``), a clean build of
+The layouts that you receive are those of release 1.1 (run ``release_4``), a clean build of
 both levels in which both passed sign-off under its release bars and flat timing met every
 budget share. Release 1.1 has the ports, outlines, constraints and budgets of release 1.0. Its
-memories are clocked through gates, its scan chains follow the clock tree, and the top's repair
-works from a corrected estimate. ``release_3`` rebuilt the partition of the first release run
-``release_2`` byte for byte, and its top differs from ``release_2``'s only in one input buffer
-that the budget ECO sized, so a figure below that names ``release_2`` holds for the layouts
-that you receive, except where it names ``release_3``. Figures
+memories are clocked through gates fed at release 1.0's clock arrivals, its scan chains follow
+the clock tree, and the top's repair works from a corrected estimate. ``release_4`` rebuilt
+the integration build of both levels byte for byte, so a figure below that names
+``port_clock_1``, ``top_eco_2`` or ``eco_flat_2`` holds for the layouts that you receive. Figures
 named after ``top_signoff_1`` or ``top_ir_1`` come from the release 1.0 builds, whose floorplan,
 pins and power grid are unchanged.
 
@@ -173,12 +172,12 @@ top, because the drops of the two levels add.
 =============  =====  ========  ========  =====================================================
 Level          Limit  VDD       VSS       Run
 =============  =====  ========  ========  =====================================================
-dstt_port      0.5%   0.219%    0.140%    ``release_2``
-dstt_top       2.5%   0.534%    0.543%    ``release_2``
-both levels    3%     0.753%    0.683%    ``make check-ir-sum`` on those reports (``release_2``)
+dstt_port      0.5%   0.237%    0.141%    ``release_4``
+dstt_top       2.5%   0.537%    0.546%    ``release_4``
+both levels    3%     0.774%    0.687%    ``make check-ir-sum`` on those reports (``release_4``)
 =============  =====  ========  ========  =====================================================
 
-The block draws 242 mW at TT on the workload, 37.0 mW in each partition (``release_2``),
+The block draws 244 mW at TT on the workload, 37.3 mW in each partition (``release_4``),
 against 670 and 108.4 mW in release 1.0, because the memories are now clocked only in cycles
 that use them. The workload never enables the heap register files. At the enable rates of
 the bench's ``heap_fill`` run they would add about 0.3 mW a partition. These figures and the
@@ -200,20 +199,23 @@ pclk       4.0 ns (250 MHz)   10 ns (100 MHz)   asynchronous to clk, APB only
 The uncertainty is 27 ps for setup and 8 ps for hold. ``clk`` runs on a trunk along the band
 to the centre of the row and fans out both ways to the six partition clock pins and the band's
 registers. ``pclk`` has a small tree in the west block. Sign-off of the routed top reads
-798 ps of ``clk`` latency at SS, 64 ps of skew and at most 44.6 ps of slew at the
-register clock pins at TT (``release_2``).
+782 ps of ``clk`` latency at SS, 74 ps of skew and at most 38.0 ps of slew at the
+register clock pins at TT (``release_4``).
 
 Inside each partition the clock runs from its ``clk`` pin to the registers and memories with
-this insertion delay (rising edge, 5% derates included, the latest at a register file's clock
-pin). ``make final-port`` prints these figures at its end (``views: clock tree at corner`` in
-``build/pnr/port/logs/asap7/dstt_port/base/6_views_*.log``), and they come from the partition
-of ``release_2``. Release 1.0's partition gave 202.0 to 291.9, 148.8 to 214.3 and 118.4 to
-170.4 ps.
+this insertion delay (rising edge). ``make final-port`` prints these figures at its end
+(``views: clock tree at corner`` in ``build/pnr/port/logs/asap7/dstt_port/base/6_views_*.log``),
+and they come from the partition of ``release_4``. At SS and TT the earliest and the latest
+sink are memory clock pins. The registers' mean lies 243.2 ps behind ``clk`` at SS, as the
+partition's SS view notes. Release 1.0's partition gave 202.0 to 291.9, 148.8 to 214.3 and
+118.4 to 170.4 ps.
 
 Every memory clock pin is driven by its own ``ICGx8DC`` clock gate beside the pin, opened by
-the memory's enable and by ``test_mode``, and fed from the input of the nearest ungated leaf
-buffer. At SS the memory clock pins see the clock 268.1 to 304.7 ps after ``clk`` with at most
-42.9 ps of slew, and at FF 159.5 to 193.9 ps with at most 27.7 ps (``release_2``). The memories
+the memory's enable and by ``test_mode``. Each gate is fed through a buffer of its own from a
+point of the ungated register tree, and a short chain of delay buffers brings its pin's clock
+to within 5 ps of the pin's release 1.0 arrival at SS and FF (``port_clock_1``). At SS the
+memory clock pins see the clock 253.2 to 306.0 ps after ``clk`` with at most 34.6 ps of slew,
+and at FF 146.2 to 177.6 ps with at most 17.9 ps (late edge with the derates). The memories
 are clocked only in cycles that use them, so the partition's power follows the memory
 traffic. ``make check-memory-gates`` checks on the routed partition that no memory clock pin
 bypasses its gate.
@@ -221,9 +223,9 @@ bypasses its gate.
 ======  ================  =============  ==========
 Corner  Earliest (ps)     Latest (ps)    Skew (ps)
 ======  ================  =============  ==========
-SS      208.7             300.0          91.3
-TT      155.9             231.4          75.5
-FF      126.5             193.1          66.6
+SS      201.5             286.2          84.7
+TT      148.5             209.3          60.8
+FF      118.3             168.5          50.2
 ======  ================  =============  ==========
 
 The top is timed at the slow and fast corners from its clock tree on (``CORNERS`` in
@@ -237,20 +239,27 @@ register arrival at SS, and puts ``BUFx4_ASAP7_75t_L`` delay buffers (``PARTITIO
 26 ps each) in front of any clock pin that leads by more than half a buffer. A partition that
 lags cannot be mended this way. ``make final-top`` prints the result in its clock tree step
 (``cts:`` lines in ``build/pnr/top/logs/asap7/dstt_top/base/4_1_cts.log``), on placement
-parasitics. These figures come from the top of ``release_2``. The partitions' registers end
-between 4.7 ps behind and 12.1 ps ahead of the top's mean, and no partition needed a delay
-buffer.
+parasitics. These figures come from the top of ``release_4``, where no partition needed a
+delay buffer.
 
 =========  ============  ==============  ==========
 Partition  Lead at SS    Delay buffers   Left
 =========  ============  ==============  ==========
-u_port0    9.5 ps        0               9.5 ps
-u_port1    4.0 ps        0               4.0 ps
-u_port2    12.1 ps       0               12.1 ps
-u_port3    -4.7 ps       0               -4.7 ps
-u_port4    -4.6 ps       0               -4.6 ps
-u_port5    -3.5 ps       0               -3.5 ps
+u_port0    -9.6 ps       0               -9.6 ps
+u_port1    -17.1 ps      0               -17.1 ps
+u_port2    -15.2 ps      0               -15.2 ps
+u_port3    -14.6 ps      0               -14.6 ps
+u_port4    -18.2 ps      0               -18.2 ps
+u_port5    -14.1 ps      0               -14.1 ps
 =========  ============  ==============  ==========
+
+Since the memory clock pins, not registers, are now the extremes of the partition's tree, the
+middle of its earliest and latest paths no longer stands for its registers, and those leads
+read the partitions behind the top's registers. Flat timing of the routed layouts, which counts
+each level's own registers, puts the partitions' mean from 6.0 ps before to 21.9 ps after the
+top's at SS, and from 3.2 ps before to 9.0 ps after it at FF (``eco_flat_2``). The budget
+views that the top's routed repair works from are correlated against flat timing on these
+layouts (``top_eco_2``).
 
 Timing budgets
 --------------
@@ -332,10 +341,11 @@ and hold by 11.2 ps at FF (``flat_timing_3``).
 
 In the first release run of 1.1 the ready input of ``u_port1`` arrived 20.0 ps before the
 partition's mean clock at FF (``release_2``), with too little late room at SS for one more hold
-cell. A budget ECO after the top's routing now sizes the top's buffers on such a path
-(``flow/common/budget_eco.tcl``). It sized that pin's input buffer, and the pin's shares became
-487.0 ps late at SS and -15.9 ps early at FF, within 490 and -18 (``top_eco_1``,
-``release_3``).
+cell. A budget ECO after the top's routing now sizes the top's buffers on such a path and
+swaps hold cells to a faster Vt where a path is short of late room
+(``flow/common/budget_eco.tcl``, ``top_eco_1``, ``top_eco_2``). On the layouts that you
+receive the ready inputs take 473.8 to 487.3 ps of the top at SS and arrive 12.4 ps before to
+1.2 ps after the partition's mean clock at FF, within 490 and -18 ps (``eco_flat_2``).
 
 Resets
 ------
@@ -411,17 +421,20 @@ Caveats
    * - Memory timing
      - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so
        every slack through a memory is an estimate.
-     - ``release_2``
+     - ``release_4``
    * - Power and IR drop
      - The memory powers are fixed estimates, so the power and both drops are estimates.
-     - ``release_2``
-   * - Ready input of ``u_port1``
-     - Flat timing finds the MAC ready input of ``u_port1`` 487.0 ps after the partition's mean
-       clock at SS and 15.9 ps before it at FF, within 490 and -18 ps, after the budget ECO
-       sized its input buffer; the top's setup slack at SS, +7.9 ps, lies on that pin. If your
-       MAC drives ``mac1_tready`` later than the block's input delay assumes, time that pin
-       again.
-     - ``release_3``
+     - ``release_4``
+   * - MAC ready inputs
+     - Flat timing finds the MAC ready inputs up to 487.3 ps after the partitions' mean clock
+       at SS and up to 12.4 ps before it at FF, within 490 and -18 ps. If your MAC drives
+       ``mac<n>_tready`` later than the block's input delay assumes, time those pins again.
+     - ``eco_flat_2``
+   * - Time bus inputs
+     - Flat timing's worst setup at SS, +8.5 ps, lies on ``t5g_time`` into
+       ``time_now``, whose registers are padded for hold at FF. A later ``t5g_time`` than the
+       block's input delay assumes eats that margin first.
+     - ``release_4``
    * - Flat timing at TT
      - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
        release 1.0 layouts, and met setup by 128.9 ps and hold by 19.9 ps with every share
@@ -449,7 +462,7 @@ Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``release_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
+flat timing             setup and hold across both levels at SS and FF (``release_4``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 

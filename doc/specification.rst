@@ -458,15 +458,17 @@ route). ``pclk`` has a small tree in the west block.
 
 Inside a partition the tree uses LVT buffers (``BUFx4f`` to ``BUFx16f``) built for a 60 ps slew
 and 25 ps of skew. The memory clock gates are taken off the clock net before the tree is built.
-Once it stands, each gate becomes an ``ICGx8DC`` and is fed from the input of the nearest
-ungated leaf buffer, beside the macro pin that it drives, so that the memories hang on the
-register tree and no register's gate ever clocks a memory. The wrapper's ``ICGx1`` would give a
-246 ps edge at the macro pin at TT, where the strong gate gives about 35 ps. Its delay into the
-pin equals that of the ``BUFx12f`` that drove each memory clock pin in release 1.0 within 2 ps
-at SS by the library's tables, so the memories keep their place on the register tree. The gate's
-enable is timed against the clock at the gate's input, about 35 ps before the macro pin at SS,
-and the gate's setup is about 85 ps at SS. Any clock path slew limit in the constraints is met
-at the slow corner.
+Once it stands, each gate becomes an ``ICGx8DC`` beside the macro pin that it drives, and is
+fed from a point of the ungated register tree through a buffer of its own and a short chain of
+delay buffers, so that the memories hang on the register tree and no register's gate ever
+clocks a memory. The tree points are chosen once for all gates, and the chains are fitted so
+that each macro clock pin keeps its release 1.0 clock arrival within about 10 ps at SS and FF.
+The wrapper's ``ICGx1`` would give a 246 ps edge at the macro pin at TT, where the strong gate
+gives about 35 ps. Its delay into the pin equals that of the ``BUFx12f`` that drove each memory
+clock pin in release 1.0 within 2 ps at SS by the library's tables. The gate's enable is timed
+against the clock at the gate's input, about 40 ps before the macro pin at SS, and the gate's
+setup is about 85 ps at SS. Any clock path slew limit in the constraints is met at the slow
+corner.
 
 The top's port budgets are given in the functional mode, counted from the mean clock arrival at
 the registers, with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load on every port.

@@ -9,22 +9,23 @@ Ethernet MAC with the gPTP correction field updated in flight. The top level als
 hardened levels: the top `dstt_top` and six copies of the port partition `dstt_port`, about 345,000
 synthesized cells and 90 SRAM macros in all.
 
-![Routed top level with its six partitions, run release_3](doc/images/dstt_top.png)
+![Routed top level with its six partitions, run release_4](doc/images/dstt_top.png)
 
-**Release 1.1** is commit `003b2f0`, the power and area recovery of release 1.0 with the same
+**Release 1.1** is commit `decdaaf`, the power and area recovery of release 1.0 with the same
 function, ports, outlines, constraints and budgets. Each memory now clocks its macro through a
-clock gate, the scan chains follow the clock tree, and the top's pre-route estimate follows
-extraction, so that far fewer hold cells go in. One `make release` from a clean clone at that
-commit (run `release_3`) built both levels from RTL to GDS and gave SIGNOFF PASS at both under
-the sign-off command's release bars, with both power goals met: 37.0 mW a partition against 54,
-and 242 mW for the whole block against 335, at TT on the workload (1.0: 108.4 and 670 mW).
+clock gate fed so that every macro clock pin keeps its release 1.0 arrival within 5 ps, the
+scan chains follow the clock tree, and the top's pre-route estimate follows extraction, so that
+far fewer hold cells go in. One `make release` from a clean clone at that commit (run
+`release_4`) built both levels from RTL to GDS and gave SIGNOFF PASS at both under the sign-off
+command's release bars, with both power goals met: 37.3 mW a partition against 54, and
+243.8 mW for the whole block against 335, at TT on the workload (1.0: 108.4 and 670 mW).
 The routed netlists were proved equal to the RTL, the project's own checks passed, flat timing
 across both levels met setup and hold in all six contexts with every share of the top within
 the partition's budgets, and the hand-off views were built and timed alone: all eleven steps
-passed. The first release run of 1.1 (`release_2`, commit `c1fa953`) had found the MAC ready
-input of `u_port1` 2.0 ps before its early budget at FF; a budget ECO after the top's routing
-now sizes that pin's input buffer (`top_eco_1`). The release notes (`doc/release_1.1.rst`) give
-what changed, the verdicts and the known limits.
+passed. The earlier release runs of 1.1 (`release_2` at `c1fa953`, `release_3` at `003b2f0`)
+fed the memory gates from the nearest leaf, which moved single macro clock pins by up to
+29.9 ps. The release notes (`doc/release_1.1.rst`) give what changed, the verdicts and the
+known limits.
 
 **Release 1.0** is commit `fdf2a42` (run `release_1`, notes in `doc/release_1.0.rst`). A
 checkout of that commit builds it with `make release`, which was not run again after
@@ -33,47 +34,44 @@ sign-off command's lock check would fail there.
 
 ## Targets and results
 
-Every measured figure comes from run `release_3` at commit `003b2f0` (record in `runs/`),
+Every measured figure comes from run `release_4` at commit `decdaaf` (record in `runs/`),
 from the sign-off report of the level named or from the project's own check named. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Release 1.1 (`release_3`) | Release 1.0 (`release_1`) | From |
+| Target | Specification | Release 1.1 (`release_4`) | Release 1.0 (`release_1`) | From |
 |---|---|---|---|---|
 | Size | about 330,000 cells, 90 SRAM macros | 344,077 synthesized cells over both levels, 90 SRAM macros (15 a partition) | 344,797 | top sign-off |
 | Partition size | about 50,000 cells, `HEAPS` 1 to 3 | 51,884 synthesized cells with `HEAPS` = 3 | 52,003 | partition sign-off |
 | Top size | about 30,000 cells | 33,634 synthesized cells | 33,634 | top sign-off |
-| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +28.3 ps, hold +11.3 ps; top setup +7.9 ps, hold +6.3 ps | partition +36.6 / +12.5 ps; top +13.7 / +10.4 ps | sign-off of each level |
-| Flat timing | the partition's one constraint set closes in all six contexts | setup +20.6 ps at SS, hold +4.4 ps at FF, every share within the budgets | +23.1 / +11.2 ps, every share within | `make flat-timing` |
-| Power at TT on the workload | goals: 54 mW a partition, 335 mW in all | 37.0 mW a partition, 242 mW in all (estimates) | 108.4 and 670 mW | sign-off power and goals |
+| Core clock `clk` | 909 ps (1.1 GHz), setup and hold in every mode at SS, TT and FF | partition setup +41.8 ps, hold +11.8 ps; top setup +21.6 ps, hold +9.3 ps | partition +36.6 / +12.5 ps; top +13.7 / +10.4 ps | sign-off of each level |
+| Flat timing | the partition's one constraint set closes in all six contexts | setup +8.5 ps at SS, hold +10.3 ps at FF, every share within the budgets | +23.1 / +11.2 ps, every share within | `make flat-timing` |
+| Power at TT on the workload | goals: 54 mW a partition, 335 mW in all | 37.3 mW a partition, 243.8 mW in all (estimates) | 108.4 and 670 mW | sign-off power and goals |
+| Memory clock arrivals | release 1.0's within about 10 ps at SS and FF (design review P2) | every macro clock pin within 5.0 ps at SS and 4.5 ps at FF | as built | `make report-recovery` |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC of every mode | same | `constraints/` |
 | Port budgets | 410, 500 and 365 ps, APB 1.8 ns | in the SDC of every mode, counted from the mean clock arrival, and met with the slacks above | same | sign-off of each level |
-| Vt mix | SLVT at most 25% of cells | partition 8.3%, top 6.6% | 10.5%, 13.5% | `make check-vt` |
-| Partition utilization | 62% | 62.1% (cells, taps and macros over the core) | 62.6% | partition sign-off |
+| Vt mix | SLVT at most 25% of cells | partition 9.8%, top 6.2% | 10.5%, 13.5% | `make check-vt` |
+| Partition utilization | 62% | 61.5% (cells, taps and macros over the core) | 62.6% | partition sign-off |
 | Channels between partitions | at most 12 um | 8.64 um | 8.64 um | `make check-channels` |
 | Routing layers | partition M1 to M6, top M1 to M7 | partition on M2 to M6, top on M2 to M7, 0 router and 0 DRC violations at both | same | sign-off of each level |
-| Static IR drop | 3% a rail, 0.5% in a partition and 2.5% at the top | partition 0.219%, top 0.53% on VDD and 0.54% on VSS, together 0.753% and 0.683% (estimates) | 1.895% and 1.919% together | sign-off of each level, `make check-ir-sum` |
-| Hold cells | none set; aim of release 1.1: half | partition 4,761 of 61,885 cells, top 2,003 of 49,707 | 7,598 of 64,376; 8,070 of 56,526 | `make report-hold-port`, `make report-hold-top` |
+| Static IR drop | 3% a rail, 0.5% in a partition and 2.5% at the top | partition 0.237%, top 0.54% on VDD and 0.55% on VSS, together 0.774% and 0.687% (estimates) | 1.895% and 1.919% together | sign-off of each level, `make check-ir-sum` |
+| Hold cells | none set; aim of release 1.1: half | partition 2,962 of 60,358 cells (39%), top 1,632 of 49,454 (20%) | 7,598 of 64,376; 8,070 of 56,526 | `make report-hold-port`, `make report-hold-top` |
 | Throughput | 2,500 Mb/s a port, 100% burst acceptance | lowest port 7,115 Mb/s, 100% of burst words accepted | same | sign-off bench |
 | Coverage | 90% of lines and branches | partition 99.0% and 99.2%, top 99.8% and 99.6% | 99.0 / 99.2%, 99.8 / 99.6% | sign-off of each level |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 93.3% and 100%, top 96.7% and 85% | 93.3 / 100%, 96.7 / 85% | sign-off of each level |
 
 ## Closed and open
 
-Both levels are SIGNOFF PASS under the release bars with `signoff/pending` empty, and both
-power goals are met. These remain open, and the release notes give each:
+Both levels are SIGNOFF PASS under the release bars with `signoff/pending` empty, both power
+goals are met, every macro clock pin keeps its release 1.0 arrival within 5 ps (design review
+P2), and the hold cells fell under half of release 1.0's at both levels. These remain, and the
+release notes give each:
 
-- The design review's P2 asks each macro clock pin to keep its release 1.0 arrival within about
-  10 ps at SS and FF. The memory gates add no more delay than release 1.0's buffers, but the
-  tree of the new placement moved single pins by up to 29.9 ps at SS and 20.2 ps at FF, and 16
-  of the 24 pins lie more than 10 ps from their 1.0 arrival at SS (`release_2`). The heap
-  compare paths and the sign-off slacks that P2 guards are met.
-- The hold cells fell to 63% of release 1.0's in the partition and to 25% in the top. Most of
-  the partition's remaining cells sit in front of the memories' inputs, whose typical views
-  ask 50 ps of hold, and about 3,550 of those 3,792 cells have more than 30 ps of hold slack after routing.
-- Setup and hold margins moved, as the release records explain: partition +28.3 and +11.3 ps
-  (1.0: +36.6 and +12.5), top +7.9 and +6.3 ps (+13.7 and +10.4), flat +20.6 and +4.4 ps (+23.1
-  and +11.2). The top's setup at SS lies on the ready input of `u_port1`, whose budget window
-  the ECO used to meet its early budget (`release_3`).
+- Setup and hold margins moved, as the release records explain: partition +41.8 and +11.8 ps
+  (1.0: +36.6 and +12.5), top +21.6 and +9.3 ps (+13.7 and +10.4), flat
+  +8.5 and +10.3 ps (+23.1 and +11.2). Flat setup at SS lies on the time bus
+  inputs into `time_now`, which are padded for hold at FF and then cost setup at SS.
+- The top's budget views were correlated against flat timing on this release's layouts, and a
+  change of the partition's clock tree moved that correlation by about 30 ps (`top_eco_2`).
 - The SRAMs have typical-only views, so memory timing, power and IR drop are estimates. The
   views charge every clock edge, so a compiled memory that gates its own clock on its enable
   would show a smaller saving than release 1.1's.
@@ -117,7 +115,7 @@ beside the rest. Other targets:
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make equivalence` | equivalence of each synthesized netlist with its RTL |
 | `make place` | floorplan, scan and placement of both levels into `build/pnr/` |
-| `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/`; the top's routing ends with the budget ECO (`flow/common/budget_eco.tcl`), which sizes the top's buffers on a partition input that misses its early budget |
+| `make final` | both levels through routing to GDS, the partition first, into `build/pnr/LEVEL/final/`; the top's routing ends with the budget ECO (`flow/common/budget_eco.tcl`), which sizes the top's buffers on a partition input that misses its early budget and swaps hold cells to a faster Vt on paths under their late target |
 | `make equivalence-final` | equivalence of each routed netlist with its RTL |
 | `make checks` | the project's own checks (Vt mix, reset X, channels, flow, memory clock gates, scan shift and capture) |
 | `make check-memory-gates` | fails where a memory clock pin of the routed partition is not driven by its own strong clock gate on the ungated tree |
@@ -151,7 +149,7 @@ than they give.
 | `dstt_port` | 188.352 x 159.840 | 30,106 | 186.624 x 157.680 | 29,427 |
 | `dstt_top` | 1,233.792 x 196.560 | 242,514 | 1,232.064 x 194.400 | 239,513 |
 
-The partition's core is sized for 62% utilization (62.1% routed, `release_3`).
+The partition's core is sized for 62% utilization (61.5% routed, `release_4`).
 
 ## Repository
 
