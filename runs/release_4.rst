@@ -61,7 +61,10 @@ The reports' main figures::
 
 The partition's figures are those of its sign-off on the integration build (``port_clock_1``).
 The top's record rows still held ``release_3``'s figures, and the top's figures lie within the
-record check's 2% of them (setup +21.6 against +7.9 ps, within 2% of the period).
+record check's 2% of them (setup +21.6 against +7.9 ps, within 2% of the period). After the run,
+``signoff run signoff/dstt_top.toml --only slack,power --record`` and ``--only size,routing
+--record`` in the release clone renewed the top's setup, hold, power and wire length rows from
+this layout.
 
 Power
 -----

@@ -75,3 +75,4 @@ eco,dstt_top,top_eco_2,18.2,0,9.0,,0,,,top on the partition of port_clock_1 with
 flat,both,eco_flat_2,8.5,0,10.3,,,,,flat timing of top_eco_2; every share within the budgets; ready inputs 473.8 to 487.3 ps late at SS and -12.4 to 1.2 ps early at FF; 13 min at FLAT_JOBS=4 FLAT_THREADS=3
 release,both,release_4,21.6,0,9.3,,0,7815.4,49454,make release in a clean clone at decdaaf with the refitted memory clock feeds; SIGNOFF PASS under --release at both levels with both power goals met (37.3 and 243.8 mW); every macro clock pin within 5.0 ps of its 1.0 arrival at SS and 4.5 ps at FF; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; flat setup 8.5 hold 10.3 with every share within the budgets; 11 of 11 steps; 2 h 4 min
 ci,both,ci_rehearsal_10,,,,,,,,clean-clone CI at decdaaf beside the release run with reduced threads; 15 passed 1 failed: the top mutant check stopped on a missing proof file while a process of a stopped earlier rehearsal still ran in the same build folder; run again alone in the same clone it passed
+ci,both,ci_rehearsal_11,,,,,,,,clean-clone CI at decdaaf beside two short sign-off runs that renewed the top's record; 16 passed 0 failed; 21 min

@@ -20,11 +20,11 @@ dstt_top,core_area_um2,239513
 dstt_top,die_area_um2,242514
 dstt_top,excepted_endpoints,350
 dstt_top,exceptions,14
-dstt_top,hold_slack_ns,0.006259
+dstt_top,hold_slack_ns,0.009311
 dstt_top,max_delays_ns,14.909
 dstt_top,period_ns,0.909
-dstt_top,power_mw,242.219
-dstt_top,setup_slack_ns,0.007897
+dstt_top,power_mw,243.756
+dstt_top,setup_slack_ns,0.021555
 dstt_top,synth_cells,33634
 dstt_top,timed_endpoints,50254
-dstt_top,wire_length_um,877643
+dstt_top,wire_length_um,884340
