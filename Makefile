@@ -75,6 +75,7 @@ route:
 include tools/tools.mk
 include tools/sim.mk
 include tools/pnr.mk
+include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
