@@ -305,7 +305,7 @@ Port window
 ==========  ===============  ======  ======  ==============================================
 cfg_addr    Name             Access  Reset   Meaning
 ==========  ===============  ======  ======  ==============================================
-0x00        PORT_STATUS      RO              [3:0] HEAPS
+0x00        PORT_STATUS      RO              [3:0] HEAPS, [4] 1 where FREE_CELLS_MIN exists (release 1.2)
 0x01        EGRESS_LATENCY   RW      0       Q16.16 ns from the port to the MAC's timestamp point
 0x02        FREE_CELLS       RO      256     free cells, 0 to 256
 0x03        HEAP_COUNT       RO      0       [7:0] class 0, [15:8] class 1, [23:16] class 2 entries
@@ -315,11 +315,24 @@ cfg_addr    Name             Access  Reset   Meaning
 0x07        DROP_STALE       RO      0
 0x08        DROP_INGRESS     RO      0       frames with ing_drop
 0x09        PTP_CORRECTED    RO      0       frames whose correction field was rewritten
+0x0A        FREE_CELLS_MIN   RW      256     [8:0] lowest free count since the last write or core reset (release 1.2)
 0x10-0x13   DEV0 to DEV3     RO      0       copies of the domain deviations
 ==========  ===============  ======  ======  ==============================================
 
 The DEV copies are written only by the top's broadcast after a DEVIATION write, and the top never
 forwards an APB write to them. HEAP_COUNT fields of classes at or above HEAPS read 0.
+
+FREE_CELLS_MIN is present from release 1.2 on. In every clk cycle it takes the lower of its own
+value and the free count, which is the registered value that FREE_CELLS reads, so you can read
+how close the port's payload buffer came to running dry under the traffic since you last looked.
+A write sets it to the free count of the write's cycle, whatever the write data, and starts a new
+watch from there. A core reset sets it to 256. Bits 31:9 read 0. A read is answered from the
+window's read register one cycle after the address is seen, so a read in the cycle in which the
+value falls may give the value from before or after the fall.
+
+On a release 1.1 port, word 0x0A is reserved and reads 0, which is also a value that
+FREE_CELLS_MIN can hold when the buffer ran dry. Check PORT_STATUS bit 4 first: it reads 1 on a
+port that has the register and 0 on a release 1.1 port.
 
 APB bridge
 ----------
@@ -378,6 +391,8 @@ cell needed in the cycle in which cells are returned            order free: the 
 TIME_STEP write while traffic flows                             partition time takes the new advance 6 cycles after the register changes, which is before the APB access completes
 EGRESS_LATENCY or DEVIATION write while a PTP frame waits       a frame whose first word is transferred at least 64 cycles after the write reaches the partition's register bus uses the new value, and a closer one may use either value in each term (E uses L of cycle c, D uses L of cycle c - 2 and the deviation of cycle c - 1). The write reaches every partition before its APB access completes, so 64 clk cycles after ``apb_pready`` is always late enough.
 OFFSET write while traffic flows                                no effect on frames
+FREE_CELLS_MIN write in a cycle in which the free count falls   the write takes that cycle's count, and the lower count replaces it one cycle later (release 1.2)
+FREE_CELLS_MIN read in the cycle in which it falls              order free: the value before or after the fall (release 1.2)
 counter read in the cycle in which it counts                    the value before or after the count
 APB access during rst_n or presetn                              as in the APB bridge table
 ==============================================================  ================================================
