@@ -58,13 +58,16 @@ ECO_SYNTH := $(ECO_DIR)/synth/port
 ECO_NETLIST := $(ECO_SYNTH)/dstt_port.v
 .PHONY: synth-eco-port
 synth-eco-port: eco-sources
-	@if [ -f $(ECO_NETLIST) ] && [ -z "$$(find $(ECO_PORT_RTL) $(PORT_SDC) tools/synth.tcl -newer $(ECO_NETLIST))" ]; then \
-	  echo "eco: $(ECO_NETLIST) up to date"; \
+	@mkdir -p $(ECO_SYNTH)
+	@sha256sum $(ECO_PORT_RTL) $(PORT_SDC) tools/synth.tcl | sed 's| .*/| |' > $(ECO_SYNTH)/inputs.new
+	@if [ -f $(ECO_NETLIST) ] && cmp -s $(ECO_SYNTH)/inputs.new $(ECO_SYNTH)/inputs; then \
+	  rm $(ECO_SYNTH)/inputs.new; echo "eco: $(ECO_NETLIST) up to date"; \
 	else \
-	  mkdir -p $(ECO_SYNTH) && rm -f $(ECO_NETLIST) && \
+	  rm -f $(ECO_NETLIST) && \
 	  SYNTH_FILES="$(ECO_PORT_RTL)" SYNTH_SDC=$(PORT_SDC) SLOW_LIBS="$(SLOW_LIBS)" \
 	    MACRO_LIBS="$(MACRO_LIBS)" KIT_LEFS="$(KIT_LEFS)" \
-	    gatesyn --run-record $(ECO_SYNTH)/synth.run.json tools/synth.tcl dstt_port $(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH)/synth.log; \
+	    gatesyn --run-record $(ECO_SYNTH)/synth.run.json tools/synth.tcl dstt_port $(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH)/synth.log && \
+	  test -s $(ECO_NETLIST) && mv $(ECO_SYNTH)/inputs.new $(ECO_SYNTH)/inputs; \
 	fi
 
 # ECO of release 1.1's routed partition, in folders of its own: the base
@@ -103,6 +106,9 @@ eco-route-port: eco-patch-port
 	  [ $$status -eq 0 ] && [ -f $(ECO_PORT_RESULTS)/5_route.odb ] && mv $(ECO_PORT_INPUTS).new $(ECO_PORT_INPUTS); \
 	fi
 
+# Copy a file where its content differs, so that later steps see no new date
+eco_copy = cmp -s $(1) $(2) || { cp $(1) $(2) && echo "eco: $(2) written"; }
+
 # Fill and the GDS by the flow's finish on the ECO database, then one timing view
 # a corner, each in a session of its own, from extracted wires
 ECO_PORT_FINAL = $(ECO_PORT_WORK)/final
@@ -123,12 +129,12 @@ eco-final-port: eco-route-port
 	  VIEW_CORNER=$(firstword $(subst :, ,$(corner))) run &&) true; \
 	fi
 	@mkdir -p $(ECO_PORT_FINAL)
-	cp $(ECO_PORT_RESULTS)/6_final.def $(ECO_PORT_FINAL)/dstt_port.def
-	cp $(ECO_PORT_RESULTS)/6_final.gds $(ECO_PORT_FINAL)/dstt_port.gds
-	cp $(ECO_PORT_RESULTS)/6_final.v $(ECO_PORT_FINAL)/dstt_port.v
-	cp $(ECO_PORT_WORK)/views_routed/dstt_port.lef $(ECO_PORT_FINAL)/dstt_port.lef
-	$(foreach corner,SS FF TT,cp $(ECO_PORT_WORK)/views_routed/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib \
-	  $(ECO_PORT_FINAL)/dstt_port_$(corner).lib &&) true
+	@$(call eco_copy,$(ECO_PORT_RESULTS)/6_final.def,$(ECO_PORT_FINAL)/dstt_port.def)
+	@$(call eco_copy,$(ECO_PORT_RESULTS)/6_final.gds,$(ECO_PORT_FINAL)/dstt_port.gds)
+	@$(call eco_copy,$(ECO_PORT_RESULTS)/6_final.v,$(ECO_PORT_FINAL)/dstt_port.v)
+	@$(call eco_copy,$(ECO_PORT_WORK)/views_routed/dstt_port.lef,$(ECO_PORT_FINAL)/dstt_port.lef)
+	@$(foreach corner,SS FF TT,$(call eco_copy,$(ECO_PORT_WORK)/views_routed/dstt_port_$(shell echo $(corner) | tr A-Z a-z).lib,\
+	  $(ECO_PORT_FINAL)/dstt_port_$(corner).lib) &&) true
 	@grep -h "^views:" $(ECO_PORT_LOGS)/6_views_*.log
 
 # Prove the ECO partition's routed netlist against the patched RTL, with the
@@ -149,3 +155,28 @@ prove-eco-port: eco-final-port | $(ECO_PORT_EQ)
 	$(file > $(ECO_PORT_EQ)/job.yaml,$(ECO_PORT_JOB))
 	@echo "equivalence: ECO dstt_port netlist against the patched RTL"
 	cd $(realpath build) && eqcheck --config eco/port/eq/job.yaml 2>&1 | tee eco/port/eq/run.log
+
+# The top is not built again: a merge-only step streams release 1.1's routed top
+# DEF with the ECO partition's GDS in all six places, in a folder laid out as
+# the base one so that the layer file finds its LEFs from the DEF
+ECO_TOP_WORK := $(CURDIR)/$(ECO_DIR)/top
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/dstt_top/base
+ECO_TOP_PARTITION = $(ECO_TOP_WORK)/partition
+ECO_TOP_FINAL = $(ECO_TOP_WORK)/final
+ECO_TOP_FLOW = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(ECO_TOP_WORK),$(subst PORT_VIEWS=$(TOP_PARTITION),PORT_VIEWS=$(ECO_TOP_PARTITION),$(subst PORT_FINAL=$(PORT_FINAL),PORT_FINAL=$(ECO_PORT_FINAL),$(TOP_FLOW))))
+.PHONY: eco-merge-top
+eco-merge-top: eco-final-port
+	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_PARTITION) $(ECO_TOP_FINAL) $(ECO_TOP_WORK)/logs/asap7/dstt_top/base
+	@$(foreach view,dstt_port.lef dstt_port_SS.lib dstt_port_FF.lib dstt_port_TT.lib,\
+	  $(call eco_copy,$(ECO_PORT_FINAL)/$(view),$(ECO_TOP_PARTITION)/$(view)) &&) true
+	@$(call eco_copy,$(TOP_RESULTS)/6_final.def,$(ECO_TOP_RESULTS)/6_final.def)
+	@sha256sum $(ECO_TOP_RESULTS)/6_final.def $(ECO_PORT_FINAL)/dstt_port.gds | sed 's| .*/| |' > $(ECO_TOP_RESULTS)/merge.inputs.new
+	@if [ -f $(ECO_TOP_RESULTS)/6_final.gds ] && cmp -s $(ECO_TOP_RESULTS)/merge.inputs.new $(ECO_TOP_RESULTS)/merge.inputs; then \
+	  rm $(ECO_TOP_RESULTS)/merge.inputs.new; echo "eco: merged top GDS up to date"; \
+	else \
+	  rm -f $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_1_merged.gds && $(ECO_TOP_FLOW) do-gds && \
+	  mv $(ECO_TOP_RESULTS)/merge.inputs.new $(ECO_TOP_RESULTS)/merge.inputs; \
+	fi
+	@$(call eco_copy,$(ECO_TOP_RESULTS)/6_final.def,$(ECO_TOP_FINAL)/dstt_top.def)
+	@$(call eco_copy,$(ECO_TOP_RESULTS)/6_final.gds,$(ECO_TOP_FINAL)/dstt_top.gds)
+	@$(call eco_copy,$(TOP_FINAL)/dstt_top.v,$(ECO_TOP_FINAL)/dstt_top.v)
