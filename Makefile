@@ -80,3 +80,4 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/recovery.mk
+include scripts/eco.mk

@@ -187,13 +187,17 @@ check-flow-top:
 # Scan shift through every chain of a level's stitched netlist: folder, design, LEFs
 # The flow writes a netlist at its final stage. Before that the netlist is written
 # here from the latest placed stage, since the chains are stitched in placement.
-# CHECK_SCAN_NETLIST takes another netlist of the level.
+# CHECK_SCAN_NETLIST takes another netlist of the level, and CHECK_SCAN_PORT_NETLIST
+# another partition netlist at both levels.
 flow_netlist = $(firstword $(wildcard build/pnr/$(1)/final/$(2).v $(call layout_results,$(1),$(2))/6_final.v))
 define stitched_netlist
 	@mkdir -p $(CHECKS)/scan
 	@if [ -n "$(CHECK_SCAN_NETLIST)" ] && [ "$(1)" = "$(SCAN_LEVEL)" ]; then \
 	  cp $(CHECK_SCAN_NETLIST) $(CHECKS)/scan/$(2).v; \
 	  echo "scan: $(2) from $(CHECK_SCAN_NETLIST)"; \
+	elif [ -n "$(CHECK_SCAN_PORT_NETLIST)" ] && [ "$(1)" = "port" ]; then \
+	  cp $(CHECK_SCAN_PORT_NETLIST) $(CHECKS)/scan/$(2).v; \
+	  echo "scan: $(2) from $(CHECK_SCAN_PORT_NETLIST)"; \
 	elif [ -n "$(call flow_netlist,$(1),$(2))" ]; then \
 	  cp $(call flow_netlist,$(1),$(2)) $(CHECKS)/scan/$(2).v; \
 	  echo "scan: $(2) from $(call flow_netlist,$(1),$(2))"; \

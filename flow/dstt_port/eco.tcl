@@ -20,6 +20,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(ECO_PATCH)
 
+# Names as the netlist reader stores them, with the brackets of escaped names escaped
+proc eco_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_say {text} {
   puts "eco: $text"
   flush stdout
@@ -126,7 +131,7 @@ proc eco_net {reference} {
   switch $kind {
     new {
       if {![dict exists $eco_new_nets $name]} {
-        set net [odb::dbNet_create $::eco_block $name]
+        set net [odb::dbNet_create $::eco_block [eco_name $name]]
         if {$net eq "NULL"} {
           error "eco: net $name exists already"
         }
@@ -135,7 +140,7 @@ proc eco_net {reference} {
       return [dict get $eco_new_nets $name]
     }
     pin {
-      set inst [$::eco_block findInst $name]
+      set inst [$::eco_block findInst [eco_name $name]]
       if {$inst eq "NULL"} {
         error "eco: no instance $name in the layout"
       }
@@ -182,7 +187,7 @@ foreach entry $eco_registers {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $master -> drive vt]} {
     error "eco: register $name is a $master, which has no scan twin"
   }
-  set flop [odb::dbInst_create $eco_block [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"] $name]
+  set flop [odb::dbInst_create $eco_block [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"] [eco_name $name]]
   lappend eco_flops $flop
   lappend eco_new_cells $flop
 }
@@ -195,7 +200,7 @@ foreach entry $eco_cells {
   if {$cell_master eq "NULL"} {
     error "eco: no master $master"
   }
-  set inst [odb::dbInst_create $eco_block $cell_master $name]
+  set inst [odb::dbInst_create $eco_block $cell_master [eco_name $name]]
   lappend eco_new_cells $inst
   foreach {pin reference} $pins {
     [$inst findITerm $pin] connect [eco_net $reference]
@@ -207,7 +212,11 @@ eco_say "[llength $eco_cells] logic cells added"
 set old_nets {}
 foreach entry $eco_ends {
   lassign $entry name pin reference
-  set iterm [[$eco_block findInst $name] findITerm $pin]
+  set inst [$eco_block findInst [eco_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the layout"
+  }
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
