@@ -180,3 +180,5 @@ eco-merge-top: eco-final-port
 	@$(call eco_copy,$(ECO_TOP_RESULTS)/6_final.def,$(ECO_TOP_FINAL)/dstt_top.def)
 	@$(call eco_copy,$(ECO_TOP_RESULTS)/6_final.gds,$(ECO_TOP_FINAL)/dstt_top.gds)
 	@$(call eco_copy,$(TOP_FINAL)/dstt_top.v,$(ECO_TOP_FINAL)/dstt_top.v)
+	@$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.spef,\
+	  $(call eco_copy,$(TOP_RESULTS)/$(file),$(ECO_TOP_RESULTS)/$(file)) &&) true
