@@ -36,3 +36,39 @@ flat-timing-eco:
 
 budget-shares-eco:
 	$(MAKE) --no-print-directory budget-shares-top FLAT=$(ECO_FLAT)
+
+# Release 1.2 hand-off: the ECO partition, the unchanged top merged with it,
+# both ECO sign-off runs and the flat timing on the ECO partition
+ECO_HANDOFF_VARS = PNR_BUILD=$(CURDIR)/build/eco HANDOFF=$(CURDIR)/build/handoff_1.2 \
+  HANDOFF_WORK=$(CURDIR)/build/handoff_work_1.2 HANDOFF_PORT_RUN=dstt_port_eco HANDOFF_TOP_RUN=dstt_top_eco \
+  HANDOFF_LAYOUTS=handoff-layouts-eco FLAT=$(ECO_FLAT) HANDOFF_TITLE="Kariba-DSTT release 1.2 hand-off"
+.PHONY: handoff-eco check-handoff-eco handoff-layouts-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+check-handoff-eco:
+	$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF_VARS)
+
+# The ECO layouts are built by their own targets; this step only checks that
+# they and the flat timing on them stand, and carries the flat verdict over
+handoff-layouts-eco:
+	@mkdir -p $(HANDOFF_WORK)
+	@for file in $(PORT_FINAL)/dstt_port.gds $(PORT_FINAL)/dstt_port.v $(PORT_RESULTS)/6_final.odb \
+	  $(TOP_FINAL)/dstt_top.gds $(TOP_RESULTS)/6_final.odb $(FLAT)/summary.txt; do \
+	  test -f $$file || { echo "handoff: $$file is missing; make eco-merge-top and flat-timing-eco first"; exit 1; }; \
+	done
+	@for run in $(FLAT_RUNS); do \
+	  test $(FLAT)/$$run/summary.tsv -nt $(PORT_FINAL)/dstt_port.v || \
+	    { echo "handoff: flat timing $$run is older than the ECO partition"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_WORK)/flat_verdict
+	@cd $(FLAT) && cp --parents $(FLAT_RUNS:%=%/summary.tsv) $(HANDOFF_WORK)/flat_verdict
+	@tclsh scripts/flat_summary.tcl $(HANDOFF_WORK)/flat_verdict $(FLAT_RUNS) | grep "^flat: \(PASS\|FAIL\)" \
+	  > $(HANDOFF_WORK)/flat_verdict.txt || true
+	@cat $(HANDOFF_WORK)/flat_verdict.txt
+
+# Static IR drop of both ECO levels together, from their sign-off reports
+.PHONY: check-ir-sum-eco
+check-ir-sum-eco:
+	$(MAKE) --no-print-directory check-ir-sum CHECKS=$(ECO_CHECKS) \
+	  CHECK_IR_REPORTS="dstt_port=build/signoff/dstt_port_eco/report.json dstt_top=build/signoff/dstt_top_eco/report.json"

@@ -8,6 +8,11 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_REBUILD ?= 0
+# Sign-off runs of the handed levels, and the step that makes their layouts current
+HANDOFF_PORT_RUN ?= dstt_port
+HANDOFF_TOP_RUN ?= dstt_top
+HANDOFF_LAYOUTS ?= handoff-layouts
+HANDOFF_TITLE ?= Kariba-DSTT hand-off
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)
 HANDOFF_DIRTY = $(shell git status --porcelain --untracked-files=no | head -n 1)
 HANDOFF_ORIGIN = written by make handoff from the routed database at commit $(HANDOFF_COMMIT) $(if $(HANDOFF_DIRTY),(tree with uncommitted changes),(clean tree))
@@ -21,13 +26,16 @@ handoff_lower = $(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff))
 # levels are signed off on the handed files; HANDOFF_UNSIGNED=1 writes it all
 # the same, with NOT SIGNED OFF and the reasons in its first lines.
 handoff:
-	@$(MAKE) --no-print-directory handoff-layouts
+	@$(MAKE) --no-print-directory $(HANDOFF_LAYOUTS)
 	@rm -f $(HANDOFF)/MANIFEST.txt
 	@$(MAKE) --no-print-directory handoff-files
 	@find $(HANDOFF) -type f ! -name MANIFEST.txt | LC_ALL=C sort | comm -23 - $(HANDOFF_WORK)/files.txt | xargs -r rm -v
 	HANDOFF_UNSIGNED=$(HANDOFF_UNSIGNED) python3 scripts/handoff_manifest.py --root $(CURDIR) --out $(HANDOFF) \
 	  --files $(HANDOFF_WORK)/files.txt --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  --flat-verdict $(HANDOFF_WORK)/flat_verdict.txt
+	  --flat-verdict $(HANDOFF_WORK)/flat_verdict.txt \
+	  --report dstt_port=build/signoff/$(HANDOFF_PORT_RUN)/report.json --report dstt_top=build/signoff/$(HANDOFF_TOP_RUN)/report.json \
+	  --final dstt_port=$(patsubst $(CURDIR)/%,%,$(PORT_FINAL)) --final dstt_top=$(patsubst $(CURDIR)/%,%,$(TOP_FINAL)) \
+	  --title "$(HANDOFF_TITLE)"
 
 # A level counts as current where its route was finished and its flow inputs
 # are the present netlist and constraints: results folder, netlist, constraints
@@ -90,7 +98,7 @@ endef
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.gds,$(PORT_FINAL)/dstt_port.gds))
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.lef,$(PORT_FINAL)/dstt_port.lef))
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.v,$(PORT_FINAL)/dstt_port.v))
-$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.spef,build/signoff/dstt_port/parasitics/SS.spef))
+$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port.spef,build/signoff/$(HANDOFF_PORT_RUN)/parasitics/SS.spef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port_$(corner).lib,$(PORT_FINAL)/dstt_port_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_port_$(mode).sdc,$(HANDOFF_SDC_DIR)/dstt_port_$(mode).sdc)))
 
@@ -98,7 +106,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_PORT)/dstt_
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.gds,$(TOP_FINAL)/dstt_top.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.lef,$(TOP_VIEWS)/dstt_top.lef))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.v,$(TOP_FINAL)/dstt_top.v))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.spef,build/signoff/dstt_top/parasitics/SS.spef))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top.spef,build/signoff/$(HANDOFF_TOP_RUN)/parasitics/SS.spef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top_$(corner).lib,$(TOP_VIEWS)/dstt_top_$(call handoff_lower,$(corner)).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(HANDOFF_TOP)/dstt_top_$(mode).sdc,$(HANDOFF_SDC_DIR)/dstt_top_$(mode).sdc)))
 
@@ -123,12 +131,13 @@ HANDOFF_CHECK_RUNS := $(foreach level,port top,$(foreach mode,$(HANDOFF_MODES),\
 HANDOFF_TOLERANCE ?= 15
 HANDOFF_TOLERANCE_PCT ?= 1
 .PHONY: $(HANDOFF_CHECK_RUNS:%=check-handoff-%)
-handoff_check_spef = $(strip $(if $(filter signoff,$(HANDOFF_CHECK_SPEF)),build/signoff/dstt_$(1)/parasitics/$(2).spef,\
+handoff_run = $(if $(filter top,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_PORT_RUN))
+handoff_check_spef = $(strip $(if $(filter signoff,$(HANDOFF_CHECK_SPEF)),build/signoff/$(call handoff_run,$(1))/parasitics/$(2).spef,\
   $(HANDOFF)/dstt_$(1)/dstt_$(1).spef))
 handoff_check_libs = $(call flat_libs,$(2)) $(if $(filter top,$(1)),$(HANDOFF_PORT)/dstt_port_$(2).lib)
 handoff_check = CHECK_LEVEL=dstt_$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(call handoff_check_libs,$(1),$(3))" \
   CHECK_NETLIST=$(HANDOFF)/dstt_$(1)/dstt_$(1).v CHECK_SPEF=$(call handoff_check_spef,$(1),$(3)) \
-  CHECK_SDC=$(or $(5),$(HANDOFF)/dstt_$(1)/dstt_$(1)_$(2).sdc) CHECK_REPORT=build/signoff/dstt_$(1)/report.json \
+  CHECK_SDC=$(or $(5),$(HANDOFF)/dstt_$(1)/dstt_$(1)_$(2).sdc) CHECK_REPORT=build/signoff/$(call handoff_run,$(1))/report.json \
   CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT) CHECK_OUT=$(4) sta -no_splash -threads 2 -exit scripts/check_handoff.tcl
 HANDOFF_CHECK_LIBERTY := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach vt,L R SL,\
   $(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))

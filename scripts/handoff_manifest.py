@@ -236,8 +236,21 @@ def main():
     parser.add_argument("--files", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--flat-verdict", required=True)
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
+                        help="sign-off report of a level, relative to the root")
+    parser.add_argument("--final", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="folder of a level's signed-off layout and views, relative to the root")
+    parser.add_argument("--title", default="Kariba-DSTT hand-off")
     args = parser.parse_args()
     unsigned_allowed = os.environ.get("HANDOFF_UNSIGNED", "0") not in ("", "0")
+    reports = {level: f"build/signoff/{level}/report.json" for level in LEVELS}
+    finals = {level: f"build/pnr/{short}/final" for level, short in LEVELS.items()}
+    for option, table in (("--report", reports), ("--final", finals)):
+        for entry in getattr(args, option[2:]):
+            level, _, path = entry.partition("=")
+            if level not in LEVELS or not path:
+                parser.error(f"{option} {entry}: give LEVEL=PATH with LEVEL one of {', '.join(LEVELS)}")
+            table[level] = path.rstrip("/")
     root = args.root
     out = args.out
     faults = []
@@ -268,8 +281,8 @@ def main():
 
     # Sign-off of each level, and the files it judged
     signoff = {}
-    for level, short in LEVELS.items():
-        report_path = os.path.join(root, "build", "signoff", level, "report.json")
+    for level in LEVELS:
+        report_path = os.path.join(root, reports[level])
         handed = os.path.join(out, level)
         lines = []
         try:
@@ -277,10 +290,10 @@ def main():
                 report = json.load(source)
         except (OSError, json.JSONDecodeError) as error:
             unsigned.append(f"{level} has no readable sign-off report ({error})")
-            signoff[level] = [f"report build/signoff/{level}/report.json: none ({error.__class__.__name__})"]
+            signoff[level] = [f"report {reports[level]}: none ({error.__class__.__name__})"]
             continue
         verdict = report.get("verdict", "none")
-        lines.append(f"report build/signoff/{level}/report.json, sign-off {report.get('version', '?')}: "
+        lines.append(f"report {reports[level]}, sign-off {report.get('version', '?')}: "
                      f"SIGNOFF {verdict}, checks not run: {', '.join(report.get('not_run', [])) or 'none'}")
         if verdict != "PASS":
             unsigned.append(f"{level} sign-off verdict is SIGNOFF {verdict}")
@@ -289,13 +302,14 @@ def main():
             lines.append("the report lists no inputs, so the handed files could not be matched to it")
             unsigned.append(f"{level} sign-off report lists no inputs")
         judged = {
-            f"build/pnr/{short}/final/{level}.gds": os.path.join(handed, f"{level}.gds"),
+            f"{finals[level]}/{level}.gds": os.path.join(handed, f"{level}.gds"),
         }
         if level == "dstt_top":
-            judged["build/pnr/port/final/dstt_port.gds"] = os.path.join(out, "dstt_port", "dstt_port.gds")
-            judged["build/pnr/port/final/dstt_port.lef"] = os.path.join(out, "dstt_port", "dstt_port.lef")
+            port_final = finals["dstt_port"]
+            judged[f"{port_final}/dstt_port.gds"] = os.path.join(out, "dstt_port", "dstt_port.gds")
+            judged[f"{port_final}/dstt_port.lef"] = os.path.join(out, "dstt_port", "dstt_port.lef")
             for corner in CORNERS:
-                judged[f"build/pnr/port/final/dstt_port_{corner}.lib"] = os.path.join(
+                judged[f"{port_final}/dstt_port_{corner}.lib"] = os.path.join(
                     out, "dstt_port", f"dstt_port_{corner}.lib")
         for key, path in (judged.items() if inputs else []):
             relative = os.path.relpath(path, out)
@@ -309,7 +323,7 @@ def main():
                 lines.append(f"{relative}: the file sign-off judged ({key})")
 
         # The report lists the routed DEF; the netlist must be the DEF's
-        def_key = f"build/pnr/{short}/final/{level}.def"
+        def_key = f"{finals[level]}/{level}.def"
         netlist = os.path.join(handed, f"{level}.v")
         if inputs and def_key in inputs:
             def_path = os.path.join(root, def_key)
@@ -383,7 +397,7 @@ def main():
         sys.exit(1)
 
     # Write the manifest, status first
-    text = ["Kariba-DSTT hand-off"]
+    text = [args.title]
     if unsigned:
         text.append("NOT SIGNED OFF: these views are not the signed-off layout (HANDOFF_UNSIGNED=1).")
         text.extend(f"  {reason}" for reason in unsigned)
