@@ -8,7 +8,8 @@ review of the architecture plan. S1 to S4 come from the second review, which wor
 through the fixed plan. P1 and P2 come from the review of the power and area recovery of
 release 1.1, which also worked through memory function with gated clocks, same-address reads and
 writes on separate gates, enables from reset flops, test mode, chain ends and lengths after the
-scan reorder, and the power arithmetic, and found them sound. Bench runs are named as ``+test=NAME`` of the top testbench, and
+scan reorder, and the power arithmetic, and found them sound. E1 to E4 come from the review of
+the functional ECO of release 1.2. Bench runs are named as ``+test=NAME`` of the top testbench, and
 ``heap_unit`` is the heap's cycle-level unit test.
 
 .. list-table::
@@ -142,3 +143,41 @@ scan reorder, and the power arithmetic, and found them sound. Bench runs are nam
      - macro clock pin arrivals at SS and FF, 1.0 against 1.1, the heap compare paths from the
        register files at SS after routing, hold buffers at the memory pins, sign-off slack and
        flat timing (``port_clock_1``, ``release_4``)
+   * - E1
+     - Written into the base partition's final folder, the ECO's LEF and Liberty make the next
+       top build drop every top stage and rebuild from the floorplan, so the top's frozen
+       netlist, placement and clock tree fail. Written elsewhere, the top GDS, flat timing, the
+       top scan test and the hand-off all still take the release 1.1 partition.
+     - high
+     - The ECO writes only under ``build/eco/``. A merge-only step streams the unchanged top DEF
+       with the ECO partition's GDS, and the ECO configurations, flat timing, the top scan test
+       and the release 1.2 hand-off read those folders. ``make release`` still builds 1.1.
+     - ``make check-base-eco`` on the base DEFs, the top ECO sign-off's frozen check, the release
+       1.2 manifest, and the patched bench (``eco_port_1``, ``release_5``)
+   * - E2
+     - The ASAP7 scan flop has only QN, so each added flop inverts, and nine flops cannot give
+       every chain an even count. The top's chain grows by six times the partition's count,
+       which the integration notes and the top's shift test would not see.
+     - medium
+     - The nine flops go into one chain with one inverter on the link back into it, and the
+       new lengths at both levels are in the integration notes.
+     - scan shift and capture through every chain at both levels on the ECO netlists
+       (``make checks-eco``)
+   * - E3
+     - The router also moves neighbours and clock trunks. Moved clock wires shift the memory
+       clock arrivals that release 1.1 fitted within 5 ps and the hold of about 1,100 memory
+       input nets, which a repair of the new nets alone never sees. Size goals taken from the
+       synthesized difference fail on the old cones' repair and hold cells.
+     - medium
+     - Every clock net's wiring is held as special wires during the ECO route, every end is
+       timed again at SS and FF after routing, the 24 macro clock arrivals are reported
+       against 1.1, and the size goals come from a trial ECO route.
+     - sign-off slack at both levels, flat timing in six contexts, and the ECO record's tables
+       of macro clock arrivals and of cells and nets (``eco_port_1``)
+   * - E4
+     - On a release 1.1 port, word 0x0A is reserved and reads 0, which is also a legal
+       FREE_CELLS_MIN value, so a driver for both releases misreads an old port.
+     - medium
+     - PORT_STATUS bit 4 reads 1 where FREE_CELLS_MIN exists. The locked bench masks
+       PORT_STATUS to bits 3:0 and still passes on the frozen RTL.
+     - the patched bench's check of PORT_STATUS on every port (``registers``)

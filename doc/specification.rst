@@ -432,6 +432,47 @@ The partition's core is sized for 62% utilization from the frozen netlist, which
 29,358 um2 of it by the estimate above, and the top's die follows from six partitions, five
 channels of 8.64 um, the west block, the band and the south strip.
 
+Functional ECO (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds FREE_CELLS_MIN and PORT_STATUS bit 4 to the partition (the interface,
+Port window) as an ECO on release 1.1's routed partition. ``rtl/``, ``constraints/``, the
+testbench, the model and the layout scripts of release 1.1 stay as they are, so make still
+rebuilds release 1.1's databases, and ``make check-base-eco`` holds both rebuilt routed DEFs
+to release 1.1's by the SHA-256 values in ``eco/release_1.1.sha256``. The RTL, model and
+testbench changes are the patches in ``eco/``, which make applies to a copy under
+``build/eco/src``.
+
+The ECO stage (``flow/dstt_port/eco.tcl``, settings in ``flow/dstt_port/eco.mk``) works on the
+routed partition database and writes only to ``build/eco/``:
+
+1. The patched copy is synthesized with the unchanged script and settings.
+2. ``scripts/eco_cones.py`` simulates the cones of every register, memory input and output of
+   both synthesized netlists from the same random register states, and lists the ends whose
+   function changed: the nine FREE_CELLS_MIN flops and read data bits 8:0. It writes their
+   fan-in cones, up to registers and ports and without synthesis's buffers, as a patch.
+3. The stage copies those cones into the database, drives the changed register pins from them,
+   and removes the old cells that then drive nothing. Every start cell is locked while the new
+   cells are legalized next to the cells they join, with the fillers taken out first and put
+   back last.
+4. The new flops become scan flops on the leaf of the ungated tree that clocks most of their
+   neighbours, with no new tree cell, and are stitched into that leaf's chain ahead of one of
+   its flops. Each scan flop inverts, so the nine get one inverter on the link back into the
+   chain, and the chain keeps its ends and polarity.
+5. Every net whose pins changed is routed again, globally and then in detail, with the
+   wiring of every other clock net held as special wires, which the router neither moves nor
+   rips up. Every end is then timed again at SS and FF on extracted wires, and a repair runs
+   where one fails. The 24 macro clock arrivals are reported against the start.
+
+The flow's finish then fills, merges the GDS and extracts, and the partition's views are
+written one corner a session, as for the base. The top is not built again. A merge-only step
+streams release 1.1's routed top DEF with the ECO partition's GDS into the release 1.2 top
+GDS in ``build/eco/top/final``. The sign-off configurations ``signoff/dstt_port_eco.toml`` and
+``signoff/dstt_top_eco.toml`` take the release limits under their own names, the patched RTL
+and testbench, a ``[frozen]`` table against release 1.1's routed database of the level, and
+goals on the size of the ECO. ``make release-1.2`` builds and checks all of it from a clean
+clone (release notes, Kariba-DSTT release 1.2).
+
 Pins
 ~~~~
 

@@ -244,6 +244,57 @@ copy whose replace stops at level 2                 BENCH FAIL in the review cas
 
 The six faulty heaps were built for this check only and are not kept in the repository.
 
+Release 1.2 patched testbench
+-----------------------------
+
+The testbench and model of release 1.1 are locked, and keep running on the locked RTL. The
+checks of FREE_CELLS_MIN and PORT_STATUS bit 4 are the patches ``eco/tb.patch`` and
+``eco/model.patch``, which ``make test-bench-eco`` applies to a copy with the RTL patch and runs
+as the same twelve runs. The model's ``free_cells_min_next`` gives the update rule. The
+testbench keeps two bounds on each port's minimum: a floor, the count at the last restart less
+every cell offered to the port since, and a ceiling, the lowest count it knows was reached. Each
+read must lie between them, and where they meet it must be exact. Every counter check reads
+FREE_CELLS_MIN of all six ports against them.
+
+=========================  ===========  ==============================================================
+Check                      Run          What it does
+=========================  ===========  ==============================================================
+reset value                registers    256 on every port after power-up
+minimum during a fill      heap_fill    stalled ports read as FREE_CELLS, FREE_CELLS_MIN, FREE_CELLS while they fill, the minimum between the two counts; after the fill the minimum equals the count
+cells returned             heap_fill    18 reads a phase while the ports drain show the value after the fill; at least one read must see cells already returned
+restart by a write         heap_fill,   each drained port written with 5 or 0x1FF reads its present count, 256
+                           registers
+write while the count      heap_fill    20 timings of a write on port 0 while a frame of 100 or 300 bytes is stored, data 5 and 0x1FF in turn; the minimum must end at the stored count
+falls
+read after a core reset    core_reset   a 200-byte frame lowers the minimum, then a core reset, with reads from 3 cycles before ``rst_n`` rises; the first read without an error must be 256
+core reset in traffic      core_reset   256 on every port after each mid-traffic reset, then the bounds under the new traffic, with at least one port below 256
+PORT_STATUS                registers    the whole word, HEAPS or 0x10, on every port
+reserved words             registers    0x428 left out of the reserved list and 0x42C added; port 5's reset loop skips word 0x0A
+=========================  ===========  ==============================================================
+
+The first read after a core reset reaches the partition 17 to 26 clk cycles after its reset
+ends, since the APB bridge answers earlier accesses with an error, so the testbench reads as
+early as the bridge allows. The patched runs take 227,447 clk cycles against 212,070 (21.1 s
+against 18.9 s in the simulator with two threads).
+
+Each mutant of the new logic below was made in a scratch copy of the patched RTL and run
+through the twelve runs.
+
+==================================  ================  ==========================================
+Mutant                              Runs that fail    Caught by
+==================================  ================  ==========================================
+reset value 255                     4                 reset value, read after a core reset
+reset value 0                       12                reset value and the bounds in every run
+write loads the write data          2                 restart by a write (data 5), write sweep
+write ignored                       2                 restart by a write, write sweep, fill
+``<`` turned into ``<=``            0                 equivalent: equal values load the same value
+``<`` turned into ``>``             12                fill, write sweep, bounds
+minimum update dropped              12                fill, write sweep, bounds
+PORT_STATUS bit 4 missing           1                 PORT_STATUS
+decoded at word 0x0B                12                reset value, reserved 0x42C, bounds
+read gives FREE_CELLS               12                cells returned, bounds
+==================================  ================  ==========================================
+
 Scripts
 -------
 
@@ -261,6 +312,8 @@ check-flow-port, -top   the flow at its latest stage: unconstrained endpoints, c
 check-vt                the Vt mix of both levels, SLVT at most 25% of cells
 check-channels          the plain channels between partitions, at most 12 um
 check-ir-sum            the static IR drops of both levels together against 3% per rail
+check-base-eco          the routed DEFs of the base build against release 1.1's SHA-256 values, before the ECO runs on them
+checks-eco              Vt mix, channels, memory clock gates, floorplan and scan shift and capture at both levels on the release 1.2 ECO layouts and netlists
 ======================  ==========================================================================
 
 The scan testbench also backs the setup false paths from ``scan_in`` and to ``scan_out``

@@ -72,3 +72,13 @@ handoff-layouts-eco:
 check-ir-sum-eco:
 	$(MAKE) --no-print-directory check-ir-sum CHECKS=$(ECO_CHECKS) \
 	  CHECK_IR_REPORTS="dstt_port=build/signoff/dstt_port_eco/report.json dstt_top=build/signoff/dstt_top_eco/report.json"
+
+# Picture of the ECO's region of the partition, its new cells marked
+.PHONY: picture-eco
+picture-eco:
+	mkdir -p doc/images
+	PICTURE_LEFS="$(PNR_LEFS)" PICTURE_DEF=$(ECO_PORT_DEF) PICTURE_FILE=$(CURDIR)/doc/images/dstt_port_eco.png \
+	  PICTURE_INSTANCES="eco_* u_registers.free_cells_min*" PICTURE_MARGIN=4 PICTURE_RESOLUTION=0.04 \
+	  PICTURE_HIDDEN_LAYERS="M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/common/picture_region.tcl
+	convert doc/images/dstt_port_eco.png -colors 64 doc/images/dstt_port_eco.png
