@@ -13,6 +13,20 @@ dstt_port,setup_slack_ns,0.041803
 dstt_port,synth_cells,51884
 dstt_port,timed_endpoints,47410
 dstt_port,wire_length_um,443363
+dstt_port_eco,bench_ingress_burst_pct,100
+dstt_port_eco,bench_port_min_mbps,7115
+dstt_port_eco,cell_area_um2,8852.19
+dstt_port_eco,core_area_um2,29426.9
+dstt_port_eco,die_area_um2,30106.2
+dstt_port_eco,excepted_endpoints,8
+dstt_port_eco,exceptions,6
+dstt_port_eco,hold_slack_ns,0.011812
+dstt_port_eco,period_ns,0.909
+dstt_port_eco,power_mw,37.2851
+dstt_port_eco,setup_slack_ns,0.041803
+dstt_port_eco,synth_cells,51985
+dstt_port_eco,timed_endpoints,47446
+dstt_port_eco,wire_length_um,444858
 dstt_top,bench_ingress_burst_pct,100
 dstt_top,bench_port_min_mbps,7115
 dstt_top,cell_area_um2,7816.83

@@ -14,13 +14,24 @@ check-base-eco:
 	@echo "eco: routed DEFs of the base build against release 1.1"
 	sha256sum --check --strict $(ECO_BASE_SUMS)
 
+# The merged top's DEF must be release 1.1's, byte for byte
+.PHONY: check-top-eco
+check-top-eco:
+	@want=$$(awk '$$2 == "build/pnr/top/final/dstt_top.def" {print $$1}' $(ECO_BASE_SUMS)); \
+	have=$$(sha256sum $(ECO_TOP_DEF) | cut -d ' ' -f 1); \
+	if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then \
+	  echo "eco: pass  $(ECO_TOP_DEF) is release 1.1's routed top DEF"; \
+	else \
+	  echo "eco: FAIL  $(ECO_TOP_DEF) differs from release 1.1's routed top DEF ($${want:-no recorded sum})"; exit 1; \
+	fi
+
 # The placed partition's floorplan and scan settings, on the ECO layout
 check-floorplan-eco:
 	CHECK_LEVEL=port CHECK_DEF=$(ECO_PORT_DEF) CHECK_CONFIG=flow/dstt_port/config.mk \
 	  CHECK_LEFS="$(PNR_LEFS)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The project's own checks on the ECO layouts and netlists
-ECO_CHECK_TARGETS := check-vt check-channels check-memory-gates scan-shift-port scan-shift-top check-floorplan-eco
+ECO_CHECK_TARGETS := check-top-eco check-vt check-channels check-memory-gates scan-shift-port scan-shift-top check-floorplan-eco
 checks-eco:
 	$(MAKE) --no-print-directory checks CHECKS=$(ECO_CHECKS) CHECK_TARGETS="$(ECO_CHECK_TARGETS)" \
 	  CHECK_VT_INPUTS="--netlist dstt_port build/eco/synth/port/dstt_port.v --netlist dstt_top $(TOP_NETLIST) \
