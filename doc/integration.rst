@@ -391,7 +391,7 @@ settle.
 =======  =====  ==========================================================  ================  =============
 Chain    Clock  Contents, from scan_in to scan_out                          Flops             Polarity
 =======  =====  ==========================================================  ================  =============
-0        clk    chain 0 of ``u_port0`` to ``u_port5``, west to east         16,116 (2,686 a   not inverting
+0        clk    chain 0 of ``u_port0`` to ``u_port5``, west to east         16,170 (2,695 a   not inverting
                                                                             partition)
 1 to 3   clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,122 (2,687 a   not inverting
                                                                             partition)
@@ -399,13 +399,14 @@ Chain    Clock  Contents, from scan_in to scan_out                          Flop
 5        pclk   the top's ``pclk`` flops, in the order of the clock tree     86                not inverting
 =======  =====  ==========================================================  ================  =============
 
-``make scan-shift-top`` traced these chains in the stitched netlists of the build that
-``top_signoff_1`` judged, shifted a pattern through all six with 0 of 256 bits wrong at each
-output, and found no scan input reaching a register with ``scan_en`` at 0. That run has no
-record of its own. The routed run in the project checks record (Project checks, first run,
-Results) gave the same lengths. A shift of the longest chain takes 16,122 cycles, 161 us at
-100 MHz. The ASAP7 scan flop has only an inverted output, and the flops and the inverters
-that the flow adds on each chain come to an even count, so no chain inverts. A rebuild can
+The lengths are those of release 1.2. Its ECO added the nine FREE_CELLS_MIN flops and one
+inverter to chain 0 of the partition, which had 2,686 flops in release 1.1 (16,116 at the
+top), and the chain keeps its polarity (``eco_port_1``). ``make checks-eco`` traced every
+chain in the ECO netlists, shifted a pattern through all six with 0 of 256 bits wrong at each
+output, and found no scan input reaching a register with ``scan_en`` at 0. A shift of the
+longest chain takes 16,170 cycles, 162 us at 100 MHz. The ASAP7 scan flop has only an
+inverted output, and the flops and the inverters that the flow and the ECO add on each chain
+come to an even count, so no chain inverts. A rebuild can
 change the polarity, so read it from ``make scan-shift-top`` on the netlist you receive.
 
 Caveats

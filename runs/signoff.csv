@@ -42,3 +42,18 @@ dstt_top,setup_slack_ns,0.021555
 dstt_top,synth_cells,33634
 dstt_top,timed_endpoints,50254
 dstt_top,wire_length_um,884340
+dstt_top_eco,bench_ingress_burst_pct,100
+dstt_top_eco,bench_port_min_mbps,7115
+dstt_top_eco,cell_area_um2,7815.39
+dstt_top_eco,core_area_um2,239513
+dstt_top_eco,die_area_um2,242514
+dstt_top_eco,excepted_endpoints,350
+dstt_top_eco,exceptions,14
+dstt_top_eco,hold_slack_ns,0.009311
+dstt_top_eco,max_delays_ns,14.909
+dstt_top_eco,period_ns,0.909
+dstt_top_eco,power_mw,243.781
+dstt_top_eco,setup_slack_ns,0.021555
+dstt_top_eco,synth_cells,33634
+dstt_top_eco,timed_endpoints,50254
+dstt_top_eco,wire_length_um,884340
