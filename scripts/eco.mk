@@ -50,8 +50,10 @@ budget-shares-eco:
 
 # Release 1.2 hand-off: the ECO partition, the unchanged top merged with it,
 # both ECO sign-off runs and the flat timing on the ECO partition
+ECO_PORT_RUN ?= dstt_port_eco
+ECO_TOP_RUN ?= dstt_top_eco
 ECO_HANDOFF_VARS = PNR_BUILD=$(CURDIR)/build/eco HANDOFF=$(CURDIR)/build/handoff_1.2 \
-  HANDOFF_WORK=$(CURDIR)/build/handoff_work_1.2 HANDOFF_PORT_RUN=dstt_port_eco HANDOFF_TOP_RUN=dstt_top_eco \
+  HANDOFF_WORK=$(CURDIR)/build/handoff_work_1.2 HANDOFF_PORT_RUN=$(ECO_PORT_RUN) HANDOFF_TOP_RUN=$(ECO_TOP_RUN) \
   HANDOFF_LAYOUTS=handoff-layouts-eco FLAT=$(ECO_FLAT) HANDOFF_TITLE="Kariba-DSTT release 1.2 hand-off"
 .PHONY: handoff-eco check-handoff-eco handoff-layouts-eco
 handoff-eco:
