@@ -8,18 +8,9 @@ cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 layout_threads=${PNR_THREADS:-8}
+signoff_args=(--release)
 source scripts/steps.sh
 source scripts/eco_steps.sh
-
-# Run the sign-off command on a level with the release bars, and pass only on its full verdict
-sign_off() {
-  local design=$1
-  local log=build/signoff/$design.log
-  mkdir -p build/signoff
-  echo "signoff run signoff/$design.toml -j $jobs --release"
-  signoff run "signoff/$design.toml" -j "$jobs" --release 2>&1 | tee "$log"
-  tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
-}
 
 # Rebuild release 1.1's routed layouts with the unchanged scripts
 step "synthesis of both levels" make synth

@@ -18,17 +18,6 @@ fi
 source scripts/steps.sh
 source scripts/eco_steps.sh
 
-# Run the sign-off command on a level, and pass only on its full verdict
-# OPEN (every fault on the pending list) and PARTIAL exit 0 but are not signed off.
-sign_off() {
-  local design=$1
-  local log=build/signoff/$design.log
-  mkdir -p build/signoff
-  echo "signoff run signoff/$design.toml -j $jobs ${signoff_args[*]}"
-  signoff run "signoff/$design.toml" -j "$jobs" "${signoff_args[@]}" 2>&1 | tee "$log"
-  tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
-}
-
 # Build the partition to GDS with its views, and sign it off before the top reads it
 step "synthesis of both levels" make synth
 step "layout of the partition to GDS" make final-port PNR_THREADS="$layout_threads"
