@@ -10,9 +10,13 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of release 1.1 (run ``release_4``), a clean build of
-both levels in which both passed sign-off under its release bars and flat timing met every
-budget share. Release 1.1 has the ports, outlines, constraints and budgets of release 1.0. Its
+The layouts that you receive are those of release 1.2 (run ``release_5``): release 1.1's top,
+unchanged, with the partition of release 1.1 after the ECO that adds FREE_CELLS_MIN. Both ECO
+configurations passed sign-off under its release bars, and flat timing met every budget share.
+The ECO moved no start cell, pin or clock wire of the partition, so every figure below of
+release 1.1 holds for release 1.2 but the scan chain lengths, which are given for release 1.2.
+Release 1.1 (run ``release_4``) is a clean build of both levels in which both passed sign-off
+under its release bars and flat timing met every budget share. Release 1.1 has the ports, outlines, constraints and budgets of release 1.0. Its
 memories are clocked through gates fed at release 1.0's clock arrivals, its scan chains follow
 the clock tree, and the top's repair works from a corrected estimate. ``release_4`` rebuilt
 the integration build of both levels byte for byte, so a figure below that names
@@ -463,7 +467,7 @@ Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``release_4``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
+flat timing             setup and hold across both levels at SS and FF (``release_5``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 
@@ -479,3 +483,9 @@ and netlists are the ones that sign-off judged. The target fails where a report 
 or not SIGNOFF PASS. ``make check-handoff`` times each level's hand-off alone in OpenSTA in
 both modes at SS and FF, and fails on any unconstrained endpoint or on a worst slack more than
 15 ps or 1% from sign-off's (``handoff_1``, ``make_signoff_2``).
+
+For release 1.2, ``make handoff-eco`` gathers the same views into ``build/handoff_1.2/`` from
+the ECO partition (``build/eco/port/final``), the merged top (``build/eco/top/final``) and both
+ECO sign-off runs, with the flat timing of ``make flat-timing-eco``, and
+``make check-handoff-eco`` times them alone. Its manifest names the ECO partition's GDS, LEF
+and Liberty as the files that sign-off judged (``release_5``).

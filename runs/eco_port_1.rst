@@ -145,7 +145,7 @@ Sign-off
 
 The run again with ``--record`` wrote the configuration's rows and ended
 ``SIGNOFF PASS dstt_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
-record``. Its mutant check drew the same 30 mutants as release 1.1's, none in the new logic,
+record``. Its mutant check drew the same mutants as release 1.1's, none in the new logic,
 and the same two survive. The patched bench's own mutants of the new logic are in the
 verification plan.
 

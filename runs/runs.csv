@@ -76,3 +76,7 @@ flat,both,eco_flat_2,8.5,0,10.3,,,,,flat timing of top_eco_2; every share within
 release,both,release_4,21.6,0,9.3,,0,7815.4,49454,make release in a clean clone at decdaaf with the refitted memory clock feeds; SIGNOFF PASS under --release at both levels with both power goals met (37.3 and 243.8 mW); every macro clock pin within 5.0 ps of its 1.0 arrival at SS and 4.5 ps at FF; equivalence own checks IR sum flat timing make handoff and make check-handoff pass; flat setup 8.5 hold 10.3 with every share within the budgets; 11 of 11 steps; 2 h 4 min
 ci,both,ci_rehearsal_10,,,,,,,,clean-clone CI at decdaaf beside the release run with reduced threads; 15 passed 1 failed: the top mutant check stopped on a missing proof file while a process of a stopped earlier rehearsal still ran in the same build folder; run again alone in the same clone it passed
 ci,both,ci_rehearsal_11,,,,,,,,clean-clone CI at decdaaf beside two short sign-off runs that renewed the top's record; 16 passed 0 failed; 21 min
+eco,dstt_port,eco_port_1,41.8,0,11.8,,0,8852.2,60466,functional ECO of FREE_CELLS_MIN on release 1.1's routed partition (integration build); 174 cells added 66 removed 0 moved 422 nets rerouted; clock nets held as special nets; every macro clock pin within 1.5 ps; SIGNOFF PASS with --record
+flat,both,eco_flat_3,8.0,0,10.3,,,,,flat timing on the ECO partition of eco_port_1 and the unchanged top; every share within the budgets; setup moved 0.5 ps with the mean register clock arrival; 34 min at FLAT_JOBS=2 FLAT_THREADS=3 beside a sign-off run
+ci,both,ci_rehearsal_12,,,,,,,,clean-clone CI at a5bf3c9 beside the release 1.2 run with reduced sign-off threads; the base layouts matched release 1.1's SHA-256 and the ECO ran with its equivalence and checks; 21 passed 0 failed; 23 min
+release,both,release_5,21.6,0,9.3,,0,7815.4,49454,make release-1.2 in a clean clone at a5bf3c9: release 1.1's layouts rebuilt byte for byte and the FREE_CELLS_MIN ECO on the partition; SIGNOFF PASS under --release for dstt_port_eco (setup 41.8 hold 11.8) and dstt_top_eco; own checks IR sum (0.775 and 0.688%) flat timing (setup 8.0 hold 10.3) budget shares make handoff-eco (34 files) and make check-handoff-eco pass; 15 of 15 steps; 2 h 11 min
