@@ -9,9 +9,10 @@ ECO on release 1.1's routed partition: the top level is not built again. One
 ``make release-1.2`` from a clean clone at that commit, run ``release_5`` (record in
 ``runs/release_5.rst``), rebuilt release 1.1's layouts byte for byte, ran the ECO, gave SIGNOFF
 PASS at both levels' ECO configurations under the sign-off command's release bars, and built
-and timed the release 1.2 hand-off: all fifteen steps passed in 2 hours 11 minutes. Every figure below comes from ``release_5`` unless it
-names another. Release 1.1 is commit ``decdaaf`` (``doc/release_1.1.rst``), and ``make
-release`` at the release 1.2 commit still builds it.
+and timed the release 1.2 hand-off: all fifteen steps passed in 2 hours 11 minutes. Every
+figure below comes from ``release_5`` unless it names another. Release 1.1 is commit
+``decdaaf`` (``doc/release_1.1.rst``), and ``make release`` at the release 1.2 commit still
+builds it with the same scripts (not run there).
 
 What changed
 ------------
