@@ -34,7 +34,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dstt_top.v
 PORT_SDC := constraints/dstt_port.sdc
 TOP_SDC := constraints/dstt_top.sdc
 
-.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff release release-1.2 handoff
+.PHONY: all lint synth synth-port synth-top equivalence equivalence-port equivalence-top equivalence-final floorplan place route ci signoff release handoff
 
 all: synth
 
@@ -67,11 +67,6 @@ signoff:
 release:
 	RELEASE=1 bash scripts/signoff.sh
 
-# Release 1.2: release 1.1 rebuilt, the partition's functional ECO on it, both
-# ECO configurations signed off with the release bars, and the release 1.2 hand-off
-release-1.2:
-	bash scripts/release_eco.sh
-
 # Layout stages, filled in by the layout include
 floorplan:
 place:
@@ -80,9 +75,7 @@ route:
 include tools/tools.mk
 include tools/sim.mk
 include tools/pnr.mk
-include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/recovery.mk
-include scripts/eco.mk

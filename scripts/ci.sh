@@ -61,15 +61,6 @@ step "equivalence of the routed top" make prove-final-top
 # Run the project's own checks, the flow checks of both routed levels among them
 step "own checks" make checks
 
-# Run the partition's functional ECO on the routed layouts, with the patched bench,
-# its equivalence and the floorplan and scan checks on the ECO layouts
-step "routed DEFs against release 1.1" make check-base-eco
-step "patched bench" make test-bench-eco
-step "ECO of the partition and the merged top" make eco-merge-top PNR_THREADS="$layout_threads"
-step "equivalence of the ECO partition" make prove-eco-port
-step "floorplan and scan checks on the ECO layouts" \
-  make checks-eco ECO_CHECK_TARGETS="check-floorplan-eco scan-shift-port scan-shift-top"
-
 # Collect the mutant checks
 for level in dstt_top dstt_port; do
   wait "${mutant_pid[$level]}"

@@ -2,8 +2,7 @@
 # Full build and sign-off of both levels
 # With RELEASE=1 (make release) both sign-off runs take the release bars
 # (--release: nothing may be open), and the hand-off views are built from the
-# signed-off layouts and checked at the end. Without it the partition's ECO
-# follows on the same layouts (release 1.2, make release-1.2 with the bars).
+# signed-off layouts and checked at the end.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -16,7 +15,6 @@ if [ "$release" = 1 ]; then
   signoff_args=(--release)
 fi
 source scripts/steps.sh
-source scripts/eco_steps.sh
 
 # Build the partition to GDS with its views, and sign it off before the top reads it
 step "synthesis of both levels" make synth
@@ -34,11 +32,6 @@ step "equivalence of the routed netlists" make equivalence-final
 step "own checks" make checks
 step "IR drop of both levels together" make check-ir-sum
 step "flat timing across both levels" make flat-timing
-
-# Outside a release 1.1 run, run the partition's functional ECO on these layouts
-if [ "$release" != 1 ]; then
-  eco_steps
-fi
 
 # At a release, build the hand-off views from these layouts and time them alone
 if [ "$release" = 1 ]; then
