@@ -3,10 +3,13 @@
 CHECK_SIM_THREADS ?= 3
 CHECK_SIM := poppy sim --seed 1 --threads $(CHECK_SIM_THREADS)
 
-# Simulate RTL in four states: log, tops, files
-# The assertions are left out, because the heap's fire while the partition's
-# reset is still unknown after power-up, and this run judges the outputs alone.
-simulate_rtl = $(CHECK_SIM) --no-assert $(addprefix --top ,$(2)) $(3) 2>&1 | tee $(1)
+# Simulate RTL in four states with the design's assertions on: log, tops, files
+# The run fails on its exit status and on any failed assertion in the log,
+# because a testbench prints its own verdict whatever the assertions report.
+simulate_rtl = { $(CHECK_SIM) $(addprefix --top ,$(2)) $(3) 2>&1 | tee $(1); simulator_status=$$?; \
+  assertion_failures=$$(grep -c '\[ProcAssertFail\]' $(1)); \
+  echo "simulate: $${assertion_failures:-unknown} failed assertions, exit status $$simulator_status"; \
+  test $$simulator_status -eq 0 && test "$$assertion_failures" = 0; }
 
 # Simulate a gate netlist in four states with the cells' timing left out: log, tops, files
 simulate_netlist = $(CHECK_SIM) -nospecify $(addprefix --top ,$(2)) $(3) 2>&1 | tee $(1)
