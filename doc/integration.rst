@@ -356,15 +356,15 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside.
 
-=========  ==================  =====================================================
-Reset      Minimum low time    Note
-=========  ==================  =====================================================
-rst_n      32 clk cycles       ``s_axis_tready`` falls within 3 cycles and rises within 16 after ``rst_n`` rises
-presetn    8 pclk cycles       the core keeps every register and frame
-=========  ==================  =====================================================
+=========  ========================  =====================================================
+Reset      Minimum low time          Note
+=========  ========================  =====================================================
+rst_n      32 clk and 3 pclk cycles  ``s_axis_tready`` falls within 3 cycles and rises within 16 after ``rst_n`` rises
+presetn    8 pclk and 24 clk cycles  the core keeps every register and frame
+=========  ========================  =====================================================
 
-Both clocks must run during either reset. The interface description (Kariba-DSTT interface,
-Resets) gives what each reset does alone.
+Both clocks must run during either reset, and either may run slower than nominal. The interface
+description (Kariba-DSTT interface, Resets) gives what each reset does alone.
 
 What the neighbours must do
 ---------------------------

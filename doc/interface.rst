@@ -344,9 +344,9 @@ An access has zero or more wait states and then one cycle with ``apb_pready`` = 
 Access                                                        Outcome
 ============================================================  ===========================================
 core out of reset and the handshake idle                      performed, pslverr = 0
-core in reset as seen in pclk                                 completes at once, pslverr = 1, no effect
-handshake not yet back to idle (acknowledge still high)       completes at once, pslverr = 1, no effect
-in flight when rst_n asserts                                  completes with pslverr = 1, then cleared by the reset
+core in reset as seen in pclk                                 completes after one wait state, pslverr = 1, no effect
+handshake not yet back to idle (acknowledge still high)       completes after one wait state, pslverr = 1, no effect
+in flight when rst_n asserts                                  completes with pslverr = 1, or without an error if it completes within 4 pclk cycles after rst_n falls. Either way the reset then clears what it wrote.
 during presetn                                                nothing is accepted, pready = 0, pslverr = 0
 cut by presetn                                                a write may or may not take effect
 ============================================================  ===========================================
@@ -354,10 +354,11 @@ cut by presetn                                                a write may or may
 The handshake is left unfinished only by a reset of one side, because in normal operation an
 access completes only when its handshake is back to idle. A ``presetn`` of at least its minimum
 length gives the core side time to finish, so the first access after it completes without an
-error while the core is out of reset. The core side serves an access in at
-most 20 clk cycles (a port window read takes about 15, a time domain write about 10, and every
-other access 3 or 4), so with the synchronizers an access completes within 16 pclk cycles. An access that starts within 8 pclk
-cycles after ``rst_n`` rises may complete either with the error or normally, and every later one
+error while the core is out of reset. The core side serves an access in at most 20 clk cycles
+(a port window read takes about 15, a time domain write about 10, and every other access 3 or
+4), so with the synchronizers an access completes within 16 pclk cycles, counted from its setup
+cycle to its ``apb_pready`` cycle, both included. An access that starts within 8 pclk cycles
+after ``rst_n`` rises may complete either with the error or normally, and every later one
 completes normally. After the core leaves reset it ignores a request raised before that until it
 has seen the request low.
 
@@ -368,13 +369,18 @@ Resets
 Reset       Minimum       What it does alone
 ==========  ============  ====================================================================
 rst_n       32 clk        ``s_axis_tready`` falls within 3 cycles and every ``mac<n>_tvalid`` within 12. Every frame in flight is discarded. Heaps, free lists, counters and core registers return to their reset values (stream table entries invalid, TIME_STEP 59578, offsets, references, deviations, DEV copies, captures and EGRESS_LATENCY 0). APB accesses complete with an error. ``s_axis_tready`` rises within 16 cycles after ``rst_n`` rises.
-presetn     8 pclk        The APB side's request returns to idle and nothing is accepted. ``apb_pready`` and ``apb_pslverr`` are low from 2 pclk edges after presetn falls until 2 edges after it rises, and an access begun in that time waits and then completes as the APB bridge table gives. The core keeps every register and frame, and traffic flows on.
+presetn     8 pclk        The APB side's request returns to idle and nothing is accepted. ``apb_pready`` and ``apb_pslverr`` are low from the third pclk edge after presetn falls until the third edge after it rises, and an access begun in that time waits and then completes as the APB bridge table gives. The core keeps every register and frame, and traffic flows on.
 ==========  ============  ====================================================================
 
-Both clocks must run during a reset. After the core reset the top's ingress takes the first word
-it accepts as the start of a frame. The modem's stream output and the stream input of every MAC
-must be reset by the same core reset, so that no frame cut by the reset is continued or joined to
-the next one afterwards.
+Either clock may run slower than nominal, with TIME_STEP set to the clk period. rst_n must then
+also last at least 3 pclk cycles and presetn at least 24 clk cycles. The 16-cycle bound, the
+4-cycle window after rst_n falls and the 8-cycle window after rst_n rises hold at the nominal
+periods.
+
+Both clocks must run during a reset. At other times pclk may stop between accesses. After the
+core reset the top's ingress takes the first word it accepts as the start of a frame. The
+modem's stream output and the stream input of every MAC must be reset by the same core reset, so
+that no frame cut by the reset is continued or joined to the next one afterwards.
 
 Requests that meet
 ------------------
