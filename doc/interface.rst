@@ -170,7 +170,10 @@ only in DROP_INGRESS. A dropped frame's cells are returned. FRAMES_IN counts eve
 word left the port. A frame without cells is discarded from the first word that found none, the
 rest of it is not stored, and the cells it holds are returned in the cycle after its last word.
 FRAMES_IN counts 2 cycles after the last word's transfer, and the top's drop counters when the
-frame's last word leaves the ingress queue.
+frame's last word leaves the ingress queue. Each port counter counts within 4 cycles of its
+event: the transfer of the frame's last word (FRAMES_OUT) or first word (PTP_CORRECTED), its
+last word at the partition's pins (DROP_NO_CELL, DROP_HEAP_FULL, DROP_INGRESS), or the pop of
+the stale root (DROP_STALE).
 
 The trailer is bad when its ingress time I is greater than T, compared as unsigned 64-bit
 values, where T is ``t5g_time`` at the top's pins in the cycle in which the modem frame's last
@@ -202,12 +205,15 @@ Due rule and release latency
 In every cycle each heap's root is compared with now = key(T), where T is the partition time
 (below). A root is due when its key is not after now. Among due roots the lowest class wins.
 
-While ``t5g_time`` counts by exactly TIME_STEP per cycle, the first word of a frame is on
-``mac<n>`` at most 6 cycles after the first cycle in which its root is due against the time at
-the top's pins, while the port sends no other frame and ``mac<n>_tready`` is high. The bound
-includes one payload bank conflict and the wait for the correction product. A frame that is due
-when the one before it ends follows it with no idle cycle. After a step of the 5G time, a root
-made due by the step is sent within TIME_LATENCY + 6 = 12 cycles.
+A frame's entry is in its heap, and can be popped, at most 6 cycles after its last word is at
+the partition's pins, which is at most 20 cycles after its last transfer on ``s_axis``. While
+``t5g_time`` counts by exactly TIME_STEP per cycle, the first word of a frame is on ``mac<n>``
+at most 6 cycles after the first cycle in which its root is due against the time at the top's
+pins, while the port sends no other frame and ``mac<n>_tready`` is high. The bound includes one
+payload bank conflict and the wait for the correction product. A frame that has been due for at
+least 4 cycles when the last word of the frame before it is transferred follows that word with
+no idle cycle, while ``mac<n>_tready`` is high and no root is dropped as stale. After a step of
+the 5G time, a root made due by the step is sent within TIME_LATENCY + 6 = 12 cycles.
 
 Stale drop
 ~~~~~~~~~~
@@ -216,6 +222,11 @@ A root whose key is more than 1,675,000 (6.7 ms) before now, that is 1,675,000 <
 (now - key) mod 2^23 < 2^22, is popped, dropped and counted in DROP_STALE, whether or not the MAC
 is ready. Together with the clamp this keeps every queued key within 16.7 ms, below half the key
 range, so the order of queued keys never changes as time advances.
+
+The release takes one root every two cycles, the lowest class first among the stale roots and
+the due roots that the egress has room for, so stale roots are dropped one every two cycles
+while no lower class is sent. A frame popped for sending is sent however long the MAC then
+stalls. A port holds at most three such frames.
 
 Correction field
 ~~~~~~~~~~~~~~~~

@@ -241,9 +241,11 @@ Release and egress
 
 A root is due when its key is not after the key of the partition time. Among due roots the
 lowest class wins. The next frame is popped while the current one is being sent, so due frames
-leave back to back. A root is sent only while the egress holds fewer than two frames (the one on
-the port and the next), and the release picks at most one root every two cycles, whether to send
-it or to drop it as stale.
+leave back to back. A root is sent only while the egress queue holds fewer than two frames (the
+one being sent and the next). A frame leaves the queue once its last word is in the port's output
+buffer, so while the MAC holds that word or the one before it, a third frame may already be
+popped. The release picks at most one root every two cycles, whether to send it or to drop it as
+stale.
 
 =====  ==========================================================================
 Cycle  Step of a release
