@@ -267,11 +267,12 @@ Time domains
 ~~~~~~~~~~~~
 
 Domain d keeps TSN(t) = t + offset + floor((t - ref) x dev / 2^40) mod 2^64, where t is the top's
-registered 5G time. Writing OFFSET_HI commits {OFFSET_HI, OFFSET_LO} as the offset and sets
-ref = t. Writing DEVIATION first folds offset = offset + floor((t - ref) x old dev / 2^40) and
-sets ref = t, then sets dev and sends it to the DEV copy of every partition, so a rate change
-never steps the domain's time. Writing CAPTURE with a domain number latches t in CAPTURE_5G and
-TSN(t) in CAPTURE_TSN, so you can check one against the other with OFFSET, REF and DEVIATION.
+registered 5G time and t - ref is a signed 64-bit value. Writing OFFSET_HI commits {OFFSET_HI,
+OFFSET_LO} as the offset and sets ref = t. Writing DEVIATION first folds offset = offset +
+floor((t - ref) x old dev / 2^40) and sets ref = t, then sets dev and sends it to the DEV copy of
+every partition, so a rate change never steps the domain's time. Writing CAPTURE with a domain
+number latches t in CAPTURE_5G and TSN(t) in CAPTURE_TSN, so you can check one against the other
+with OFFSET, REF and DEVIATION.
 
 Registers
 ---------
@@ -282,33 +283,34 @@ Address map
 The map holds 4 KB of 32-bit registers. Reserved addresses read 0 and ignore writes without an
 error, and so do writes to read-only registers.
 
-=================  ================  ======  ===========  ============================================
-Address            Name              Access  Reset        Meaning
-=================  ================  ======  ===========  ============================================
-0x000              ID                RO      0x44535454   "DSTT"
-0x004              CONFIG            RO      0x00042063   [3:0] HEAPS, [7:4] PORTS, [15:8] STREAMS, [19:16] DOMAINS (value for HEAPS = 3)
-0x008              STATUS            RO      0x00000001   bit 0 core out of reset
-0x00C              TIME_STEP         RW      59578        Q16.16 ns per clk cycle, used for the time advance
-0x010              FRAMES_IN         RO      0            modem frames seen
-0x014              DROP_UNMATCHED    RO      0
-0x018              DROP_LENGTH       RO      0
-0x01C              DROP_TRAILER      RO      0
-0x020              CAPTURE           WO                   [1:0] domain to capture
-0x028, 0x02C       CAPTURE_5G_*      RO      0            5G time used by the last capture
-0x030, 0x034       CAPTURE_TSN_*     RO      0            TSN time of the last capture
-0x100 + 0x40 d     OFFSET_LO         RW      0            domain d offset [31:0], a write is staged and a read gives the committed offset
-0x104 + 0x40 d     OFFSET_HI         RW      0            offset [63:32], a write commits the staged word with it and sets ref
-0x108 + 0x40 d     DEVIATION         RW      0            signed, 2^-40, a write folds the old rate into the offset first
-0x110, 0x114       REF_LO, REF_HI    RO      0            domain d reference, at + 0x40 d
-0x200 + 0x10 e     STREAM_MAC_LO     RW      0            entry e, [31:24] MAC byte 2 to [7:0] byte 5
-0x204 + 0x10 e     STREAM_MAC_HI     RW      0            [15:8] MAC byte 0, [7:0] byte 1, [27:16] VLAN ID, [28] tagged, [31] valid
-0x208 + 0x10 e     STREAM_DEST       RW      0            [2:0] port (6 and 7 drop), [5:4] class
-0x20C + 0x10 e     STREAM_HOLD       RW      0            [23:0] hold bound in ns
-0x400 + 0x100 p    port p window                          word w is cfg_addr w of partition p (p = 0 to 5)
-=================  ================  ======  ===========  ============================================
+=================  ================  ===========  ===========  ============================================
+Address            Name              Access       Reset        Meaning
+=================  ================  ===========  ===========  ============================================
+0x000              ID                RO           0x44535454   "DSTT"
+0x004              CONFIG            RO           0x00042063   [3:0] HEAPS, [7:4] PORTS, [15:8] STREAMS, [19:16] DOMAINS (value for HEAPS = 3)
+0x008              STATUS            RO           0x00000001   bit 0 core out of reset
+0x00C              TIME_STEP         RW           59578        Q16.16 ns per clk cycle, used for the time advance
+0x010              FRAMES_IN         RO           0            modem frames seen
+0x014              DROP_UNMATCHED    RO           0
+0x018              DROP_LENGTH       RO           0
+0x01C              DROP_TRAILER      RO           0
+0x020              CAPTURE           WO, reads 0               [1:0] domain to capture
+0x028, 0x02C       CAPTURE_5G_*      RO           0            5G time used by the last capture
+0x030, 0x034       CAPTURE_TSN_*     RO           0            TSN time of the last capture
+0x100 + 0x40 d     OFFSET_LO         RW           0            domain d offset [31:0], a write is staged and a read gives the committed offset
+0x104 + 0x40 d     OFFSET_HI         RW           0            offset [63:32], a write commits the staged word with it, which stays staged, and sets ref
+0x108 + 0x40 d     DEVIATION         RW           0            signed, 2^-40, a write folds the old rate into the offset first
+0x110, 0x114       REF_LO, REF_HI    RO           0            domain d reference, at + 0x40 d
+0x200 + 0x10 e     STREAM_MAC_LO     RW           0            entry e, [31:24] MAC byte 2 to [7:0] byte 5
+0x204 + 0x10 e     STREAM_MAC_HI     RW           0            [15:8] MAC byte 0, [7:0] byte 1, [27:16] VLAN ID, [28] tagged, [31] valid
+0x208 + 0x10 e     STREAM_DEST       RW           0            [2:0] port (6 and 7 drop), [5:4] class
+0x20C + 0x10 e     STREAM_HOLD       RW           0            [23:0] hold bound in ns
+0x400 + 0x100 p    port p window                               word w is cfg_addr w of partition p (p = 0 to 5)
+=================  ================  ===========  ===========  ============================================
 
-Domains d are 0 to 3 and entries e are 0 to 31. Counters are 32 bits, wrap, are cleared by the
-core reset and are not cleared on read.
+Bits that a register does not name read 0 and ignore writes. Domains d are 0 to 3 and entries e
+are 0 to 31. Counters are 32 bits, wrap, are cleared by the core reset and are not cleared on
+read.
 
 Port window
 ~~~~~~~~~~~
@@ -317,7 +319,7 @@ Port window
 cfg_addr    Name             Access  Reset   Meaning
 ==========  ===============  ======  ======  ==============================================
 0x00        PORT_STATUS      RO              [3:0] HEAPS, [4] 1 where FREE_CELLS_MIN exists (release 1.2)
-0x01        EGRESS_LATENCY   RW      0       Q16.16 ns from the port to the MAC's timestamp point
+0x01        EGRESS_LATENCY   RW      0       unsigned Q16.16 ns, zero-extended, from the port to the MAC's timestamp point
 0x02        FREE_CELLS       RO      256     free cells, 0 to 256
 0x03        HEAP_COUNT       RO      0       [7:0] class 0, [15:8] class 1, [23:16] class 2 entries
 0x04        FRAMES_OUT       RO      0       frames whose last word left
@@ -337,9 +339,9 @@ FREE_CELLS_MIN is present from release 1.2 on. In every clk cycle it takes the l
 value and the free count, which is the registered value that FREE_CELLS reads, so you can read
 how close the port's payload buffer came to running dry under the traffic since you last looked.
 A write sets it to the free count of the write's cycle, whatever the write data, and starts a new
-watch from there. A core reset sets it to 256. Bits 31:9 read 0. A read is answered from the
-window's read register one cycle after the address is seen, so a read in the cycle in which the
-value falls may give the value from before or after the fall.
+watch from there. A core reset sets it to 256. A read is answered from the window's read
+register one cycle after the address is seen, so a read in the cycle in which the value falls
+may give the value from before or after the fall.
 
 On a release 1.1 port, word 0x0A is reserved and reads 0, which is also a value that
 FREE_CELLS_MIN can hold when the buffer ran dry. Check PORT_STATUS bit 4 first: it reads 1 on a
