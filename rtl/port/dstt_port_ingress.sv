@@ -164,44 +164,79 @@ module dstt_port_ingress
     low_word <= in_data;
   end
 
-  // Hold one line a bank until the bank is free of release reads
+  // Line that closes in this cycle
+  logic [CELL_W-1:0] close_row;
+  logic [LINE_W-1:0] close_data;
+
+  assign close_row = word_cell;
+  assign close_data = word[0] ? {in_data, low_word} : {WORD_W'(0), in_data};
+
+  // Queue each bank's lines in order until the bank is free of release reads. Bank 0 alone
+  // can close lines in two cycles running, when a frame ends on it and a frame of one word
+  // follows at once. The top never sends a word in the cycle after a frame of one word, and
+  // a bank is never read in two cycles running, so bank 0 holds two lines and the others one.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    logic              load;
-    logic              line_clk;
-    logic              valid_q;
-    logic [CELL_W-1:0] row_q;
-    logic [LINE_W-1:0] data_q;
+    localparam int DEPTH = (k == 0) ? 2 : 1;
+
+    logic                       load;
+    logic [DEPTH-1:0]           valid_q;
+    logic [DEPTH-1:0]           behind;
+    logic [DEPTH-1:0]           kept;
+    logic [DEPTH-1:0]           filled;
+    logic [DEPTH:0][CELL_W-1:0] slot_row;
+    logic [DEPTH:0][LINE_W-1:0] slot_data;
 
     assign load = line_end & (bank == 2'(k));
 
+    // Move the queue up as its head is written
+    assign behind = valid_q >> 1;
+    assign kept = line_done[k] ? behind : valid_q;
+    assign filled = DEPTH'({kept, 1'b1});
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else if (load) begin
-        valid_q <= 1'b1;
-      end else if (line_done[k]) begin
-        valid_q <= 1'b0;
+        valid_q <= '0;
+      end else begin
+        valid_q <= load ? filled : kept;
       end
     end
 
-    dstt_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (test_mode),
-      .clk_gated   (line_clk)
-    );
+    // Fill the first free slot, or take the line from the slot behind
+    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+      logic              take_line;
+      logic              take_next;
+      logic              slot_clk;
+      logic [CELL_W-1:0] row_q;
+      logic [LINE_W-1:0] data_q;
 
-    always_ff @(posedge line_clk) begin
-      row_q <= word_cell;
-      data_q <= word[0] ? {in_data, low_word} : {WORD_W'(0), in_data};
+      assign take_line = load & filled[i] & ~kept[i];
+      assign take_next = line_done[k] & behind[i];
+
+      dstt_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take_line | take_next),
+        .test_enable (test_mode),
+        .clk_gated   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        row_q <= take_next ? slot_row[i + 1] : close_row;
+        data_q <= take_next ? slot_data[i + 1] : close_data;
+      end
+
+      assign slot_row[i] = row_q;
+      assign slot_data[i] = data_q;
     end
 
-    assign line_valid[k] = valid_q;
-    assign line_row[k] = row_q;
-    assign line_data[k] = data_q;
+    assign slot_row[DEPTH] = close_row;
+    assign slot_data[DEPTH] = close_data;
 
-    // A bank is read at most every other cycle, so its line has left before the next one closes
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> ~valid_q | line_done[k]);
+    assign line_valid[k] = valid_q[0];
+    assign line_row[k] = slot_row[0];
+    assign line_data[k] = slot_data[0];
+
+    // Never close a line on a full queue
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> ~kept[DEPTH-1]);
   end
 
   // Return the cells of a dropped frame
