@@ -103,7 +103,6 @@ module dstt_apb_bridge (
             req <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
           end else if (ack_seen) begin
             apb_state <= APB_WAIT_IDLE;
             req <= 1'b0;
@@ -123,6 +122,11 @@ module dstt_apb_bridge (
           apb_pslverr <= 1'b0;
         end
       endcase
+
+      // Clear the read data of every response that the core reset fails
+      if (!core_up) begin
+        apb_prdata <= '0;
+      end
     end
   end
 
