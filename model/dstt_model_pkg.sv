@@ -237,7 +237,8 @@ package dstt_model_pkg;
     verdict.key = time_key(verdict.release_at);
     if (verdict.length < MIN_LENGTH || verdict.length > MAX_LENGTH) begin
       verdict.fate = FATE_LENGTH;
-    end else if (verdict.ingress > now) begin
+    end else if (verdict.ingress != now
+                 && time_t'(verdict.ingress - now) < 64'h8000_0000_0000_0000) begin
       verdict.fate = FATE_TRAILER;
     end
     return verdict;

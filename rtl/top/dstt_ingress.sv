@@ -111,7 +111,7 @@ module dstt_ingress
   logic [1:0]          end_domain;
   logic                end_tagged;
   logic [11:0]         end_length;
-  logic [TIME_W:0]     end_margin;
+  logic [TIME_W-1:0]   end_margin;
   logic                end_bad_length;
   logic                end_bad_trailer;
 
@@ -395,8 +395,10 @@ module dstt_ingress
   // Check the stripped length and the trailer time
   assign end_length = {1'b0, end_index, 3'b000} + {8'd0, end_bytes};
   assign end_bad_length = end_length < 12'(MIN_LENGTH) || end_length > 12'(MAX_LENGTH);
-  assign end_margin = {1'b0, end_time} - {1'b0, end_trailer};
-  assign end_bad_trailer = end_margin[TIME_W];
+
+  // I is after T when I - T mod 2^64 lies in 1 to 2^63 - 1, so a frame across the wrap passes
+  assign end_margin = end_trailer - end_time;
+  assign end_bad_trailer = !end_margin[TIME_W-1] && end_trailer != end_time;
 
   dstt_flop_fifo #(
     .WIDTH  (END_W),
