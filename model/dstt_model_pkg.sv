@@ -23,7 +23,7 @@ package dstt_model_pkg;
   // Release keys
 
   function automatic key_t time_key(time_t value);
-    return value[40:18];
+    return value[KEY_LSB +: KEY_W];
   endfunction
 
   function automatic bit key_not_after(key_t a, key_t b);
@@ -42,16 +42,17 @@ package dstt_model_pkg;
     return ingress + hold_q;
   endfunction
 
-  function automatic key_t clamp_key(key_t key, key_t now);
-    key_t ahead;
-    ahead = key - now;
-    if (ahead >= KEY_HALF) begin
-      return now;
+  // Clamp as the top does, from the lead of the release time over every bit above the key's unit
+  function automatic key_t clamp_release(time_t release_at, time_t now);
+    logic signed [TIME_W-KEY_LSB-1:0] lead;
+    lead = release_at[TIME_W-1:KEY_LSB] - now[TIME_W-1:KEY_LSB];
+    if (lead < 0) begin
+      return time_key(now);
     end
-    if (ahead > KEY_AHEAD_MAX) begin
-      return now + KEY_AHEAD_MAX;
+    if (lead > KEY_AHEAD_MAX) begin
+      return time_key(now) + KEY_AHEAD_MAX;
     end
-    return key;
+    return time_key(release_at);
   endfunction
 
   function automatic bit key_stale(key_t key, key_t now);

@@ -768,8 +768,6 @@ module dstt_tb;
     verdict_t verdict;
     frame_record record;
     int outcome;
-    key_t now_low;
-    key_t now_high;
     if (item.trailer_at_bound && item.ingress != pins_at(now_cycle) + item.bound_margin) begin
       fail($sformatf("bench: trailer of frame %0d misses the bound", item.id));
     end
@@ -814,10 +812,8 @@ module dstt_tb;
     record.ingress = verdict.ingress;
     record.first_cycle = item.first_cycle;
     record.last_cycle = now_cycle;
-    now_low = time_key(pins_at(now_cycle - 2));
-    now_high = time_key(pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step});
-    record.key_lo = clamp_key(verdict.key, now_low);
-    record.key_hi = clamp_key(verdict.key, now_high);
+    record.key_lo = clamp_release(verdict.release_at, pins_at(now_cycle - 2));
+    record.key_hi = clamp_release(verdict.release_at, pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step});
     if (frames_by_id.exists(item.id) && !frames_by_id[item.id].done) begin
       fail($sformatf("bench: frame id %0d reused while queued", item.id));
     end

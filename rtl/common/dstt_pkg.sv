@@ -17,14 +17,15 @@ package dstt_pkg;
   localparam int MAX_LENGTH = 1522;
 
   // Heap entries
-  localparam int KEY_W = 23;
+  localparam int KEY_W = 24;
+  localparam int KEY_LSB = 18;
   localparam int HEAP_LEVELS = 8;
   localparam int HEAP_FLOP_LEVELS = 5;
   localparam int HEAP_ENTRIES = 255;
 
   // Key window in 4 ns units
-  localparam logic [KEY_W-1:0] KEY_AHEAD_MAX = 23'd2500000;
-  localparam logic [KEY_W-1:0] KEY_STALE = 23'd1675000;
+  localparam logic [KEY_W-1:0] KEY_AHEAD_MAX = KEY_W'(2500000);
+  localparam logic [KEY_W-1:0] KEY_STALE = KEY_W'(1675000);
 
   // Time bus, Q48.16 ns
   localparam int TIME_W = 64;

@@ -32,8 +32,6 @@ module dstt_heap
   // Child pairs read from the register files, forwarding applied
   logic [ENTRY_W-1:0] pair_left  [RAM_LEVEL:LAST];
   logic [ENTRY_W-1:0] pair_right [RAM_LEVEL:LAST];
-  logic               mark_left  [RAM_LEVEL:LAST];
-  logic               mark_right [RAM_LEVEL:LAST];
 
   // Operation state at each level
   logic               stage_active  [HEAP_LEVELS];
@@ -143,13 +141,10 @@ module dstt_heap
     if (level < RAM_LEVEL) begin : g_node_flop
       assign node_entry = tree_entry[HEAP_FLOP_LEVELS'(node)];
     end else begin : g_node_ram
-      logic node_mark;
-
       assign node_entry = stage_offset[level][0] ? pair_right[level] : pair_left[level];
-      assign node_mark = stage_offset[level][0] ? mark_right[level] : mark_left[level];
 
-      // Check that an occupied node read back carries the mark of a write
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & stage_insert[level] & node_count[level] != '0 |-> node_mark);
+      // Check that an occupied node read back was written, since the register file starts unknown
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & stage_insert[level] & node_count[level] != '0 |-> !$isunknown(node_entry));
     end
 
     // Fetch the children the same way
@@ -160,9 +155,9 @@ module dstt_heap
       assign left_entry = pair_left[level+1];
       assign right_entry = pair_right[level+1];
 
-      // Check that occupied children read back carry the mark of a write
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & left_count != '0 |-> mark_left[level+1]);
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & right_count != '0 |-> mark_right[level+1]);
+      // Check that occupied children read back were written
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & left_count != '0 |-> !$isunknown(left_entry));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_active[level] & ~stage_insert[level] & right_count != '0 |-> !$isunknown(right_entry));
     end
 
     dstt_heap_stage #(
@@ -270,6 +265,11 @@ module dstt_heap
     end
   end
 
+  // Stop where an entry outgrows half a register file word
+  if (ENTRY_W > HALF_W) begin : g_entry_check
+    $error("heap entry of %0d bits does not fit half a register file word", ENTRY_W);
+  end
+
   // Keep levels 5 to 7 in register files, one child pair a word
   for (genvar level = RAM_LEVEL; level < HEAP_LEVELS; level++) begin : g_ram
     logic               sift_read;
@@ -334,7 +334,7 @@ module dstt_heap
       .read_data     (read_data),
       .write_enable  (pending),
       .write_address (pending_address),
-      .write_data    ({1'b1, pending_entry, 1'b1, pending_entry}),
+      .write_data    ({2{HALF_W'(pending_entry)}}),
       .write_mask    (pending_right ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}})
     );
 
@@ -350,11 +350,7 @@ module dstt_heap
 
     // Merge the forwarded half into the pair
     assign pair_left[level] = forward_hit & ~pending_right ? pending_entry : read_data[ENTRY_W-1:0];
-    assign pair_right[level] = forward_hit & pending_right ? pending_entry : read_data[HALF_W+ENTRY_W-1:HALF_W];
-
-    // Pass on the mark bit of each half, which only the assertions read
-    assign mark_left[level] = forward_hit & ~pending_right | read_data[HALF_W-1];
-    assign mark_right[level] = forward_hit & pending_right | read_data[2*HALF_W-1];
+    assign pair_right[level] = forward_hit & pending_right ? pending_entry : read_data[HALF_W +: ENTRY_W];
   end
 
   // Drive the outputs from flops
@@ -368,13 +364,16 @@ module dstt_heap
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & pop_valid |-> root_valid_q);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & insert_valid & ~pop_valid |-> ~full_q);
 
-  // Keep a new key within half the key range of every queued key, which lie from KEY_STALE before now_key to KEY_AHEAD_MAX after it
-  localparam logic [KEY_W-1:0] WINDOW_LOW = KEY_AHEAD_MAX - KEY_W'(2 ** (KEY_W - 1)) + 1'b1;
-  localparam logic [KEY_W-1:0] WINDOW_SPAN = '0 - KEY_STALE - KEY_AHEAD_MAX - KEY_W'(2);
+  // Bound a new key by the largest 5G time steps that keep the key order. A key clamped before a
+  // forward step trails now_key by up to half the key range less the stale age and the
+  // look-ahead, and one clamped before a backward step leads it by less than half the range.
+  localparam logic [KEY_W-1:0] KEY_HALF = KEY_W'(2 ** (KEY_W - 1));
+  localparam logic [KEY_W-1:0] WINDOW_BEHIND = KEY_HALF - KEY_STALE - KEY_AHEAD_MAX - 1'b1;
+  localparam logic [KEY_W-1:0] WINDOW_SPAN = WINDOW_BEHIND + KEY_HALF - 1'b1;
 
   logic [KEY_W-1:0] window_position;
 
-  assign window_position = insert_key - now_key - WINDOW_LOW;
+  assign window_position = insert_key - now_key + WINDOW_BEHIND;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue & insert_valid |-> window_position <= WINDOW_SPAN);
 

@@ -21,7 +21,7 @@ module dstt_heap_stage
   output logic               child
 );
 
-  // Key a is before key b when a - b is negative as a signed 23-bit number
+  // Key a is before key b when a - b is negative as a signed KEY_W-bit number
   function automatic logic key_before(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
     logic [KEY_W-1:0] difference;
     difference = a - b;

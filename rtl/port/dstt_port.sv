@@ -162,7 +162,7 @@ module dstt_port
   end
 
   // Key of the partition time
-  assign now_key = time_q[40:18];
+  assign now_key = time_q[KEY_LSB +: KEY_W];
 
   dstt_port_ingress u_ingress (
     .clk            (clk),

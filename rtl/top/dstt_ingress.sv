@@ -481,11 +481,11 @@ module dstt_ingress
 
   // Form the release key over two stages
   dstt_release_adder u_release_adder (
-    .clk         (clk),
-    .ingress_ns  (out_time[40:16]),
-    .hold_ns     (out_hold),
-    .now_key     (time_now[40:18]),
-    .release_key (ing_key)
+    .clk          (clk),
+    .ingress_time (out_time),
+    .hold_ns      (out_hold),
+    .time_now     (time_now),
+    .release_key  (ing_key)
   );
 
   always_ff @(posedge clk) begin

@@ -3,38 +3,42 @@
 module dstt_release_adder
   import dstt_pkg::*;
 (
-  input  logic             clk,
-  input  logic [24:0]      ingress_ns,    // ingress time bits 40:16
-  input  logic [23:0]      hold_ns,
-  input  logic [KEY_W-1:0] now_key,
-  output logic [KEY_W-1:0] release_key
+  input  logic              clk,
+  input  logic [TIME_W-1:0] ingress_time,
+  input  logic [23:0]       hold_ns,
+  input  logic [TIME_W-1:0] time_now,
+  output logic [KEY_W-1:0]  release_key
 );
 
-  logic [24:0]      release_ns;
-  logic [KEY_W-1:0] raw_key;
-  logic [KEY_W-1:0] now_held;
-  logic [KEY_W-1:0] ahead_key;
-  logic [KEY_W-1:0] lead;
+  localparam int LONG_W = TIME_W - KEY_LSB;
+
+  logic [TIME_W-1:0] release_time;
+  logic [LONG_W-1:0] release_long;
+  logic [LONG_W-1:0] now_long;
+  logic [KEY_W-1:0]  ahead_key;
+  logic [LONG_W-1:0] lead;
 
   // Add the hold bound in whole nanoseconds
-  assign release_ns = ingress_ns + {1'b0, hold_ns};
+  assign release_time = ingress_time + {24'd0, hold_ns, 16'd0};
 
   always_ff @(posedge clk) begin
-    raw_key <= KEY_W'(release_ns >> 2);
-    now_held <= now_key;
-    ahead_key <= now_key + KEY_AHEAD_MAX;
+    release_long <= release_time[TIME_W-1:KEY_LSB];
+    now_long <= time_now[TIME_W-1:KEY_LSB];
+    ahead_key <= time_now[KEY_LSB +: KEY_W] + KEY_AHEAD_MAX;
   end
 
-  // Clamp the key into the window from now to now plus the look-ahead
-  assign lead = raw_key - now_held;
+  // Take the lead over every time bit above the key's unit, so that a release time of any age
+  // before now reads as before it. A good trailer keeps the lead within its signed range.
+  assign lead = release_long - now_long;
 
+  // Clamp the key into the window from now to now plus the look-ahead
   always_ff @(posedge clk) begin
-    if (lead[KEY_W-1]) begin
-      release_key <= now_held;
-    end else if (lead > KEY_AHEAD_MAX) begin
+    if (lead[LONG_W-1]) begin
+      release_key <= now_long[KEY_W-1:0];
+    end else if (lead > LONG_W'(KEY_AHEAD_MAX)) begin
       release_key <= ahead_key;
     end else begin
-      release_key <= raw_key;
+      release_key <= release_long[KEY_W-1:0];
     end
   end
 
