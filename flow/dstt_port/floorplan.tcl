@@ -27,11 +27,12 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: netlist cells %.0f um2 (scan flops), macros %.0f um2" $cell_area $macro_area]
 
 # Size the core for 62% with cells, taps and macros counted
-# Placement repair and port buffers add about 8% to the cells, and taps take
-# about 0.6% of the core at a 25 um tap distance.
+# Repair, the clock tree, hold cells and port buffers added 7% to the netlist's
+# cells on the routed partition of release 1.1 (8,840 um2 against 8,254), and
+# taps took 0.45% of its core at a 25 um tap distance.
 set utilization 0.62
-set growth 1.08
-set tap_share 0.006
+set growth 1.07
+set tap_share 0.0045
 set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization - $tap_share)}]
 
 # Keep the core 1.2 times wider than tall, so the pin edges are the long ones
