@@ -387,6 +387,7 @@ module dstt_tb;
     longint      appear_cycle;
     longint      transfer_cycle;
     bit          latency_judged;
+    bit          intact;
 
     function new();
       due_early = -1;
@@ -945,6 +946,7 @@ module dstt_tb;
         fail($sformatf("port %0d frame %0d: byte %0d is %02h, model has %02h", port,
                        record.id, difference, seen[difference], record.frame[difference]));
       end
+      record.intact = (difference < 0);
       return;
     end
     begin
@@ -998,6 +1000,7 @@ module dstt_tb;
       end
       ptp_checked++;
       port_model[port].ptp_corrected++;
+      record.intact = (difference < 0) && matched;
       if (!matched) begin
         fail($sformatf("port %0d frame %0d domain %0d cycle %0d: field %016h, model %016h (%0d)",
                        port, record.id, record.header.domain, c, field_seen, field_model,
@@ -2974,6 +2977,7 @@ module dstt_tb;
     wait_modem_idle();
     note("error frames sent");
     drain();
+    check_bank_pairs();
 
     // Fill the buffer of port 4 behind a stalled MAC to one free cell, offer a frame whose
     // last word needs a second cell, and then take the last cell
@@ -3025,6 +3029,54 @@ module dstt_tb;
       fail($sformatf("only %0d stale drops on port 5", stale_drops(5)));
     end
     check_counters();
+  endtask
+
+  // Close a bank 0 line in two cycles in a row while port 5 sends. A frame of 65 to 72
+  // bytes closes line 0 of its second cell with its last word, and a one-word frame right
+  // behind it closes line 0 of its own cell with its first. Then 12-byte frames, each
+  // followed at once by a 7-byte frame, do the same with two dropped frames.
+  task automatic check_bank_pairs();
+    modem_item closing [$];
+    int intact;
+    set_ready(5, 0);
+    for (int n = 0; n < 2; n++) begin
+      void'(queue_stream(5, 1522, 0, 0));
+    end
+    for (int n = 0; n < 20; n++) begin
+      closing.push_back(queue_stream(5, $urandom_range(72, 65), 0, 0));
+      void'(queue_stream(5, $urandom_range(8, 6), 0, 0));
+    end
+
+    // Shift each pair by one cycle more against the bank reads, so that eight pairs meet
+    // every phase of a long frame's reads
+    void'(queue_stream(5, 1522, 0, 0));
+    for (int n = 0; n < 8; n++) begin
+      closing.push_back(queue_stream(5, $urandom_range(72, 65), 0, 1));
+      void'(queue_stream(5, $urandom_range(8, 6), 0, 0));
+    end
+    void'(queue_stream(5, 1522, 0, 0));
+    for (int n = 0; n < 8; n++) begin
+      void'(queue_stream(5, 12, 0, 1));
+      void'(queue_stream(5, 7, 0, 0));
+    end
+    wait_modem_idle();
+    note("bank 0 pairs sent behind long frames on port 5");
+    drain();
+
+    // Check that every frame that closed a line next to another left whole
+    intact = 0;
+    foreach (closing[i]) begin
+      if (frames_by_id.exists(closing[i].id) && frames_by_id[closing[i].id].done &&
+          frames_by_id[closing[i].id].intact) begin
+        intact++;
+      end
+    end
+    note($sformatf("bank 0 pairs: %0d of %0d frames left whole", intact, closing.size()));
+    if (intact != closing.size()) begin
+      fail($sformatf({"bank 0 pairs: %0d of %0d frames of 65 to 72 bytes followed at once by ",
+                      "a one-word frame left port 5 whole"}, intact, closing.size()));
+    end
+    set_ready(5, 1, 70);
   endtask
 
   // Steps of the 5G time and a TIME_STEP write with frames queued
