@@ -266,6 +266,8 @@ module dstt_tb;
   logic [31:0] pins_step = TIME_STEP_RESET;
   time_t pending_jump = '0;
   longint last_jump_cycle = -1000;
+  longint scheduled_jump_cycle = -1;
+  time_t scheduled_jump = '0;
   time_t pins_history [HISTORY];
 
   initial begin
@@ -407,6 +409,8 @@ module dstt_tb;
     bit          fixed_ingress;
     bit          trailer_at_bound;
     time_t       bound_margin;
+    int          jump_after;
+    time_t       jump;
     time_t       ingress;
     longint      first_cycle;
   endclass
@@ -774,6 +778,12 @@ module dstt_tb;
     if (item.trailer_at_bound && item.ingress != pins_at(now_cycle) + item.bound_margin) begin
       fail($sformatf("bench: trailer of frame %0d misses the bound", item.id));
     end
+
+    // Step the pins jump_after cycles after the last word's transfer
+    if (item.jump_after > 0) begin
+      scheduled_jump_cycle = now_cycle + item.jump_after - 1;
+      scheduled_jump = item.jump;
+    end
     verdict = top_verdict(item.modem, table_state, pins_at(now_cycle));
     top_model.count(verdict.fate);
     if (verdict.fate == FATE_LENGTH || verdict.fate == FATE_TRAILER) begin
@@ -817,6 +827,14 @@ module dstt_tb;
     record.last_cycle = now_cycle;
     now_low = time_key(pins_at(now_cycle - 2));
     now_high = time_key(pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step});
+
+    // Widen the clamp's time by a step that the frame itself schedules
+    if (item.jump_after > 0 && item.jump[63]) begin
+      now_low = time_key(pins_at(now_cycle - 2) + item.jump);
+    end else if (item.jump_after > 0) begin
+      now_high = time_key(pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step} +
+                          item.jump);
+    end
     record.key_lo = clamp_key(verdict.key, now_low);
     record.key_hi = clamp_key(verdict.key, now_high);
     if (frames_by_id.exists(item.id) && !frames_by_id[item.id].done) begin
@@ -1348,6 +1366,9 @@ module dstt_tb;
     scoreboard_tick(now_cycle);
 
     // Drive the next cycle
+    if (now_cycle == scheduled_jump_cycle) begin
+      pending_jump = scheduled_jump;
+    end
     t5g_next = t5g_time + {32'd0, pins_step} + pending_jump;
     if (pending_jump != 0) begin
       last_jump_cycle = now_cycle + 1;
@@ -2389,9 +2410,13 @@ module dstt_tb;
   // Late frames, a long MAC stall, clamped holds and stale drops
   task automatic run_late_stall();
     int holds [3] = '{1000, 1500, 2000};
+    longint lateness_ns [4] = '{18000000, 24000000, 30000000, 40000000};
+    modem_item widest_holds [$];
     setup(holds, 1, 1'b0);
     set_stream(27, stream_mac(27), 1'b0, 12'd0, 4, 0, 12000000);
     set_stream(28, stream_mac(28), 1'b0, 12'd0, 1, 2, 12000000);
+    set_stream(29, stream_mac(29), 1'b0, 12'd0, 3, 0, 16777215);
+    set_stream(30, stream_mac(30), 1'b0, 12'd0, 2, 0, 0);
     set_ready(1, 2);
 
     // Late frames on a stalled port
@@ -2426,8 +2451,37 @@ module dstt_tb;
     for (int n = 0; n < 12; n++) begin
       void'(queue_stream(1, $urandom_range(200, 60), $urandom_range(800, 100), 0));
     end
+
+    // Hold the largest bound with the trailer at T, which acts as 10 ms. The clamp's time
+    // may lie up to 2 cycles before T, so step the pins back by 10 to 40 ns right after the
+    // last word to place it before I.
+    for (int n = 0; n < 3; n++) begin
+      modem_item item;
+      item = queue_stream(29, 100, 0, 20);
+      item.trailer_at_bound = 1'b1;
+      item.bound_margin = '0;
+      item.jump_after = 2;
+      item.jump = -ns_to_q(10 << n);
+      widest_holds.push_back(item);
+    end
     wait_modem_idle();
     wait_cycles(2 * INSERT_MARGIN);
+
+    // Check that none of them has left before the 10 ms are up
+    foreach (widest_holds[i]) begin
+      frame_record record;
+      if (!frames_by_id.exists(widest_holds[i].id)) begin
+        fail($sformatf("hold of 16,777,215 ns with I at T: frame %0d not stored",
+                       widest_holds[i].id));
+        continue;
+      end
+      record = frames_by_id[widest_holds[i].id];
+      if (record.appeared) begin
+        fail($sformatf({"hold of 16,777,215 ns with I at T: frame %0d left port 3 %0d cycles ",
+                        "after its last word, not 10 ms later"}, record.id,
+                       record.appear_cycle - record.last_cycle));
+      end
+    end
 
     // Step past the clamp, which makes the port 1 queue stale
     note("5G time steps 10.2 ms forward");
@@ -2455,7 +2509,40 @@ module dstt_tb;
                          longint'($urandom_range(1700, 0)) - 200, 0));
     end
     drain();
+
+    // Send frames 18 to 40 ms late on an idle port with hold 0, each due on arrival
+    foreach (lateness_ns[i]) begin
+      modem_item item;
+      item = queue_stream(30, 100, -lateness_ns[i], 0);
+      expect_prompt(item, 2, $sformatf("frame %0d ms late", lateness_ns[i] / 1000000));
+      wait_cycles(20);
+    end
+    drain();
     check_counters();
+  endtask
+
+  // Wait for a frame's last word, then check that its first word leaves within the release
+  // bound of a frame due on arrival on an idle port
+  task automatic expect_prompt(modem_item item, int port, string what);
+    frame_record record;
+    longint limit;
+    wait_modem_idle();
+    if (!frames_by_id.exists(item.id)) begin
+      fail($sformatf("%s: frame %0d not stored", what, item.id));
+      return;
+    end
+    record = frames_by_id[item.id];
+    limit = record.last_cycle + INSERT_MARGIN + RELEASE_BOUND;
+    while (!record.appeared && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!record.appeared) begin
+      fail($sformatf("%s (hold 0): frame %0d not on port %0d %0d cycles after its last word",
+                     what, record.id, port, INSERT_MARGIN + RELEASE_BOUND));
+    end else begin
+      note($sformatf("%s: frame %0d on port %0d %0d cycles after its last word", what,
+                     record.id, port, record.appear_cycle - record.last_cycle));
+    end
   endtask
 
   // Traffic for the reset runs
