@@ -411,8 +411,10 @@ module dstt_tb;
     time_t       bound_margin;
     int          jump_after;
     time_t       jump;
+    bit          wrap_check;
     time_t       ingress;
     longint      first_cycle;
+    longint      last_cycle;
   endclass
 
   frame_record frames_by_id [int];
@@ -768,6 +770,13 @@ module dstt_tb;
     push_recent(port, '{cycle: at, cells: cells_for(length)});
   endfunction
 
+  // I after T modulo 2^64
+  function automatic bit ingress_after(time_t ingress, time_t now);
+    time_t ahead;
+    ahead = ingress - now;
+    return (ahead != '0) && !ahead[63];
+  endfunction
+
   // Model a modem frame whose trailer was accepted in cycle now_cycle
   function automatic void modem_frame_done(modem_item item, longint now_cycle);
     verdict_t verdict;
@@ -775,6 +784,7 @@ module dstt_tb;
     int outcome;
     key_t now_low;
     key_t now_high;
+    item.last_cycle = now_cycle;
     if (item.trailer_at_bound && item.ingress != pins_at(now_cycle) + item.bound_margin) begin
       fail($sformatf("bench: trailer of frame %0d misses the bound", item.id));
     end
@@ -785,6 +795,11 @@ module dstt_tb;
       scheduled_jump = item.jump;
     end
     verdict = top_verdict(item.modem, table_state, pins_at(now_cycle));
+
+    // Judge the trailer modulo 2^64 near the wrap of the 5G time
+    if (item.wrap_check && (verdict.fate == FATE_SENT || verdict.fate == FATE_TRAILER)) begin
+      verdict.fate = ingress_after(verdict.ingress, pins_at(now_cycle)) ? FATE_TRAILER : FATE_SENT;
+    end
     top_model.count(verdict.fate);
     if (verdict.fate == FATE_LENGTH || verdict.fate == FATE_TRAILER) begin
       min_offer(verdict.port, cells_for(verdict.length), 1'b0);
@@ -3206,8 +3221,90 @@ module dstt_tb;
       wait_cycles(400);
     end
     drain();
+    check_time_wrap();
     expect_read(ADDR_TIME_STEP, TIME_STEP_RESET, "TIME_STEP");
     check_counters();
+  endtask
+
+  // Carry frames on port 3 across the 2^64 wrap of the 5G time. Frames with I after T
+  // modulo 2^64 come first and end before the wrap, then frames with I 1 us before T.
+  task automatic check_time_wrap();
+    localparam int WRAP_LEAD = 300;
+    modem_item bad [$];
+    modem_item young [$];
+    logic [31:0] trailer_before;
+    logic [31:0] trailer_after;
+    int across;
+    int lost;
+    string first_lost;
+    set_stream(29, stream_mac(29), 1'b0, 12'd0, 3, 0, 0);
+    apb_read(ADDR_DROP_TRAILER, trailer_before);
+    pending_jump = (time_t'(0) - 64'(WRAP_LEAD) * {32'd0, pins_step}) - t5g_time;
+    wait_cycles(2);
+    note($sformatf("5G time lands %0d cycles before the 2^64 wrap", WRAP_LEAD));
+    for (int n = 0; n < 2; n++) begin
+      modem_item item;
+      item = queue_stream(29, $urandom_range(100, 60), 0, 0);
+      item.bad_trailer = 1'b1;
+      item.wrap_check = 1'b1;
+      bad.push_back(item);
+    end
+    for (int n = 0; n < 24; n++) begin
+      modem_item item;
+      item = queue_stream(29, $urandom_range(300, 60), -1000, 0);
+      item.wrap_check = 1'b1;
+      young.push_back(item);
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN + 200);
+
+    // Check that every young frame left whole, most of them with I before the wrap and T after
+    across = 0;
+    lost = 0;
+    foreach (young[i]) begin
+      frame_record record;
+      time_t now;
+      if (!frames_by_id.exists(young[i].id)) begin
+        fail($sformatf("2^64 wrap: frame %0d with I 1 us before T not stored", young[i].id));
+        continue;
+      end
+      record = frames_by_id[young[i].id];
+      now = pins_at(record.last_cycle);
+      if (young[i].ingress[63] && !now[63]) begin
+        across++;
+      end
+      if (!record.done || !record.intact) begin
+        if (lost == 0) begin
+          first_lost = $sformatf("frame %0d, I %016h, T %016h", record.id, young[i].ingress, now);
+        end
+        lost++;
+      end
+    end
+    note($sformatf("2^64 wrap: %0d frames with I before the wrap and T after it", across));
+    if (across < 8) begin
+      fail($sformatf("bench: only %0d frames span the 2^64 wrap", across));
+    end
+    if (lost > 0) begin
+      fail($sformatf("2^64 wrap: %0d of %0d frames with I 1 us before T not sent whole (first %s)",
+                     lost, young.size(), first_lost));
+    end
+
+    // Check that only the frames with I after T modulo 2^64 counted as bad trailers, and
+    // that each of them had T before the wrap and I after it
+    apb_read(ADDR_DROP_TRAILER, trailer_after);
+    if (trailer_after - trailer_before != bad.size()) begin
+      fail($sformatf("2^64 wrap: DROP_TRAILER rose by %0d, %0d trailers after T modulo 2^64",
+                     trailer_after - trailer_before, bad.size()));
+    end
+    foreach (bad[i]) begin
+      time_t now;
+      now = pins_at(bad[i].last_cycle);
+      if (!now[63] || bad[i].ingress[63] || !ingress_after(bad[i].ingress, now)) begin
+        fail($sformatf("bench: frame %0d has T %016h and I %016h, not on both sides of the wrap",
+                       bad[i].id, now, bad[i].ingress));
+      end
+    end
+    drain(4000);
   endtask
 
   // Register map, read-back, reserved addresses and table writes under traffic
