@@ -2199,7 +2199,114 @@ module dstt_tb;
     wait_modem_idle();
     note("class 2 inserts met pops on port 4");
     drain();
+    check_forward_step();
     check_counters();
+  endtask
+
+  // Step the 5G time 12 ms forward over 150 frames queued on port 2 class 0, none of them
+  // due and none within 0.5 ms of the stale limit after the step, while 60 new frames arrive
+  // for the same heap as the stale roots are dropped
+  task automatic check_forward_step();
+    modem_item stale [$];
+    modem_item due [$];
+    modem_item waiting [$];
+    frame_record sent [$];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    longint step_cycle;
+    int budget;
+    int queued;
+    set_stream(20, stream_mac(20), 1'b0, 12'd0, 2, 0, 10000000);
+    set_ready(2, 0);
+    apb_read(port_address(2, PORT_DROP_STALE), stale_before);
+    for (int n = 0; n < 150; n++) begin
+      if (n % 2 == 0) begin
+        stale.push_back(queue_stream(20, $urandom_range(64, 60),
+                                     1000 * longint'($urandom_range(4800, 1250)), 0));
+      end else begin
+        due.push_back(queue_stream(20, $urandom_range(64, 60),
+                                   1000 * longint'($urandom_range(8750, 5800)), 0));
+      end
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN);
+    expect_read(port_address(2, PORT_HEAP_COUNT), 32'd150, "port 2 HEAP_COUNT before the step",
+                32'h0000_00FF);
+
+    // Step, then send frames due at once and frames due 2.5 to 8.75 ms later
+    note("5G time steps 12 ms forward over 150 queued frames");
+    pending_jump = ns_to_q(12000000);
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    for (int n = 0; n < 60; n++) begin
+      if (n % 2 == 0) begin
+        due.push_back(queue_stream(20, $urandom_range(64, 60), 0, 0));
+      end else begin
+        waiting.push_back(queue_stream(20, $urandom_range(64, 60),
+                                       1000 * longint'($urandom_range(8750, 2500)), 0));
+      end
+    end
+
+    // Check that the due frames leave back to back behind the stale drops, in key order
+    budget = TIME_LATENCY + RELEASE_BOUND + INSERT_MARGIN + 2 * stale.size();
+    foreach (due[i]) begin
+      budget += (due[i].frame.size() + 7) / 8 + 1;
+    end
+    wait_modem_idle();
+    while (cycle < step_cycle + budget) begin
+      @(posedge clk);
+    end
+    queued = 0;
+    foreach (due[i]) begin
+      if (!frames_by_id.exists(due[i].id) || !frames_by_id[due[i].id].appeared) begin
+        queued++;
+      end else begin
+        sent.push_back(frames_by_id[due[i].id]);
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf({"forward step of 12 ms: %0d of %0d due frames on port 2 still queued %0d ",
+                      "cycles after the step"}, queued, due.size(), budget));
+    end
+    sent.sort() with (item.appear_cycle);
+    for (int i = 1; i < sent.size(); i++) begin
+      if ($signed(sent[i].ingress - sent[i-1].ingress) < 0) begin
+        fail($sformatf({"forward step of 12 ms: frame %0d left port 2 after frame %0d, whose key ",
+                        "is later"}, sent[i].id, sent[i-1].id));
+        break;
+      end
+    end
+
+    // Check that exactly the stale roots were dropped and the waiting frames are queued
+    apb_read(port_address(2, PORT_DROP_STALE), stale_after);
+    if (stale_after - stale_before != stale.size()) begin
+      fail($sformatf({"forward step of 12 ms: DROP_STALE rose by %0d, %0d frames more than ",
+                      "6.7 ms overdue"}, stale_after - stale_before, stale.size()));
+    end
+    expect_read(port_address(2, PORT_HEAP_COUNT), waiting.size(),
+                "port 2 HEAP_COUNT after the forward step of 12 ms", 32'h0000_00FF);
+
+    // Step 9 ms forward again, which makes the waiting frames due and none of them stale
+    note("5G time steps 9 ms forward over the frames that wait");
+    pending_jump = ns_to_q(9000000);
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    budget = TIME_LATENCY + RELEASE_BOUND;
+    foreach (waiting[i]) begin
+      budget += (waiting[i].frame.size() + 7) / 8 + 1;
+    end
+    wait_cycles(budget);
+    queued = 0;
+    foreach (waiting[i]) begin
+      if (!frames_by_id.exists(waiting[i].id) || !frames_by_id[waiting[i].id].appeared) begin
+        queued++;
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf({"second step of 9 ms: %0d of %0d due frames on port 2 still queued %0d ",
+                      "cycles after it"}, queued, waiting.size(), budget));
+    end
+    drain();
   endtask
 
   // Deep heaps on every port, filled behind stalled MACs and drained in key order
@@ -3221,9 +3328,150 @@ module dstt_tb;
       wait_cycles(400);
     end
     drain();
+    check_step_window();
+    check_backward_step(8000000);
+    check_backward_step(10500000);
     check_time_wrap();
     expect_read(ADDR_TIME_STEP, TIME_STEP_RESET, "TIME_STEP");
     check_counters();
+  endtask
+
+  // Step the pins and check that every frame is on its port within a bound of the step
+  task automatic step_and_expect(time_t jump, modem_item items [$], int port, int bound,
+                                 string what);
+    longint step_cycle;
+    int queued;
+    pending_jump = jump;
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    while (cycle < step_cycle + bound) begin
+      @(posedge clk);
+    end
+    queued = 0;
+    foreach (items[i]) begin
+      if (!frames_by_id.exists(items[i].id) || !frames_by_id[items[i].id].appeared) begin
+        queued++;
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf("%s: %0d of %0d frames not on port %0d %0d cycles after the step", what,
+                     queued, items.size(), port, bound));
+    end
+  endtask
+
+  // Count frames that left
+  function automatic int appeared_count(modem_item items [$]);
+    int count;
+    count = 0;
+    foreach (items[i]) begin
+      if (frames_by_id.exists(items[i].id) && frames_by_id[items[i].id].appeared) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Step the pins in the cycles between the clamp's time and the heap insert of one frame on
+  // port 1: +7 ms and -10.5 ms for a frame due on arrival, -0.1 ms for a frame held 10 ms
+  task automatic check_step_window();
+    set_stream(21, stream_mac(21), 1'b0, 12'd0, 1, 0, 10000000);
+    set_stream(22, stream_mac(22), 1'b0, 12'd0, 1, 0, 0);
+    set_ready(1, 0);
+    for (int offset = 9; offset <= 11; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        modem_item items [$];
+        logic [31:0] stale_before;
+        logic [31:0] stale_after;
+        logic [31:0] count;
+        string what;
+        apb_read(port_address(1, PORT_DROP_STALE), stale_before);
+        case (kind)
+          0: begin
+            items.push_back(queue_stream(22, 64, 0, 0));
+            items[0].jump = ns_to_q(7000000);
+            what = "+7 ms";
+          end
+          1: begin
+            items.push_back(queue_stream(22, 64, 0, 0));
+            items[0].jump = -ns_to_q(10500000);
+            what = "-10.5 ms";
+          end
+          default: begin
+            items.push_back(queue_stream(21, 64, 10000000, 0));
+            items[0].jump = -ns_to_q(100000);
+            what = "-0.1 ms with a 10 ms hold";
+          end
+        endcase
+        items[0].jump_after = offset;
+        what = $sformatf("step of %s in cycle %0d after the last word", what, offset);
+        wait_modem_idle();
+        wait_cycles(INSERT_MARGIN + 100);
+        apb_read(port_address(1, PORT_DROP_STALE), stale_after);
+        apb_read(port_address(1, PORT_HEAP_COUNT), count);
+
+        // Check the fate: dropped as stale after +7 ms, otherwise held until due
+        if (kind == 0) begin
+          if (stale_after - stale_before != 1 || appeared_count(items) != 0) begin
+            fail($sformatf("%s: DROP_STALE rose by %0d and %0d frame sent, not dropped as stale",
+                           what, stale_after - stale_before, appeared_count(items)));
+          end
+        end else begin
+          if (stale_after != stale_before || count[7:0] != 8'd1 ||
+              appeared_count(items) != 0) begin
+            fail($sformatf("%s: DROP_STALE rose by %0d, HEAP_COUNT %0d, %0d frame sent, not held",
+                           what, stale_after - stale_before, count[7:0], appeared_count(items)));
+          end
+          step_and_expect((kind == 1) ? ns_to_q(10500000) : ns_to_q(10200000), items, 1,
+                          TIME_LATENCY + RELEASE_BOUND, what);
+        end
+        wait_cycles(100);
+      end
+    end
+    note("steps between the clamp and the heap insert done");
+  endtask
+
+  // Step the 5G time back over 20 frames on port 1 that are due 9.5 ms later, then forward
+  // twice, the second time making them 0.5 ms overdue
+  task automatic check_backward_step(longint back_ns);
+    modem_item items [$];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    logic [31:0] count;
+    longint forward_ns;
+    int budget;
+    string what;
+    what = $sformatf("backward step of %0d.%0d ms", back_ns / 1000000, (back_ns / 100000) % 10);
+    forward_ns = (back_ns + 10000000) / 2;
+    set_stream(21, stream_mac(21), 1'b0, 12'd0, 1, 0, 10000000);
+    set_ready(1, 0);
+    apb_read(port_address(1, PORT_DROP_STALE), stale_before);
+    budget = TIME_LATENCY + RELEASE_BOUND;
+    for (int n = 0; n < 20; n++) begin
+      items.push_back(queue_stream(21, $urandom_range(64, 60), 9500000, 0));
+      budget += (items[n].frame.size() + 7) / 8 + 1;
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN);
+    note($sformatf("5G time steps %0d ns back over 20 frames held 9.5 ms", back_ns));
+    pending_jump = -ns_to_q(back_ns);
+    wait_cycles(300);
+
+    // Check that the frames wait, neither dropped nor sent
+    apb_read(port_address(1, PORT_DROP_STALE), stale_after);
+    apb_read(port_address(1, PORT_HEAP_COUNT), count);
+    if (stale_after != stale_before || count[7:0] != 8'd20 || appeared_count(items) != 0) begin
+      fail($sformatf({"%s over 20 frames held 9.5 ms: DROP_STALE rose by %0d, HEAP_COUNT %0d, ",
+                      "%0d sent, not waiting"}, what, stale_after - stale_before, count[7:0],
+                     appeared_count(items)));
+    end
+    pending_jump = ns_to_q(forward_ns);
+    wait_cycles(300);
+    if (appeared_count(items) != 0) begin
+      fail($sformatf("%s: %0d frames sent with their keys still %0d us ahead", what,
+                     appeared_count(items), (9500000 + back_ns - forward_ns) / 1000));
+    end
+    step_and_expect(ns_to_q(forward_ns), items, 1, budget, what);
+    drain();
   endtask
 
   // Carry frames on port 3 across the 2^64 wrap of the 5G time. Frames with I after T

@@ -11,6 +11,8 @@ module dstt_heap_tb;
   localparam int WINDOW_HIGH = int'(KEY_AHEAD_MAX);
   localparam int ERROR_LIMIT = 10;
   localparam int HISTORY = 12;
+  localparam int STEP_FORWARD = 3000000;
+  localparam int STEP_BACK = 2625000;
 
   typedef enum int {
     IDLE,
@@ -67,6 +69,7 @@ module dstt_heap_tb;
   // Reference multiset
   logic [7:0]       model_index [CAPACITY];
   logic [KEY_W-1:0] model_key [CAPACITY];
+  longint           model_position [CAPACITY];
   int               model_size = 0;
   bit               index_used [256];
 
@@ -84,6 +87,12 @@ module dstt_heap_tb;
   int        rising_key = 0;
   bit        advance_time = 1'b0;
 
+  // Keys as positions on a line that does not wrap, for the steps of the time
+  bit        track_positions = 1'b0;
+  logic [KEY_W-1:0] origin = '0;
+  longint    now_position = 0;
+  longint    next_position = 0;
+
   // Rank a key by its signed distance from now
   function automatic int rank(logic [KEY_W-1:0] key);
     logic [KEY_W-1:0] difference;
@@ -100,7 +109,7 @@ module dstt_heap_tb;
 
   function automatic int model_min_rank();
     int best;
-    best = WINDOW_HIGH + 1;
+    best = KEY_HALF;
     for (int i = 0; i < model_size; i++) begin
       if (rank(model_key[i]) < best) begin
         best = rank(model_key[i]);
@@ -111,7 +120,7 @@ module dstt_heap_tb;
 
   function automatic int model_max_rank();
     int best;
-    best = WINDOW_LOW - 1;
+    best = -KEY_HALF - 1;
     for (int i = 0; i < model_size; i++) begin
       if (rank(model_key[i]) > best) begin
         best = rank(model_key[i]);
@@ -129,9 +138,21 @@ module dstt_heap_tb;
     return -1;
   endfunction
 
+  function automatic longint model_min_position();
+    longint best;
+    best = model_position[0];
+    for (int i = 1; i < model_size; i++) begin
+      if (model_position[i] < best) begin
+        best = model_position[i];
+      end
+    end
+    return best;
+  endfunction
+
   function automatic void model_add(logic [7:0] index, logic [KEY_W-1:0] key);
     model_index[model_size] = index;
     model_key[model_size] = key;
+    model_position[model_size] = next_position;
     model_size++;
     index_used[index] = 1'b1;
   endfunction
@@ -141,6 +162,7 @@ module dstt_heap_tb;
     model_size--;
     model_index[position] = model_index[model_size];
     model_key[position] = model_key[model_size];
+    model_position[position] = model_position[model_size];
   endfunction
 
   function automatic logic [7:0] free_index();
@@ -189,6 +211,12 @@ module dstt_heap_tb;
         position = model_find(root_index, root_key);
         if (position < 0) begin
           fail($sformatf("root index %0d key %0d is not held", root_index, root_key));
+        end else if (track_positions) begin
+          if (model_position[position] != model_min_position()) begin
+            fail($sformatf("root key %0d lies %0d keys from now, the earliest held %0d", root_key,
+                           model_position[position] - now_position,
+                           model_min_position() - now_position));
+          end
         end else if (rank(root_key) != model_min_rank()) begin
           fail($sformatf("root key %0d (rank %0d) is not the smallest (rank %0d)", root_key,
                          rank(root_key), model_min_rank()));
@@ -640,6 +668,59 @@ module dstt_heap_tb;
     drain();
   endtask
 
+  // Insert, pop or replace with a key at a position from now, the time advancing as it does
+  // in two cycles at most
+  task automatic step_operation(input operation_t operation, input longint low,
+                                input longint high, input bit advance);
+    next_position = now_position + low + longint'($urandom_range(int'(high - low), 0));
+    issue(operation, origin + KEY_W'(next_position));
+    if (advance) begin
+      now_position += $urandom_range(1, 0);
+      now_key = origin + KEY_W'(now_position);
+    end
+  endtask
+
+  // Hold keys from KEY_STALE before now to KEY_AHEAD_MAX after it, step now as a step of the
+  // 5G time does, then insert keys clamped before or after the step while roots leave. The
+  // root must stay the earliest key throughout, and no assertion of the heap may fire.
+  task automatic time_steps();
+    longint low;
+    longint high;
+    for (int trial = 0; trial < 6; trial++) begin
+      bit forward;
+      forward = (trial % 2) == 0;
+      context_name = forward ? "forward step of 12 ms (3,000,000 keys)" :
+                               "backward step of 10.5 ms (2,625,000 keys)";
+      reset_heap(KEY_W'($urandom()));
+      track_positions = 1'b1;
+      origin = now_key;
+      now_position = 0;
+      while (model_size < 200 && errors <= ERROR_LIMIT) begin
+        step_operation(INSERT, -longint'(KEY_STALE), longint'(KEY_AHEAD_MAX), 1'b0);
+      end
+
+      // Step, then mix operations with keys clamped against the time before or after it
+      if (forward) begin
+        now_position += STEP_FORWARD;
+        low = -STEP_FORWARD;
+        high = KEY_AHEAD_MAX;
+      end else begin
+        now_position -= STEP_BACK;
+        low = 0;
+        high = longint'(KEY_AHEAD_MAX) + STEP_BACK;
+      end
+      now_key = origin + KEY_W'(now_position);
+      for (int i = 0; i < 150 && errors <= ERROR_LIMIT; i++) begin
+        operation_t operation;
+        operation = (i % 3 == 0) ? INSERT : (i % 3 == 1) ? POP : REPLACE;
+        step_operation(operation, low, high, 1'b1);
+      end
+      drain();
+      track_positions = 1'b0;
+    end
+    $display("  steps of the time done, %0d errors", errors);
+  endtask
+
   initial begin
     $display("heap test: %0d entries, %0d-bit keys", CAPACITY, KEY_W);
 
@@ -665,6 +746,11 @@ module dstt_heap_tb;
       $display("phase 4: reset with operations in flight");
       context_name = "reset";
       reset_in_flight();
+    end
+
+    if (errors <= ERROR_LIMIT) begin
+      $display("phase 5: keys across steps of the time");
+      time_steps();
     end
 
     $display("%0d cycles, %0d operations (%0d inserts, %0d pops, %0d replaces), %0d errors",
