@@ -1461,6 +1461,10 @@ module dstt_tb;
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
           fail($sformatf("apb_pslverr unknown at address %03h", apb_current.address));
         end
+        if (apb_pslverr === 1'b1 && apb_prdata !== '0) begin
+          fail($sformatf("APB error response at %03h carries apb_prdata %08h, not 0",
+                         apb_current.address, apb_prdata));
+        end
         apb_complete(apb_prdata, apb_pslverr === 1'b1, 1'b0);
       end else begin
         if (apb_pready !== 1'b0) begin
@@ -2933,6 +2937,77 @@ module dstt_tb;
     join
     drain();
     check_counters();
+    check_read_errors();
+  endtask
+
+  // Assert rst_n 0 to 7 pclk edges after the setup phase of a TIME_STEP read, so that the
+  // reset meets the access before and after the core side has answered it, then read during
+  // the core reset. Every error response must carry apb_prdata = 0.
+  task automatic check_read_errors();
+    int errors_seen;
+    errors_seen = 0;
+    for (int edges = 0; edges < 8; edges++) begin
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      write_time_step(32'h0001_2345);
+      fork
+        apb_transfer(1'b0, ADDR_TIME_STEP, '0, value, error, cut);
+        begin
+          do begin
+            @(posedge pclk);
+          end while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+          repeat (edges) @(posedge pclk);
+          #(0.3);
+          rst_n = 1'b0;
+          model_core_reset();
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(0.2);
+          rst_n = 1'b1;
+        end
+      join
+      note($sformatf("TIME_STEP read, rst_n %0d pclk edges after its setup phase: pslverr %0b, %s",
+                     edges, error, $sformatf("apb_prdata %08h", value)));
+      if (cut) begin
+        fail($sformatf("TIME_STEP read with rst_n %0d pclk edges after its setup phase was cut",
+                       edges));
+      end else if (error && value !== '0) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "pslverr 1 with apb_prdata %08h, not 0"}, edges, value));
+      end else if (!error && value !== 32'h0001_2345) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "reads %08h without pslverr"}, edges, value));
+      end else if (!error && edges <= 2) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "no pslverr, though in flight"}, edges));
+      end
+      if (error) begin
+        errors_seen++;
+      end
+      wait_core_ready();
+    end
+
+    // Read during the core reset, which completes at once with the error
+    begin
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      write_time_step(32'h0001_2345);
+      fork
+        pulse_core_reset(100);
+        begin
+          wait_cycles(40);
+          apb_transfer(1'b0, ADDR_TIME_STEP, '0, value, error, cut);
+        end
+      join
+      if (!error || value !== '0) begin
+        fail($sformatf("TIME_STEP read during the core reset: pslverr %0b, apb_prdata %08h",
+                       error, value));
+      end
+      wait_core_ready();
+    end
+    note($sformatf("%0d of 8 TIME_STEP reads cut by rst_n ended with pslverr", errors_seen));
+    expect_read(ADDR_TIME_STEP, TIME_STEP_RESET, "TIME_STEP after the core resets");
   endtask
 
   // Both resets together, with equal and offset edges
@@ -3020,6 +3095,9 @@ module dstt_tb;
         if (!seen || apb_pslverr !== 1'b1) begin
           fail($sformatf("access held across presetn: pready %b pslverr %b after %0d edges",
                          apb_pready, apb_pslverr, edges));
+        end else if (apb_prdata !== '0) begin
+          fail($sformatf("access held across presetn: error response with apb_prdata %08h",
+                         apb_prdata));
         end else if (edges <= 2) begin
           fail($sformatf("apb_pready rises %0d pclk edges after presetn rises", edges));
         end
