@@ -266,6 +266,8 @@ module dstt_tb;
   logic [31:0] pins_step = TIME_STEP_RESET;
   time_t pending_jump = '0;
   longint last_jump_cycle = -1000;
+  longint scheduled_jump_cycle = -1;
+  time_t scheduled_jump = '0;
   time_t pins_history [HISTORY];
 
   initial begin
@@ -387,6 +389,7 @@ module dstt_tb;
     longint      appear_cycle;
     longint      transfer_cycle;
     bit          latency_judged;
+    bit          intact;
 
     function new();
       due_early = -1;
@@ -406,8 +409,12 @@ module dstt_tb;
     bit          fixed_ingress;
     bit          trailer_at_bound;
     time_t       bound_margin;
+    int          jump_after;
+    time_t       jump;
+    bit          wrap_check;
     time_t       ingress;
     longint      first_cycle;
+    longint      last_cycle;
   endclass
 
   frame_record frames_by_id [int];
@@ -763,15 +770,36 @@ module dstt_tb;
     push_recent(port, '{cycle: at, cells: cells_for(length)});
   endfunction
 
+  // I after T modulo 2^64
+  function automatic bit ingress_after(time_t ingress, time_t now);
+    time_t ahead;
+    ahead = ingress - now;
+    return (ahead != '0) && !ahead[63];
+  endfunction
+
   // Model a modem frame whose trailer was accepted in cycle now_cycle
   function automatic void modem_frame_done(modem_item item, longint now_cycle);
     verdict_t verdict;
     frame_record record;
     int outcome;
+    time_t clamp_low;
+    time_t clamp_high;
+    item.last_cycle = now_cycle;
     if (item.trailer_at_bound && item.ingress != pins_at(now_cycle) + item.bound_margin) begin
       fail($sformatf("bench: trailer of frame %0d misses the bound", item.id));
     end
+
+    // Step the pins jump_after cycles after the last word's transfer
+    if (item.jump_after > 0) begin
+      scheduled_jump_cycle = now_cycle + item.jump_after - 1;
+      scheduled_jump = item.jump;
+    end
     verdict = top_verdict(item.modem, table_state, pins_at(now_cycle));
+
+    // Judge the trailer modulo 2^64 near the wrap of the 5G time
+    if (item.wrap_check && (verdict.fate == FATE_SENT || verdict.fate == FATE_TRAILER)) begin
+      verdict.fate = ingress_after(verdict.ingress, pins_at(now_cycle)) ? FATE_TRAILER : FATE_SENT;
+    end
     top_model.count(verdict.fate);
     if (verdict.fate == FATE_LENGTH || verdict.fate == FATE_TRAILER) begin
       min_offer(verdict.port, cells_for(verdict.length), 1'b0);
@@ -812,8 +840,17 @@ module dstt_tb;
     record.ingress = verdict.ingress;
     record.first_cycle = item.first_cycle;
     record.last_cycle = now_cycle;
-    record.key_lo = clamp_release(verdict.release_at, pins_at(now_cycle - 2));
-    record.key_hi = clamp_release(verdict.release_at, pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step});
+    clamp_low = pins_at(now_cycle - 2);
+    clamp_high = pins_at(now_cycle) + 64'(INSERT_MARGIN) * {32'd0, pins_step};
+
+    // Widen the clamp's time by a step that the frame itself schedules
+    if (item.jump_after > 0 && item.jump[63]) begin
+      clamp_low = clamp_low + item.jump;
+    end else if (item.jump_after > 0) begin
+      clamp_high = clamp_high + item.jump;
+    end
+    record.key_lo = clamp_release(verdict.release_at, clamp_low);
+    record.key_hi = clamp_release(verdict.release_at, clamp_high);
     if (frames_by_id.exists(item.id) && !frames_by_id[item.id].done) begin
       fail($sformatf("bench: frame id %0d reused while queued", item.id));
     end
@@ -941,6 +978,7 @@ module dstt_tb;
         fail($sformatf("port %0d frame %0d: byte %0d is %02h, model has %02h", port,
                        record.id, difference, seen[difference], record.frame[difference]));
       end
+      record.intact = (difference < 0);
       return;
     end
     begin
@@ -994,6 +1032,7 @@ module dstt_tb;
       end
       ptp_checked++;
       port_model[port].ptp_corrected++;
+      record.intact = (difference < 0) && matched;
       if (!matched) begin
         fail($sformatf("port %0d frame %0d domain %0d cycle %0d: field %016h, model %016h (%0d)",
                        port, record.id, record.header.domain, c, field_seen, field_model,
@@ -1341,6 +1380,9 @@ module dstt_tb;
     scoreboard_tick(now_cycle);
 
     // Drive the next cycle
+    if (now_cycle == scheduled_jump_cycle) begin
+      pending_jump = scheduled_jump;
+    end
     t5g_next = t5g_time + {32'd0, pins_step} + pending_jump;
     if (pending_jump != 0) begin
       last_jump_cycle = now_cycle + 1;
@@ -1417,6 +1459,10 @@ module dstt_tb;
       if (apb_pready === 1'b1) begin
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
           fail($sformatf("apb_pslverr unknown at address %03h", apb_current.address));
+        end
+        if (apb_pslverr === 1'b1 && apb_prdata !== '0) begin
+          fail($sformatf("APB error response at %03h carries apb_prdata %08h, not 0",
+                         apb_current.address, apb_prdata));
         end
         apb_complete(apb_prdata, apb_pslverr === 1'b1, 1'b0);
       end else begin
@@ -2156,7 +2202,114 @@ module dstt_tb;
     wait_modem_idle();
     note("class 2 inserts met pops on port 4");
     drain();
+    check_forward_step();
     check_counters();
+  endtask
+
+  // Step the 5G time 12 ms forward over 150 frames queued on port 2 class 0, none of them
+  // due and none within 0.5 ms of the stale limit after the step, while 60 new frames arrive
+  // for the same heap as the stale roots are dropped
+  task automatic check_forward_step();
+    modem_item stale [$];
+    modem_item due [$];
+    modem_item waiting [$];
+    frame_record sent [$];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    longint step_cycle;
+    int budget;
+    int queued;
+    set_stream(20, stream_mac(20), 1'b0, 12'd0, 2, 0, 10000000);
+    set_ready(2, 0);
+    apb_read(port_address(2, PORT_DROP_STALE), stale_before);
+    for (int n = 0; n < 150; n++) begin
+      if (n % 2 == 0) begin
+        stale.push_back(queue_stream(20, $urandom_range(64, 60),
+                                     1000 * longint'($urandom_range(4800, 1250)), 0));
+      end else begin
+        due.push_back(queue_stream(20, $urandom_range(64, 60),
+                                   1000 * longint'($urandom_range(8750, 5800)), 0));
+      end
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN);
+    expect_read(port_address(2, PORT_HEAP_COUNT), 32'd150, "port 2 HEAP_COUNT before the step",
+                32'h0000_00FF);
+
+    // Step, then send frames due at once and frames due 2.5 to 8.75 ms later
+    note("5G time steps 12 ms forward over 150 queued frames");
+    pending_jump = ns_to_q(12000000);
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    for (int n = 0; n < 60; n++) begin
+      if (n % 2 == 0) begin
+        due.push_back(queue_stream(20, $urandom_range(64, 60), 0, 0));
+      end else begin
+        waiting.push_back(queue_stream(20, $urandom_range(64, 60),
+                                       1000 * longint'($urandom_range(8750, 2500)), 0));
+      end
+    end
+
+    // Check that the due frames leave back to back behind the stale drops, in key order
+    budget = TIME_LATENCY + RELEASE_BOUND + INSERT_MARGIN + 2 * stale.size();
+    foreach (due[i]) begin
+      budget += (due[i].frame.size() + 7) / 8 + 1;
+    end
+    wait_modem_idle();
+    while (cycle < step_cycle + budget) begin
+      @(posedge clk);
+    end
+    queued = 0;
+    foreach (due[i]) begin
+      if (!frames_by_id.exists(due[i].id) || !frames_by_id[due[i].id].appeared) begin
+        queued++;
+      end else begin
+        sent.push_back(frames_by_id[due[i].id]);
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf({"forward step of 12 ms: %0d of %0d due frames on port 2 still queued %0d ",
+                      "cycles after the step"}, queued, due.size(), budget));
+    end
+    sent.sort() with (item.appear_cycle);
+    for (int i = 1; i < sent.size(); i++) begin
+      if ($signed(sent[i].ingress - sent[i-1].ingress) < 0) begin
+        fail($sformatf({"forward step of 12 ms: frame %0d left port 2 after frame %0d, whose key ",
+                        "is later"}, sent[i].id, sent[i-1].id));
+        break;
+      end
+    end
+
+    // Check that exactly the stale roots were dropped and the waiting frames are queued
+    apb_read(port_address(2, PORT_DROP_STALE), stale_after);
+    if (stale_after - stale_before != stale.size()) begin
+      fail($sformatf({"forward step of 12 ms: DROP_STALE rose by %0d, %0d frames more than ",
+                      "6.7 ms overdue"}, stale_after - stale_before, stale.size()));
+    end
+    expect_read(port_address(2, PORT_HEAP_COUNT), waiting.size(),
+                "port 2 HEAP_COUNT after the forward step of 12 ms", 32'h0000_00FF);
+
+    // Step 9 ms forward again, which makes the waiting frames due and none of them stale
+    note("5G time steps 9 ms forward over the frames that wait");
+    pending_jump = ns_to_q(9000000);
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    budget = TIME_LATENCY + RELEASE_BOUND;
+    foreach (waiting[i]) begin
+      budget += (waiting[i].frame.size() + 7) / 8 + 1;
+    end
+    wait_cycles(budget);
+    queued = 0;
+    foreach (waiting[i]) begin
+      if (!frames_by_id.exists(waiting[i].id) || !frames_by_id[waiting[i].id].appeared) begin
+        queued++;
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf({"second step of 9 ms: %0d of %0d due frames on port 2 still queued %0d ",
+                      "cycles after it"}, queued, waiting.size(), budget));
+    end
+    drain();
   endtask
 
   // Deep heaps on every port, filled behind stalled MACs and drained in key order
@@ -2382,9 +2535,13 @@ module dstt_tb;
   // Late frames, a long MAC stall, clamped holds and stale drops
   task automatic run_late_stall();
     int holds [3] = '{1000, 1500, 2000};
+    longint lateness_ns [4] = '{18000000, 24000000, 30000000, 40000000};
+    modem_item widest_holds [$];
     setup(holds, 1, 1'b0);
     set_stream(27, stream_mac(27), 1'b0, 12'd0, 4, 0, 12000000);
     set_stream(28, stream_mac(28), 1'b0, 12'd0, 1, 2, 12000000);
+    set_stream(29, stream_mac(29), 1'b0, 12'd0, 3, 0, 16777215);
+    set_stream(30, stream_mac(30), 1'b0, 12'd0, 2, 0, 0);
     set_ready(1, 2);
 
     // Late frames on a stalled port
@@ -2419,8 +2576,37 @@ module dstt_tb;
     for (int n = 0; n < 12; n++) begin
       void'(queue_stream(1, $urandom_range(200, 60), $urandom_range(800, 100), 0));
     end
+
+    // Hold the largest bound with the trailer at T, which acts as 10 ms. The clamp's time
+    // may lie up to 2 cycles before T, so step the pins back by 10 to 40 ns right after the
+    // last word to place it before I.
+    for (int n = 0; n < 3; n++) begin
+      modem_item item;
+      item = queue_stream(29, 100, 0, 20);
+      item.trailer_at_bound = 1'b1;
+      item.bound_margin = '0;
+      item.jump_after = 2;
+      item.jump = -ns_to_q(10 << n);
+      widest_holds.push_back(item);
+    end
     wait_modem_idle();
     wait_cycles(2 * INSERT_MARGIN);
+
+    // Check that none of them has left before the 10 ms are up
+    foreach (widest_holds[i]) begin
+      frame_record record;
+      if (!frames_by_id.exists(widest_holds[i].id)) begin
+        fail($sformatf("hold of 16,777,215 ns with I at T: frame %0d not stored",
+                       widest_holds[i].id));
+        continue;
+      end
+      record = frames_by_id[widest_holds[i].id];
+      if (record.appeared) begin
+        fail($sformatf({"hold of 16,777,215 ns with I at T: frame %0d left port 3 %0d cycles ",
+                        "after its last word, not 10 ms later"}, record.id,
+                       record.appear_cycle - record.last_cycle));
+      end
+    end
 
     // Step past the clamp, which makes the port 1 queue stale
     note("5G time steps 10.2 ms forward");
@@ -2448,7 +2634,40 @@ module dstt_tb;
                          longint'($urandom_range(1700, 0)) - 200, 0));
     end
     drain();
+
+    // Send frames 18 to 40 ms late on an idle port with hold 0, each due on arrival
+    foreach (lateness_ns[i]) begin
+      modem_item item;
+      item = queue_stream(30, 100, -lateness_ns[i], 0);
+      expect_prompt(item, 2, $sformatf("frame %0d ms late", lateness_ns[i] / 1000000));
+      wait_cycles(20);
+    end
+    drain();
     check_counters();
+  endtask
+
+  // Wait for a frame's last word, then check that its first word leaves within the release
+  // bound of a frame due on arrival on an idle port
+  task automatic expect_prompt(modem_item item, int port, string what);
+    frame_record record;
+    longint limit;
+    wait_modem_idle();
+    if (!frames_by_id.exists(item.id)) begin
+      fail($sformatf("%s: frame %0d not stored", what, item.id));
+      return;
+    end
+    record = frames_by_id[item.id];
+    limit = record.last_cycle + INSERT_MARGIN + RELEASE_BOUND;
+    while (!record.appeared && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (!record.appeared) begin
+      fail($sformatf("%s (hold 0): frame %0d not on port %0d %0d cycles after its last word",
+                     what, record.id, port, INSERT_MARGIN + RELEASE_BOUND));
+    end else begin
+      note($sformatf("%s: frame %0d on port %0d %0d cycles after its last word", what,
+                     record.id, port, record.appear_cycle - record.last_cycle));
+    end
   endtask
 
   // Traffic for the reset runs
@@ -2717,6 +2936,77 @@ module dstt_tb;
     join
     drain();
     check_counters();
+    check_read_errors();
+  endtask
+
+  // Assert rst_n 0 to 7 pclk edges after the setup phase of a TIME_STEP read, so that the
+  // reset meets the access before and after the core side has answered it, then read during
+  // the core reset. Every error response must carry apb_prdata = 0.
+  task automatic check_read_errors();
+    int errors_seen;
+    errors_seen = 0;
+    for (int edges = 0; edges < 8; edges++) begin
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      write_time_step(32'h0001_2345);
+      fork
+        apb_transfer(1'b0, ADDR_TIME_STEP, '0, value, error, cut);
+        begin
+          do begin
+            @(posedge pclk);
+          end while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+          repeat (edges) @(posedge pclk);
+          #(0.3);
+          rst_n = 1'b0;
+          model_core_reset();
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(0.2);
+          rst_n = 1'b1;
+        end
+      join
+      note($sformatf("TIME_STEP read, rst_n %0d pclk edges after its setup phase: pslverr %0b, %s",
+                     edges, error, $sformatf("apb_prdata %08h", value)));
+      if (cut) begin
+        fail($sformatf("TIME_STEP read with rst_n %0d pclk edges after its setup phase was cut",
+                       edges));
+      end else if (error && value !== '0) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "pslverr 1 with apb_prdata %08h, not 0"}, edges, value));
+      end else if (!error && value !== 32'h0001_2345) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "reads %08h without pslverr"}, edges, value));
+      end else if (!error && edges <= 2) begin
+        fail($sformatf({"TIME_STEP read with rst_n %0d pclk edges after its setup phase: ",
+                        "no pslverr, though in flight"}, edges));
+      end
+      if (error) begin
+        errors_seen++;
+      end
+      wait_core_ready();
+    end
+
+    // Read during the core reset, which completes at once with the error
+    begin
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      write_time_step(32'h0001_2345);
+      fork
+        pulse_core_reset(100);
+        begin
+          wait_cycles(40);
+          apb_transfer(1'b0, ADDR_TIME_STEP, '0, value, error, cut);
+        end
+      join
+      if (!error || value !== '0) begin
+        fail($sformatf("TIME_STEP read during the core reset: pslverr %0b, apb_prdata %08h",
+                       error, value));
+      end
+      wait_core_ready();
+    end
+    note($sformatf("%0d of 8 TIME_STEP reads cut by rst_n ended with pslverr", errors_seen));
+    expect_read(ADDR_TIME_STEP, TIME_STEP_RESET, "TIME_STEP after the core resets");
   endtask
 
   // Both resets together, with equal and offset edges
@@ -2804,6 +3094,9 @@ module dstt_tb;
         if (!seen || apb_pslverr !== 1'b1) begin
           fail($sformatf("access held across presetn: pready %b pslverr %b after %0d edges",
                          apb_pready, apb_pslverr, edges));
+        end else if (apb_prdata !== '0) begin
+          fail($sformatf("access held across presetn: error response with apb_prdata %08h",
+                         apb_prdata));
         end else if (edges <= 2) begin
           fail($sformatf("apb_pready rises %0d pclk edges after presetn rises", edges));
         end
@@ -2970,6 +3263,7 @@ module dstt_tb;
     wait_modem_idle();
     note("error frames sent");
     drain();
+    check_bank_pairs();
 
     // Fill the buffer of port 4 behind a stalled MAC to one free cell, offer a frame whose
     // last word needs a second cell, and then take the last cell
@@ -3023,6 +3317,54 @@ module dstt_tb;
     check_counters();
   endtask
 
+  // Close a bank 0 line in two cycles in a row while port 5 sends. A frame of 65 to 72
+  // bytes closes line 0 of its second cell with its last word, and a one-word frame right
+  // behind it closes line 0 of its own cell with its first. Then 12-byte frames, each
+  // followed at once by a 7-byte frame, do the same with two dropped frames.
+  task automatic check_bank_pairs();
+    modem_item closing [$];
+    int intact;
+    set_ready(5, 0);
+    for (int n = 0; n < 2; n++) begin
+      void'(queue_stream(5, 1522, 0, 0));
+    end
+    for (int n = 0; n < 20; n++) begin
+      closing.push_back(queue_stream(5, $urandom_range(72, 65), 0, 0));
+      void'(queue_stream(5, $urandom_range(8, 6), 0, 0));
+    end
+
+    // Shift each pair by one cycle more against the bank reads, so that eight pairs meet
+    // every phase of a long frame's reads
+    void'(queue_stream(5, 1522, 0, 0));
+    for (int n = 0; n < 8; n++) begin
+      closing.push_back(queue_stream(5, $urandom_range(72, 65), 0, 1));
+      void'(queue_stream(5, $urandom_range(8, 6), 0, 0));
+    end
+    void'(queue_stream(5, 1522, 0, 0));
+    for (int n = 0; n < 8; n++) begin
+      void'(queue_stream(5, 12, 0, 1));
+      void'(queue_stream(5, 7, 0, 0));
+    end
+    wait_modem_idle();
+    note("bank 0 pairs sent behind long frames on port 5");
+    drain();
+
+    // Check that every frame that closed a line next to another left whole
+    intact = 0;
+    foreach (closing[i]) begin
+      if (frames_by_id.exists(closing[i].id) && frames_by_id[closing[i].id].done &&
+          frames_by_id[closing[i].id].intact) begin
+        intact++;
+      end
+    end
+    note($sformatf("bank 0 pairs: %0d of %0d frames left whole", intact, closing.size()));
+    if (intact != closing.size()) begin
+      fail($sformatf({"bank 0 pairs: %0d of %0d frames of 65 to 72 bytes followed at once by ",
+                      "a one-word frame left port 5 whole"}, intact, closing.size()));
+    end
+    set_ready(5, 1, 70);
+  endtask
+
   // Steps of the 5G time and a TIME_STEP write with frames queued
   task automatic run_time_step();
     setup(default_holds, 0, 1'b1);
@@ -3063,8 +3405,231 @@ module dstt_tb;
       wait_cycles(400);
     end
     drain();
+    check_step_window();
+    check_backward_step(8000000);
+    check_backward_step(10500000);
+    check_time_wrap();
     expect_read(ADDR_TIME_STEP, TIME_STEP_RESET, "TIME_STEP");
     check_counters();
+  endtask
+
+  // Step the pins and check that every frame is on its port within a bound of the step
+  task automatic step_and_expect(time_t jump, modem_item items [$], int port, int bound,
+                                 string what);
+    longint step_cycle;
+    int queued;
+    pending_jump = jump;
+    wait_cycles(2);
+    step_cycle = last_jump_cycle;
+    while (cycle < step_cycle + bound) begin
+      @(posedge clk);
+    end
+    queued = 0;
+    foreach (items[i]) begin
+      if (!frames_by_id.exists(items[i].id) || !frames_by_id[items[i].id].appeared) begin
+        queued++;
+      end
+    end
+    if (queued > 0) begin
+      fail($sformatf("%s: %0d of %0d frames not on port %0d %0d cycles after the step", what,
+                     queued, items.size(), port, bound));
+    end
+  endtask
+
+  // Count frames that left
+  function automatic int appeared_count(modem_item items [$]);
+    int count;
+    count = 0;
+    foreach (items[i]) begin
+      if (frames_by_id.exists(items[i].id) && frames_by_id[items[i].id].appeared) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Step the pins in the cycles between the clamp's time and the heap insert of one frame on
+  // port 1: +7 ms and -10.5 ms for a frame due on arrival, -0.1 ms for a frame held 10 ms
+  task automatic check_step_window();
+    set_stream(21, stream_mac(21), 1'b0, 12'd0, 1, 0, 10000000);
+    set_stream(22, stream_mac(22), 1'b0, 12'd0, 1, 0, 0);
+    set_ready(1, 0);
+    for (int offset = 9; offset <= 11; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        modem_item items [$];
+        logic [31:0] stale_before;
+        logic [31:0] stale_after;
+        logic [31:0] count;
+        string what;
+        apb_read(port_address(1, PORT_DROP_STALE), stale_before);
+        case (kind)
+          0: begin
+            items.push_back(queue_stream(22, 64, 0, 0));
+            items[0].jump = ns_to_q(7000000);
+            what = "+7 ms";
+          end
+          1: begin
+            items.push_back(queue_stream(22, 64, 0, 0));
+            items[0].jump = -ns_to_q(10500000);
+            what = "-10.5 ms";
+          end
+          default: begin
+            items.push_back(queue_stream(21, 64, 10000000, 0));
+            items[0].jump = -ns_to_q(100000);
+            what = "-0.1 ms with a 10 ms hold";
+          end
+        endcase
+        items[0].jump_after = offset;
+        what = $sformatf("step of %s in cycle %0d after the last word", what, offset);
+        wait_modem_idle();
+        wait_cycles(INSERT_MARGIN + 100);
+        apb_read(port_address(1, PORT_DROP_STALE), stale_after);
+        apb_read(port_address(1, PORT_HEAP_COUNT), count);
+
+        // Check the fate: dropped as stale after +7 ms, otherwise held until due
+        if (kind == 0) begin
+          if (stale_after - stale_before != 1 || appeared_count(items) != 0) begin
+            fail($sformatf("%s: DROP_STALE rose by %0d and %0d frame sent, not dropped as stale",
+                           what, stale_after - stale_before, appeared_count(items)));
+          end
+        end else begin
+          if (stale_after != stale_before || count[7:0] != 8'd1 ||
+              appeared_count(items) != 0) begin
+            fail($sformatf("%s: DROP_STALE rose by %0d, HEAP_COUNT %0d, %0d frame sent, not held",
+                           what, stale_after - stale_before, count[7:0], appeared_count(items)));
+          end
+          step_and_expect((kind == 1) ? ns_to_q(10500000) : ns_to_q(10200000), items, 1,
+                          TIME_LATENCY + RELEASE_BOUND, what);
+        end
+        wait_cycles(100);
+      end
+    end
+    note("steps between the clamp and the heap insert done");
+  endtask
+
+  // Step the 5G time back over 20 frames on port 1 that are due 9.5 ms later, then forward
+  // twice, the second time making them 0.5 ms overdue
+  task automatic check_backward_step(longint back_ns);
+    modem_item items [$];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    logic [31:0] count;
+    longint forward_ns;
+    int budget;
+    string what;
+    what = $sformatf("backward step of %0d.%0d ms", back_ns / 1000000, (back_ns / 100000) % 10);
+    forward_ns = (back_ns + 10000000) / 2;
+    set_stream(21, stream_mac(21), 1'b0, 12'd0, 1, 0, 10000000);
+    set_ready(1, 0);
+    apb_read(port_address(1, PORT_DROP_STALE), stale_before);
+    budget = TIME_LATENCY + RELEASE_BOUND;
+    for (int n = 0; n < 20; n++) begin
+      items.push_back(queue_stream(21, $urandom_range(64, 60), 9500000, 0));
+      budget += (items[n].frame.size() + 7) / 8 + 1;
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN);
+    note($sformatf("5G time steps %0d ns back over 20 frames held 9.5 ms", back_ns));
+    pending_jump = -ns_to_q(back_ns);
+    wait_cycles(300);
+
+    // Check that the frames wait, neither dropped nor sent
+    apb_read(port_address(1, PORT_DROP_STALE), stale_after);
+    apb_read(port_address(1, PORT_HEAP_COUNT), count);
+    if (stale_after != stale_before || count[7:0] != 8'd20 || appeared_count(items) != 0) begin
+      fail($sformatf({"%s over 20 frames held 9.5 ms: DROP_STALE rose by %0d, HEAP_COUNT %0d, ",
+                      "%0d sent, not waiting"}, what, stale_after - stale_before, count[7:0],
+                     appeared_count(items)));
+    end
+    pending_jump = ns_to_q(forward_ns);
+    wait_cycles(300);
+    if (appeared_count(items) != 0) begin
+      fail($sformatf("%s: %0d frames sent with their keys still %0d us ahead", what,
+                     appeared_count(items), (9500000 + back_ns - forward_ns) / 1000));
+    end
+    step_and_expect(ns_to_q(forward_ns), items, 1, budget, what);
+    drain();
+  endtask
+
+  // Carry frames on port 3 across the 2^64 wrap of the 5G time. Frames with I after T
+  // modulo 2^64 come first and end before the wrap, then frames with I 1 us before T.
+  task automatic check_time_wrap();
+    localparam int WRAP_LEAD = 300;
+    modem_item bad [$];
+    modem_item young [$];
+    logic [31:0] trailer_before;
+    logic [31:0] trailer_after;
+    int across;
+    int lost;
+    string first_lost;
+    set_stream(29, stream_mac(29), 1'b0, 12'd0, 3, 0, 0);
+    apb_read(ADDR_DROP_TRAILER, trailer_before);
+    pending_jump = (time_t'(0) - 64'(WRAP_LEAD) * {32'd0, pins_step}) - t5g_time;
+    wait_cycles(2);
+    note($sformatf("5G time lands %0d cycles before the 2^64 wrap", WRAP_LEAD));
+    for (int n = 0; n < 2; n++) begin
+      modem_item item;
+      item = queue_stream(29, $urandom_range(100, 60), 0, 0);
+      item.bad_trailer = 1'b1;
+      item.wrap_check = 1'b1;
+      bad.push_back(item);
+    end
+    for (int n = 0; n < 24; n++) begin
+      modem_item item;
+      item = queue_stream(29, $urandom_range(300, 60), -1000, 0);
+      item.wrap_check = 1'b1;
+      young.push_back(item);
+    end
+    wait_modem_idle();
+    wait_cycles(INSERT_MARGIN + 200);
+
+    // Check that every young frame left whole, most of them with I before the wrap and T after
+    across = 0;
+    lost = 0;
+    foreach (young[i]) begin
+      frame_record record;
+      time_t now;
+      if (!frames_by_id.exists(young[i].id)) begin
+        fail($sformatf("2^64 wrap: frame %0d with I 1 us before T not stored", young[i].id));
+        continue;
+      end
+      record = frames_by_id[young[i].id];
+      now = pins_at(record.last_cycle);
+      if (young[i].ingress[63] && !now[63]) begin
+        across++;
+      end
+      if (!record.done || !record.intact) begin
+        if (lost == 0) begin
+          first_lost = $sformatf("frame %0d, I %016h, T %016h", record.id, young[i].ingress, now);
+        end
+        lost++;
+      end
+    end
+    note($sformatf("2^64 wrap: %0d frames with I before the wrap and T after it", across));
+    if (across < 8) begin
+      fail($sformatf("bench: only %0d frames span the 2^64 wrap", across));
+    end
+    if (lost > 0) begin
+      fail($sformatf("2^64 wrap: %0d of %0d frames with I 1 us before T not sent whole (first %s)",
+                     lost, young.size(), first_lost));
+    end
+
+    // Check that only the frames with I after T modulo 2^64 counted as bad trailers, and
+    // that each of them had T before the wrap and I after it
+    apb_read(ADDR_DROP_TRAILER, trailer_after);
+    if (trailer_after - trailer_before != bad.size()) begin
+      fail($sformatf("2^64 wrap: DROP_TRAILER rose by %0d, %0d trailers after T modulo 2^64",
+                     trailer_after - trailer_before, bad.size()));
+    end
+    foreach (bad[i]) begin
+      time_t now;
+      now = pins_at(bad[i].last_cycle);
+      if (!now[63] || bad[i].ingress[63] || !ingress_after(bad[i].ingress, now)) begin
+        fail($sformatf("bench: frame %0d has T %016h and I %016h, not on both sides of the wrap",
+                       bad[i].id, now, bad[i].ingress));
+      end
+    end
+    drain(4000);
   endtask
 
   // Register map, read-back, reserved addresses and table writes under traffic
