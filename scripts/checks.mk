@@ -10,7 +10,7 @@ CHECK_PENDING ?= signoff/pending
 include tools/checks.mk
 
 CHECK_TARGETS := check-vt check-reset-x check-channels check-flow-port check-flow-top \
-                 check-memory-gates scan-shift-port scan-shift-top
+                 check-test-controls check-memory-gates scan-shift-port scan-shift-top
 .PHONY: checks $(CHECK_TARGETS) check-ir-sum
 
 # Run every check that needs no sign-off report, and list the ones that failed
@@ -183,6 +183,36 @@ check-flow-port:
 check-flow-top:
 	$(call check_flow,top,dstt_top,$(CHECK_TOP_LEFS),$(CHECK_TOP_LIBS),$(CHECK_TOP_FAST_LIBS),\
 	  $(firstword $(wildcard flow/dstt_top/layer_rc.tcl) $(CHECK_KIT)/setRC.tcl))
+
+# Test controls at every scan and clock-gate enable pin of the routed top
+# The flow times the top in the functional mode from the tree on, which holds both
+# controls at 0, so their routed nets are measured here against the 10 ns bound of
+# the constraints' flow mode. Each corner runs in a session of its own, both at once.
+CONTROL_DEF ?= $(firstword $(wildcard build/pnr/top/final/dstt_top.def $(call layout_results,top,dstt_top)/6_final.def))
+CONTROL_SPEF ?= $(call layout_results,top,dstt_top)/6_final.spef
+CONTROL_LIMIT_NS ?= 10
+CONTROL_THREADS ?= 2
+
+check-test-controls:
+	@mkdir -p $(CHECKS)/test_controls
+	@if [ -z "$(CONTROL_DEF)" ]; then echo "controls: FAIL  no routed layout of dstt_top under build/pnr/top"; exit 1; fi
+	@status=0; sessions=""; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(CHECK_TOP_LIBS)"; else libs="$(CHECK_TOP_FAST_LIBS)"; fi; \
+	  echo "controls: dstt_top at $$corner, log in $(CHECKS)/test_controls/$$corner.log"; \
+	  CONTROL_CORNER=$$corner CONTROL_LIBS="$$libs" CONTROL_LEFS="$(CHECK_TOP_LEFS)" CONTROL_DEF=$(CONTROL_DEF) \
+	    CONTROL_SPEF=$(CONTROL_SPEF) CONTROL_SDC=$(TOP_SDC) CONTROL_LIMIT_NS=$(CONTROL_LIMIT_NS) \
+	    CONTROL_OUT=$(CHECKS)/test_controls/$$corner \
+	    $(CHECK_OPENROAD) -no_init -threads $(CONTROL_THREADS) -exit scripts/check_test_controls.tcl \
+	    > $(CHECKS)/test_controls/$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in SS FF; do \
+	  grep -E "^controls:|ERROR|^Error" $(CHECKS)/test_controls/$$corner.log; \
+	  grep -qE "^controls: +[0-9]+ s  PASS" $(CHECKS)/test_controls/$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of a level's stitched netlist: folder, design, LEFs
 # The flow writes a netlist at its final stage. Before that the netlist is written

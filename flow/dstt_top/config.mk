@@ -84,10 +84,11 @@ export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_STEP = 26
 
 # Time the top in the functional mode from the tree on
-# The flow's copy of the constraints leaves the scan enable free and times it
-# in one core period from the west edge to every partition, 1.2 mm away, which
-# no layout meets. Repair then gives up on every end, and the functional
-# paths stay open. Scan data paths are timed in the functional mode too.
+# The functional mode holds scan_en and test_mode at 0, so no step from the tree
+# on times their nets. The constraints' flow mode, in which the top is timed
+# before the tree, bounds both to 10 ns from their pins, and make
+# check-test-controls measures that bound on the routed top at SS and FF. Scan
+# data paths are timed in the functional mode too.
 export CONSTRAINTS_MODE = func
 
 # Repair margins, in ps
