@@ -11,8 +11,8 @@ BENCH_RUNS := workload:1 gptp:2 heap_order:3 late_stall:4 core_reset:5 apb_reset
 test:
 	@$(MAKE) --no-print-directory -k test-heap test-bench; \
 	  status=$$?; \
-	  passed=$$(grep -l "^BENCH PASS" $(SIM_DIR)/*.log 2> /dev/null | wc -l); \
-	  total=$$(ls $(SIM_DIR)/*.log 2> /dev/null | wc -l); \
+	  passed=$$(grep -lx "pass" $(SIM_DIR)/*.result 2> /dev/null | wc -l); \
+	  total=$$(ls $(SIM_DIR)/*.result 2> /dev/null | wc -l); \
 	  echo "$$passed passed, $$((total - passed)) failed"; \
 	  exit $$status
 
@@ -22,7 +22,8 @@ $(SIM_DIR):
 # Run every run of the top bench in the simulator, each with its seed
 test-bench: | $(SIM_DIR)
 	@printf '%s\n' $(TOP_RTL) $(SIM_MODELS) model/dstt_model_pkg.sv tb/dstt_tb.sv > $(SIM_DIR)/bench.f
-	@failed=0; \
+	@rm -f $(SIM_DIR)/bench_*.result; \
+	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$${run%%:*}; seed=$${run##*:}; \
 	  echo "simulate: bench run $$name, seed $$seed"; \
@@ -31,8 +32,10 @@ test-bench: | $(SIM_DIR)
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/bench_$$name.log)" = "BENCH PASS" ]; then \
 	    echo "  pass: $$(grep '^FIGURE' $(SIM_DIR)/bench_$$name.log | tr '\n' ' ')"; \
+	    echo pass > $(SIM_DIR)/bench_$$name.result; \
 	  else \
 	    echo "  FAIL: see $(SIM_DIR)/bench_$$name.log"; grep -m 3 "ERROR\|FAIL" $(SIM_DIR)/bench_$$name.log; \
+	    echo FAIL > $(SIM_DIR)/bench_$$name.result; \
 	    failed=1; \
 	  fi; \
 	done; \
@@ -46,9 +49,9 @@ test-heap: | $(SIM_DIR)
 	  > $(SIM_DIR)/heap_unit.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/heap_unit.log)" = "BENCH PASS" ]; then \
-	    echo "  pass"; \
+	    echo "  pass"; echo pass > $(SIM_DIR)/heap_unit.result; \
 	  else \
-	    echo "  FAIL: see $(SIM_DIR)/heap_unit.log"; exit 1; \
+	    echo "  FAIL: see $(SIM_DIR)/heap_unit.log"; echo FAIL > $(SIM_DIR)/heap_unit.result; exit 1; \
 	  fi
 
 # Count the memories' read and write enables in one bench run, with the counters
