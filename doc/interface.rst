@@ -175,9 +175,9 @@ event: the transfer of the frame's last word (FRAMES_OUT) or first word (PTP_COR
 last word at the partition's pins (DROP_NO_CELL, DROP_HEAP_FULL, DROP_INGRESS), or the pop of
 the stale root (DROP_STALE).
 
-The trailer is bad when its ingress time I is greater than T, compared as unsigned 64-bit
-values, where T is ``t5g_time`` at the top's pins in the cycle in which the modem frame's last
-word is transferred.
+The trailer is bad when its ingress time I is after T modulo 2^64, that is when (I - T) mod 2^64
+lies in 1 to 2^63 - 1, where T is ``t5g_time`` at the top's pins in the cycle in which the modem
+frame's last word is transferred.
 
 Release key
 ~~~~~~~~~~~
