@@ -14,8 +14,8 @@ On every 64-bit stream the first byte on the wire is ``tdata[7:0]``, and byte i 
 partial. Multi-byte protocol fields are big-endian in the byte stream.
 
 Times are unsigned Q48.16 nanoseconds in 64 bits and wrap modulo 2^64. The release key of a time
-t is ``key(t) = t[40:18]``, the time in 4 ns units modulo 2^23 (33.55 ms). Key a is not after key
-b when (b - a) mod 2^23 < 2^22, and a is before b when b is not after a and a differs from b.
+t is ``key(t) = t[41:18]``, the time in 4 ns units modulo 2^24 (67.11 ms). Key a is not after key
+b when (b - a) mod 2^24 < 2^23, and a is before b when b is not after a and a differs from b.
 Deviations are signed 32-bit rate ratios minus one, in units of 2^-40.
 
 Top level ports
@@ -78,7 +78,7 @@ ing_keep            in     8      byte enables
 ing_last            in     1      last word of the frame
 ing_drop            in     1      with ing_last, discard the frame
 ing_time            in     64     with ing_last, ingress time from the trailer
-ing_key             in     23     with ing_last, clamped release key
+ing_key             in     24     with ing_last, clamped release key
 ing_stream          in     5      with ing_last, stream table index
 ing_class           in     2      with ing_last, class, already below HEAPS
 ing_ptp             in     1      with ing_last, PTP event message
@@ -183,21 +183,21 @@ Release key
 ~~~~~~~~~~~
 
 The release time is R = I + (hold << 16) mod 2^64, where I is the ingress time and hold is the
-entry's STREAM_HOLD in nanoseconds, and its key is k = R[40:18]. The key is clamped against now =
-``t5g_time[40:18]`` at the top's pins 6 cycles before the cycle in which the frame's last word
-(``ing_last``) is at the partition's pins, which is 4 to 8 cycles after the last word's transfer
-on ``s_axis``. With d = (k - now) mod 2^23:
+entry's STREAM_HOLD in nanoseconds. R is clamped against the time T = ``t5g_time`` at the top's
+pins 6 cycles before the cycle in which the frame's last word (``ing_last``) is at the
+partition's pins, which is 4 to 8 cycles after the last word's transfer on ``s_axis``. With the
+lead L = R[63:18] - T[63:18] as a signed 46-bit number:
 
-=====================================  ======================
+=====================================  ==============================
 Case                                   Key sent (ing_key)
-=====================================  ======================
-d >= 2^22 (k before now)               now
-2,500,000 < d < 2^22                   now + 2,500,000 mod 2^23
-otherwise                              k
-=====================================  ======================
+=====================================  ==============================
+L < 0 (R before T)                     key(T)
+L > 2,500,000                          key(T) + 2,500,000 mod 2^24
+otherwise                              key(R)
+=====================================  ==============================
 
-A late frame is therefore due at once, and a hold bound above 10 ms acts as 10 ms. Set every hold
-bound to at most 10,000,000 ns.
+A late frame is therefore due at once, unless R lies about 2^47 ns (39 hours) or more before T,
+and a hold bound above 10 ms acts as 10 ms. Set every hold bound to at most 10,000,000 ns.
 
 Due rule and release latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,9 +219,10 @@ Stale drop
 ~~~~~~~~~~
 
 A root whose key is more than 1,675,000 (6.7 ms) before now, that is 1,675,000 <
-(now - key) mod 2^23 < 2^22, is popped, dropped and counted in DROP_STALE, whether or not the MAC
-is ready. Together with the clamp this keeps every queued key within 16.7 ms, below half the key
-range, so the order of queued keys never changes as time advances.
+(now - key) mod 2^24 < 2^23, is popped, dropped and counted in DROP_STALE, whether or not the MAC
+is ready. Together with the clamp this keeps every queued key from 6.7 ms before to 10 ms after
+now, so the order of queued keys never changes as time advances, and half the key range
+(33.55 ms) leaves room beyond that for steps of the 5G time (Partition time).
 
 The release takes one root every two cycles, the lowest class first among the stale roots and
 the due roots that the egress has room for, so stale roots are dropped one every two cycles

@@ -61,7 +61,8 @@ STREAMS                    32            stream table entries
 DOMAINS                    4             TSN time domains
 CELLS                      256           buffer cells of 64 bytes, 16 KB a partition
 BANKS                      4             payload banks, 256 x 128 bits each
-KEY_W                      23            heap key, release time in 4 ns units modulo 2^23
+KEY_W                      24            heap key, release time in 4 ns units modulo 2^24
+KEY_LSB                    18            lowest time bit in the key, which is time bits 41:18
 HEAP_ENTRIES               255           entries a heap, levels 0 to 7
 KEY_AHEAD_MAX              2,500,000     10 ms, the latest release key ahead of now
 KEY_STALE                  1,675,000     6.7 ms, overdue age at which a root is dropped
@@ -138,10 +139,10 @@ it carries while the reset bit is low.
 ==========================  =====  ==============================================================
 Stage                       Flops  Place
 ==========================  =====  ==============================================================
-u_band_hub                  321    over the channel between u_port1 and u_port2, x about 444 um
-u_band_west                 315    beside the hub, 15 um west of it, and feeds u_port0 to u_port2
-u_band_east                 315    over the channel between u_port3 and u_port4, x about 838 um, and feeds u_port3 to u_port5
-u_band_feed0 to 5           311    along the pins of u_portN in the band's lower third
+u_band_hub                  322    over the channel between u_port1 and u_port2, x about 444 um
+u_band_west                 316    beside the hub, 15 um west of it, and feeds u_port0 to u_port2
+u_band_east                 316    over the channel between u_port3 and u_port4, x about 838 um, and feeds u_port3 to u_port5
+u_band_feed0 to 5           312    along the pins of u_portN in the band's lower third
 ==========================  =====  ==============================================================
 
 The west side stage stands beside the hub rather than over the channel after u_port0, because
@@ -202,8 +203,8 @@ Heap
 
 A heap holds 255 entries in levels 0 to 7. Levels 0 to 4 (31 entries) are flip-flops, and
 levels 5, 6 and 7 are one two-port 64x64 register file each, whose word holds a child pair, so
-they use 16, 32 and 64 words. An entry holds a valid bit, the 8-bit descriptor index and the
-23-bit release key. Every node also has a count of the entries in its subtree, held in flops,
+they use 16, 32 and 64 words. An entry holds the 8-bit descriptor index and the 24-bit release
+key, 32 bits in all. Every node also has a count of the entries in its subtree, held in flops,
 and a node is valid when its count is not zero.
 
 An operation is an insert, a pop, or both at once (a replace, in which the root is popped and
@@ -216,8 +217,7 @@ writes the node and addresses the read of the chosen child's pair, so the regist
 output is the next level's registered pair. Operations stay two levels apart. A register file
 write is held in a pending-write register for one cycle, and a read forwards from a write that
 lands in the same cycle or the next one, because the register file returns the old word. A
-register file word holds the left child in bits 30:0 and the right child in bits 62:32, and
-bits 31 and 63 are marks that only assertions read.
+register file word holds the left child in bits 31:0 and the right child in bits 63:32.
 
 =========  ================================================================================
 Operation  Path
@@ -229,12 +229,14 @@ replace    Sifts the new entry down from the root. The counts do not change.
 
 A heap is never refilled from its last slot and never steered by its entry count, because pops
 leave holes anywhere in the tree, and an insert steered that way can land on an occupied slot.
-Keys are compared by the sign of their 23-bit difference (a - b), not against ``now_key``,
-which gives a total order while every queued key lies within half the key range (16.78 ms) of
-every other. ``now_key`` feeds only an assertion that every inserted key lies in the widest
-window that keeps this true. The clamp at the top and
-the stale drop keep every key within 10 ms ahead of and 6.7 ms behind the current time, which
-is 16.7 ms in all. Equal keys leave in any order.
+Keys are compared by the sign of their 24-bit difference (a - b), not against ``now_key``,
+which gives a total order while every queued key lies within half the key range (33.55 ms) of
+every other. The clamp at the top and the stale drop keep every key within 10 ms ahead of and
+6.7 ms behind the current time, which is 16.7 ms in all, and leave room in the half range for
+steps of the 5G time (the interface description, section Partition time). ``now_key`` feeds
+only an assertion that every inserted key lies from 4,213,607 keys (16.85 ms) below to 8,388,607
+keys (33.55 ms) above it, the window that the largest such steps can leave a new key in. Equal
+keys leave in any order.
 
 Release and egress
 ~~~~~~~~~~~~~~~~~~
@@ -567,7 +569,7 @@ Every other path between ``clk`` and ``pclk`` is a fault, so the RTL keeps every
 the APB bridge's synchronizers and held words.
 
 The heap's compare-and-swap path runs from the register file's output (218 ps plus the 10%
-derate, 240 ps) through the forwarding mux, whose selects come from flops, three 23-bit compares
+derate, 240 ps) through the forwarding mux, whose selects come from flops, three 24-bit compares
 in parallel, the child select and the write-data mux, and ends at the level's pending-write
 flops, not at the register file. Those flops drive every write pin of the register file a cycle
 later, so hold buffers at those pins never lie on the compare path. Five hold buffers there
