@@ -2,7 +2,9 @@
 # Full build and sign-off of both levels
 # With RELEASE=1 (make release) both sign-off runs take the release bars
 # (--release: nothing may be open), and the hand-off views are built from the
-# signed-off layouts and checked at the end.
+# signed-off layouts and checked at the end. With RECORD=1 both sign-off runs
+# also write their figures to runs/signoff.csv (--record), after a change that
+# moves them.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -12,7 +14,10 @@ layout_threads=${PNR_THREADS:-8}
 release=${RELEASE:-0}
 signoff_args=()
 if [ "$release" = 1 ]; then
-  signoff_args=(--release)
+  signoff_args+=(--release)
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+  signoff_args+=(--record)
 fi
 source scripts/steps.sh
 
