@@ -262,7 +262,16 @@ Every partition unit reads one time register, which holds in cycle k
 
 where t5g_time(j) is the value at the top's pins in cycle j and TIME_STEP is zero-extended. The
 advance is 6 x 59578 = 357,468 (5.45 ns) after reset. A step of the 5G time therefore appears in
-partition time 6 cycles later and exactly once, never amplified.
+partition time 6 cycles later and exactly once, never amplified, and a TIME_STEP write steps
+partition time by 6 times its change.
+
+A step of up to 16.8 ms forward or 23.5 ms back keeps every queued frame in key order and judges
+it due and stale against the stepped time. Steps in one direction add up until every frame
+queued before the first of them has left. After a larger forward step, a root that is not yet
+due can hold back frames that are due or stale, frames can leave out of key order, and a frame
+whose key lies 33.55 ms or more behind the stepped time reads as ahead and is sent about 67.1 ms
+less its age late. After a larger backward step, a frame more than 33.55 ms ahead reads as
+overdue and is dropped as stale, or sent at once where it reads as at most 6.7 ms overdue.
 
 Time domains
 ~~~~~~~~~~~~
