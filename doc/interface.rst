@@ -99,7 +99,8 @@ m_axis_tready       in     1      MAC ready, loads only registers
 ==================  =====  =====  ==============================================================
 
 ``ing_valid`` qualifies every word. The words of a frame arrive in order and need not be back to
-back. The fields that go with ``ing_last`` are valid only on that word. The register bus takes a
+back. The top never sends a word in the cycle after a frame of one word, and the partition relies
+on that. The fields that go with ``ing_last`` are valid only on that word. The register bus takes a
 request in every cycle. A write has no response. A read pulses ``cfg_rvalid`` with ``cfg_rdata``
 exactly 2 cycles after the cycle in which ``cfg_valid`` is seen at the partition's pins.
 

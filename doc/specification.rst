@@ -169,7 +169,7 @@ Data flow in a partition
 =====================  ==========================================================================
 Unit                   Function
 =====================  ==========================================================================
-dstt_port_ingress      Packs two words into a 128-bit line, takes cells from the free list and writes the lines to the payload banks. At the frame's end it writes the descriptor and inserts the heap entry, or drops the frame.
+dstt_port_ingress      Packs two words into a 128-bit line, takes cells from the free list and writes the lines to the payload banks. Each bank queues its closed lines in order while release reads hold it, two lines on bank 0, which alone can close lines in two cycles running, and one on each other bank. Two are enough because a bank is never read in two cycles running and the input spacing of the interface description (section Partition ports) lets no third line wait. At the frame's end it writes the descriptor and inserts the heap entry, or drops the frame.
 dstt_buffer_manager    Keeps the 256-entry cell link table and the free list threaded through it, both in flops. Line k of cell c is row c of payload bank k.
 dstt_heap              One per class. Holds 255 entries ordered by release key.
 dstt_release           Compares every heap's root with the partition time each cycle, picks the lowest due class and pops it, and drops stale roots.
