@@ -392,7 +392,7 @@ Resets
 ==========  ============  ====================================================================
 Reset       Minimum       What it does alone
 ==========  ============  ====================================================================
-rst_n       32 clk        ``s_axis_tready`` falls within 3 cycles and every ``mac<n>_tvalid`` within 12. Every frame in flight is discarded. Heaps, free lists, counters and core registers return to their reset values (stream table entries invalid, TIME_STEP 59578, offsets, references, deviations, DEV copies, captures and EGRESS_LATENCY 0). APB accesses complete with an error. ``s_axis_tready`` rises within 16 cycles after ``rst_n`` rises.
+rst_n       32 clk        ``s_axis_tready`` falls within 3 cycles and every ``mac<n>_tvalid`` within 12. Every frame in flight is discarded. Heaps, free lists, counters and core registers return to their reset values (stream table entries invalid, TIME_STEP 59578, offsets, references, deviations, DEV copies, captures and EGRESS_LATENCY 0). APB accesses complete as the APB bridge table gives. ``s_axis_tready`` rises within 16 cycles after ``rst_n`` rises.
 presetn     8 pclk        The APB side's request returns to idle and nothing is accepted. ``apb_pready`` and ``apb_pslverr`` are low from the third pclk edge after presetn falls until the third edge after it rises, and an access begun in that time waits and then completes as the APB bridge table gives. The core keeps every register and frame, and traffic flows on.
 ==========  ============  ====================================================================
 
