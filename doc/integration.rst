@@ -92,7 +92,7 @@ pin is snapped to a track. Bits run in index order, from west to east or from so
      - Edge and span (um)
      - Layer
      - Pitch (um)
-   * - ``ing_*`` (173)
+   * - ``ing_*`` (174)
      - north, x = 18.204 to 90.972
      - M5
      - 0.384 to 0.432

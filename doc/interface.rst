@@ -214,7 +214,8 @@ pins, while the port sends no other frame and ``mac<n>_tready`` is high. The bou
 payload bank conflict and the wait for the correction product. A frame that has been due for at
 least 4 cycles when the last word of the frame before it is transferred follows that word with
 no idle cycle, while ``mac<n>_tready`` is high and no root is dropped as stale. After a step of
-the 5G time, a root made due by the step is sent within TIME_LATENCY + 6 = 12 cycles.
+the 5G time, a root made due by the step is sent within TIME_LATENCY + 6 = 12 cycles, plus 2
+cycles for each stale root that the release drops ahead of it.
 
 Stale drop
 ~~~~~~~~~~
