@@ -12,45 +12,45 @@ reset and the targets that sign-off does not measure.
 Top testbench
 -------------
 
-Every run is selected with ``+test=NAME`` and has a seed of its own, and the runs together take
-under 40 seconds (26 to 31 s in Verilator as sign-off builds the bench). ``make test-bench``
-runs all twelve. In every run the bench checks each frame's bytes and port, that no frame is
-lost, duplicated or merged, each release against the due rule and the 6-cycle release bound
-measured from the time at the top's pins, every counter against the model, and that no cell
-leaks (FREE_CELLS back at 256 when the port is idle and its heaps are empty). When a frame
-ends on a port while another frame of that port has been due for at least the release bound,
-a frame must be on the port in the very next cycle, as the due rule asks of frames due when
-the one before them ends. Ports with a stale candidate are left out of this check, because
-stale drops share the release with sent frames. A run stops at its 30th error.
+Every run is selected with ``+test=NAME`` and has a seed of its own. ``make test-bench`` runs
+all twelve, which took 41 s in the simulator with two threads on a loaded machine (2.1 to 4.4 s
+each). In every run the bench checks each frame's bytes and port, that no frame is lost,
+duplicated or merged, each release against the due rule and the 6-cycle release bound measured
+from the time at the top's pins, every counter against the model, that every APB error response
+carries ``apb_prdata`` = 0, and that no cell leaks (FREE_CELLS back at 256 when the port is idle
+and its heaps are empty). When a frame ends on a port while another frame of that port has been
+due for at least the release bound, a frame must be on the port in the very next cycle, as the
+due rule asks of frames due when the one before them ends. Ports with a stale candidate are left
+out of this check, because stale drops share the release with sent frames. A run stops at its
+30th error.
 
 ============  ==================================================================================
 Run           What it covers
 ============  ==================================================================================
 workload      Sustained one-word-per-cycle bursts on the modem stream to all six ports and all classes, every MAC at 2.5 Gb/s line rate or more. Prints ``FIGURE port_min_mbps`` (at least 2500) and ``FIGURE ingress_burst_pct`` (100), and gives the activity for power.
 gptp          PTP event and general messages, tagged and untagged, in every domain at non-zero deviations, with the MAC stalled so that frames wait. Every correction field is compared exactly with the formula of the interface description.
-heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Then class 2 frames to port 4 that fall due 500 ns after they arrive keep its heap about 50 deep while they leave, so that inserts meet pops as replaces whose new key lies behind every queued one. Checks release order and the latency bound.
+heap_order    Back-to-back inserts and pops on one class with keys out of order and equal, two classes due in one cycle, and pops that leave holes in the heap. Then class 2 frames to port 4 that fall due 500 ns after they arrive keep its heap about 50 deep while they leave, so that inserts meet pops as replaces whose new key lies behind every queued one. Last, the 5G time steps 12 ms forward over 150 frames queued on port 2 class 0, which makes half of them stale, while 60 new frames arrive for that heap, and a 9 ms step then makes the rest due. Checks release order and the latency bound, and after the 12 ms step that the due frames leave in key order and back to back within the bound after a step (see time_step), with DROP_STALE and HEAP_COUNT exact.
 heap_fill     One heap of each port filled behind a stalled MAC, to 240 entries on ports 0, 1, 3 and 5 and to 120 and 150 on ports 2 and 4, with keys spread over the fill so that they arrive out of order, then drained. A second fill takes the other two heaps of ports 0 and 5 to 100 and 156 entries, which is every cell of both ports after the first drain returned the cells out of order (FREE_CELLS reads 0), refills the class 1 heap of port 4 and puts 30 frames in two heaps of ports 1 to 3, while the MACs of ports 1 to 4 take part of the traffic. Checks the release order of every frame, that none is lost or sent twice, and the cells afterwards. On a fresh port 3 it first ends a sent frame among the stale drops of a time step, once with the next free cell and once with the frame's own last cell at the same place in the free list, and the fill then allocates every cell.
-late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms. Checks the key clamp, stale drops after 6.7 ms on ports 0 and 1 (port 0 with frames of mixed lengths) and that the port resumes in order, with FREE_CELLS back at 256.
+late_stall    A long MAC stall, frames arriving past their release time, and hold bounds above 10 ms, among them 16,777,215 ns with I at T and the 5G time stepped back 10 to 40 ns before the clamp takes it. Then frames 18, 24, 30 and 40 ms late with hold 0 on an idle port. Checks the key clamp, that the frames held 16,777,215 ns wait for the 10.2 ms step, stale drops after 6.7 ms on ports 0 and 1 (port 0 with frames of mixed lengths), that the port resumes in order, with FREE_CELLS back at 256, and that each very late frame leaves within 70 cycles of its last word.
 core_reset    rst_n alone at its minimum length of 32 cycles in mid-traffic, with frames cut on the modem side and on the MAC side, and in each cycle of an APB transfer. Checks s_axis_tready and mac<n>_tvalid against their bounds, that every state is cleared, that no frame is merged, and an access in the first cycle after the reset ends.
-apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends.
+apb_reset     presetn alone at its minimum length of 8 cycles in each cycle of an APB transfer while traffic flows. Then rst_n is asserted 0 to 7 pclk edges after the setup phase of a TIME_STEP read of 0x00012345, and a read is made during the core reset. Checks that the core keeps its state, that no access is replayed or lost, and an access in the first cycle after the reset ends. The cut read must fail with ``apb_pslverr`` when rst_n comes within 2 edges, and otherwise fail or read 0x00012345. The read during the core reset must fail.
 both_resets   Both resets at their minimum lengths together, with overlapping and offset edges, from a random start state. An access raised during ``presetn`` while the core is in reset must keep ``apb_pready`` low for 2 pclk edges after ``presetn`` rises and then fail with ``apb_pslverr``.
 deviation     DEVIATION, OFFSET and EGRESS_LATENCY rewritten in mid-traffic. Checks through CAPTURE that each domain's time is continuous, and the corrections of frames near each write against both values where the order is free.
-errors        Unmatched frames, stripped frames of 0 to 5 bytes (no MAC), runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. The buffer of port 4 is filled to one free cell, a 72-byte frame then finds no cell for its last word and is dropped, and a 64-byte frame takes the last cell. Checks each drop counter, that no cell leaks and that the frames held in the full buffer leave whole.
-time_step     A step of t5g_time with frames queued, and a TIME_STEP write. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by the step leave within 12 cycles.
+errors        Unmatched frames, stripped frames of 0 to 5 bytes (no MAC), runts, overlong frames, bad trailers, trailers exactly at the bound (I = T passes, I = T + 1 is dropped), a full heap and a full buffer between good frames. While port 5 sends long frames, frames of 65 to 72 bytes, whose last word closes line 0 of their second cell on bank 0, are each followed at once by a one-word frame dropped for length (20 pairs back to back and 8 pairs shifted a cycle each against the bank reads), and 12-byte frames are each followed at once by a 7-byte frame. The buffer of port 4 is filled to one free cell, a 72-byte frame then finds no cell for its last word and is dropped, and a 64-byte frame takes the last cell. Checks each drop counter, that no cell leaks, that the frames of 65 to 72 bytes leave port 5 whole and that the frames held in the full buffer leave whole.
+time_step     Steps of t5g_time with frames queued, and a TIME_STEP write. Then steps of 8 and 10.5 ms back over 20 frames held 9.5 ms on port 1, which two forward steps make due, steps of +7 ms, -10.5 ms and -0.1 ms (with a 10 ms hold) in cycles 9 to 11 after a frame's last word, between the clamp's time and the heap insert, and 24 frames on port 3 with I 1 us before T across the 2^64 wrap of the 5G time. Checks that partition time follows T(k) = t5g_time(k - 6) + 6 x TIME_STEP, with no amplified step, and that frames made due by a step leave within 12 cycles, plus 2 for each stale root dropped ahead of them. The frames held over a backward step must be neither dropped nor sent before the second forward step. A frame stepped +7 ms before its insert must be dropped as stale, and the others held until a later step makes them due. Every frame across the wrap must leave whole, and DROP_TRAILER must count exactly the two frames whose I lies 2 us after a T just before the wrap.
 registers     Every register of the address map and of each port window, reset values, read-only and reserved addresses, a stream table write during lookups, and the error responses of the APB bridge. Ends with a core reset after which all 128 stream table words must read 0.
 ============  ==================================================================================
 
-All twelve runs pass on the committed RTL in the simulator (2 to 4 s each, ``make test``) and
-in Verilator as the sign-off command builds it, from its default start of zeros. From a
-random or all-ones two-state start, the port assertions in ``dstt_buffer_manager`` and
-``dstt_egress`` fired in the first cycles, before the reset reached the partition, in the
-top's netlist simulation, where the partitions run as RTL. The band flops that carry the
-reset to the partitions have no reset of their own, so ``disable iff (rst_n !== 1'b1)``
-cannot hold those checks off while the reset bit starts at 1. The bench therefore switches
-the design's assertions off at time 0 and on again when ``rst_n`` first rises
-(``$assertoff`` and ``$asserton``). A workload run from two random starts then passed in the
-simulator, where it had failed without the switch, and an assertion mutated to fail on every
-cycle still fired at 35 ns, after the power-up reset.
+All twelve runs pass on the committed RTL in the simulator and in Verilator as the sign-off
+command builds it, from its default start of zeros. From a random or all-ones two-state start,
+the port assertions in ``dstt_buffer_manager`` and ``dstt_egress`` fired in the first cycles,
+before the reset reached the partition, in the top's netlist simulation, where the partitions
+run as RTL. The band flops that carry the reset to the partitions have no reset of their own, so
+``disable iff (rst_n !== 1'b1)`` cannot hold those checks off while the reset bit starts at 1.
+The bench therefore switches the design's assertions off at time 0 and on again when ``rst_n``
+first rises (``$assertoff`` and ``$asserton``). A workload run from two random starts then
+passed in the simulator, where it had failed without the switch, and an assertion mutated to
+fail on every cycle still fired at 35 ns, after the power-up reset.
 
 Mutant check
 ------------
@@ -83,7 +83,7 @@ dstt_port  control       17 of 20 (85 %)            20 of 20 (100 %)
 =========  ============  =========================  =========================
 
 The figures before come from ``top_signoff_1`` and ``port_signoff_4``, and those after from
-the mutant-only sign-off runs ``mut_top`` and ``mut_port2`` on the bench as it stands. The
+the mutant-only sign-off runs ``mut_top`` and ``mut_port2`` on release 1.0's bench. The
 partition's survivors that the bench now catches are these.
 
 =======  ======================================  ==================================================
@@ -129,10 +129,13 @@ top, control  ``dstt_egress.sv:231`` in ``u_port3``,  The reader would read slot
                                                       every frame sent without ``ing_drop`` has at least
                                                       four, so the later frame's last line is fetched
                                                       only after the earlier frame has retired.
-top, control  ``dstt_port.sv:228`` in ``u_port0``,    The ingress keeps its bank 2 line pending and
-              bank 2 ``read`` stuck at 1 in           writes it again in every cycle without a read.
-              ``line_done``                           That line is the bank's latest write, so each
-                                                      rewrite stores the data already there.
+top, control  ``dstt_port.sv:228`` in ``u_port0``,    In release 1.2's RTL, which held one pending line
+              bank 2 ``read`` stuck at 1 in           a bank, the ingress kept its bank 2 line pending
+              ``line_done``                           and wrote it again in every cycle without a read.
+                                                      That line was the bank's latest write, so each
+                                                      rewrite stored the data already there. The next
+                                                      mutant run judges it again on the present bank
+                                                      queues.
 top, control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in the first cycle in
               ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
               ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
@@ -160,9 +163,8 @@ No run can see a memory clock gate whose enable is held open. The macro then see
 edge, as in release 1.0, and its own enable pins still decide what it reads and writes, so only
 the power changes. Such a mutant of ``dstt_clock_gate``'s enable in ``dstt_sram_256x128``,
 ``dstt_sram_256x64`` or ``dstt_rf_64x64`` survives the bench by design, and the bench is not
-changed to reach it. The routed partition's gate check (``make check-memory-gates``) fails where
-a memory clock pin is not behind its own gate on the ungated tree, and the sign-off power check
-gives the saving, but neither reads the enable's logic.
+changed to reach it. Neither ``make check-memory-gates`` nor the sign-off power check, which gives
+the saving, reads the enable's logic.
 
 Code coverage
 -------------
@@ -186,7 +188,9 @@ Place                              Why no run reaches it
 and 40                             partition time lies below a frame's ingress time at its
                                    release. The trailer check keeps I at or below the 5G time
                                    when the frame arrives, so only a backward step of
-                                   ``t5g_time`` can reach it, and the runs step it forward.
+                                   ``t5g_time`` can reach it. The backward steps of
+                                   late_stall and time_step are newer than these figures,
+                                   and the next coverage run shows whether they reach it.
 ``dstt_apb_bridge.sv:158``,        The core side still sees a request in the first cycle after
 else of ``CORE_IGNORE``            its reset only if the request was raised before the reset and
                                    is still high when it ends. The APB side drops a request
@@ -205,6 +209,13 @@ and after each one checks that ``root_key`` is the smallest key held in the modu
 ``ready`` is low during reset and in the cycle after every issue, and high in every other
 cycle from the first one after reset.
 
+The heap's own assertions are on during the test. Three of them check that an occupied node
+or child read back from a register file is not unknown. They take the place of the write mark
+bits of the register file word, which has no room for them now that an entry fills its half
+word. These three checks hold in four-state simulation only. A two-state simulator, such as
+Verilator as sign-off builds the bench, starts the register files at zero, where they cannot
+fire.
+
 ==========================  ==================================================================
 Phase                       Content
 ==========================  ==================================================================
@@ -218,22 +229,26 @@ reset                       the core reset one to four cycles after an issue on 
 
 Insert keys are drawn over the whole window from 6.7 ms behind to 10 ms ahead of ``now_key``,
 with extra weight on a new smallest key, a key equal to the root and a new largest key. The
-bench moves ``now_key`` only while the smallest held key stays in the window. After every
-sequence the heap is drained by pops, and each root is checked as it leaves.
+bench moves ``now_key`` only while the smallest held key stays in the window. A last phase holds
+keys across a 12 ms forward and a 10.5 ms backward step of ``now_key``, three times in each
+direction. It fills the heap to 200 keys over the window, steps ``now_key``, then mixes 150
+inserts, pops and replaces with keys clamped against the time before or after the step, and
+checks each root against the keys' true order rather than the modular one. After every sequence
+the heap is drained by pops, and each root is checked as it leaves.
 
 Run it with ``make test-heap``, which simulates ``rtl/common``, the heap, the cell and memory
 models and the test with top ``dstt_heap_tb`` at seed 1 and keeps the log in ``build/sim``.
 ``make test`` runs it with every run of the top testbench. It also builds in Verilator 5 with
-``--binary --timing``. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a
-failure exits non-zero. A mismatch prints the failing case and the last twelve operations with
-the root shown at each.
+``--binary --timing`` and ``-Wno-fatal``, which the six width warnings of the last phase need.
+The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a failure exits non-zero. A mismatch
+prints the failing case and the last twelve operations with the root shown at each.
 
 ==================================================  ==========================================
 Heap under test                                     Result
 ==================================================  ==========================================
-dstt_heap, seeds 1 to 5                             BENCH PASS, 782,869 cycles and 385,311 operations at seed 1, under 2 s
+dstt_heap, seeds 1 to 5                             BENCH PASS, 789,499 cycles and 388,611 operations at seed 1, 3.1 s on a loaded machine
 dstt_heap from a random two-state start             BENCH PASS
-dstt_heap in Verilator 5                            BENCH PASS in 3.6 s, after a build of about 6 minutes on two threads
+dstt_heap in Verilator 5                            BENCH PASS in 4.7 s, after a build of 12 minutes on two threads on a loaded machine
 copy with the children's compare inverted           BENCH FAIL in the review case of replaces on a full heap, a root that is not the smallest
 copy with the entry and node compare inverted       BENCH FAIL in the first review case, a root that is not the smallest
 copy without forwarding of the pending write        BENCH FAIL in the review case of replaces on a full heap, a root with unknown contents
@@ -244,17 +259,16 @@ copy whose replace stops at level 2                 BENCH FAIL in the review cas
 
 The six faulty heaps were built for this check only and are not kept in the repository.
 
-Release 1.2 patched testbench
------------------------------
+FREE_CELLS_MIN checks
+---------------------
 
-The testbench and model of release 1.1 are locked, and keep running on the locked RTL. The
-checks of FREE_CELLS_MIN and PORT_STATUS bit 4 are the patches ``eco/tb.patch`` and
-``eco/model.patch``, which ``make test-bench-eco`` applies to a copy with the RTL patch and runs
-as the same twelve runs. The model's ``free_cells_min_next`` gives the update rule. The
-testbench keeps two bounds on each port's minimum: a floor, the count at the last restart less
-every cell offered to the port since, and a ceiling, the lowest count it knows was reached. Each
-read must lie between them, and where they meet it must be exact. Every counter check reads
-FREE_CELLS_MIN of all six ports against them.
+The testbench and the model check FREE_CELLS_MIN and PORT_STATUS bit 4 on the RTL in the twelve
+runs, and neither is locked. Release 1.2's patched bench (``make test-bench-eco``) and its ECO
+checks are targets of its commit ``a5bf3c9`` only. The model's ``free_cells_min_next`` gives the
+update rule. The testbench keeps two bounds on each port's minimum: a floor, the count at the
+last restart less every cell offered to the port since, and a ceiling, the lowest count it knows
+was reached. Each read must lie between them, and where they meet it must be exact. Every
+counter check reads FREE_CELLS_MIN of all six ports against them.
 
 =========================  ===========  ==============================================================
 Check                      Run          What it does
@@ -269,16 +283,15 @@ falls
 read after a core reset    core_reset   a 200-byte frame lowers the minimum, then a core reset, with reads from 3 cycles before ``rst_n`` rises; the first read without an error must be 256
 core reset in traffic      core_reset   256 on every port after each mid-traffic reset, then the bounds under the new traffic, with at least one port below 256
 PORT_STATUS                registers    the whole word, HEAPS or 0x10, on every port
-reserved words             registers    0x428 left out of the reserved list and 0x42C added; port 5's reset loop skips word 0x0A
+reserved words             registers    0x42C among the reserved addresses and 0x428 not, and port 5's reset loop skips word 0x0A
 =========================  ===========  ==============================================================
 
 The first read after a core reset reaches the partition 17 to 26 clk cycles after its reset
 ends, since the APB bridge answers earlier accesses with an error, so the testbench reads as
-early as the bridge allows. The patched runs take 227,447 clk cycles against 212,070 (21.1 s
-against 18.9 s in the simulator with two threads).
+early as the bridge allows.
 
-Each mutant of the new logic below was made in a scratch copy of the patched RTL and run
-through the twelve runs.
+Each mutant of the new logic below was made in a scratch copy of release 1.2's patched RTL and
+run through the twelve runs of its patched bench.
 
 ==================================  ================  ==========================================
 Mutant                              Runs that fail    Caught by
@@ -306,14 +319,14 @@ Target                  What it checks
 ======================  ==========================================================================
 scan-shift-port         shifts a pattern through every chain of the stitched partition netlist in mode shift and expects it back inverted after the chain's length, then checks a capture with scan_en at 0 against a second copy
 scan-shift-top          the same through the top's six chains, each running through all six partitions
-check-reset-x           simulates the top's RTL and netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset
+check-reset-x           simulates the top's RTL and netlist from unknown state through both resets at their minimum lengths, and checks that no control output (s_axis_tready, mac<n>_tvalid, apb_pready, apb_pslverr) is unknown after reset. The RTL runs with the design's assertions on and fails when one fires.
 check-floorplan-port    the placed design and the flow's settings against the floorplan and scan targets (routing layers, utilization, macro orientation, halos and gaps, pin edges, chains), and the same at the top with check-floorplan-top
 check-flow-port, -top   the flow at its latest stage: unconstrained endpoints, constraints that match nothing, supply pins off their nets, unplaced cells, unrouted nets, and the worst slacks against the pending list
 check-vt                the Vt mix of both levels, SLVT at most 25% of cells
+check-test-controls     the arrival of scan_en and test_mode on the routed top at SS and FF, at every scan-enable and clock-gate test-enable pin and at each partition's pins, against 10 ns. A pin that no path reaches also fails.
+check-memory-gates      that every memory clock pin of the routed partition is behind its own clock gate, with both enables driven, on the ungated tree
 check-channels          the plain channels between partitions, at most 12 um
 check-ir-sum            the static IR drops of both levels together against 3% per rail
-check-base-eco          the routed DEFs of the base build against release 1.1's SHA-256 values, before the ECO runs on them
-checks-eco              Vt mix, channels, memory clock gates, floorplan and scan shift and capture at both levels on the release 1.2 ECO layouts and netlists
 ======================  ==========================================================================
 
 The scan testbench also backs the setup false paths from ``scan_in`` and to ``scan_out``
