@@ -239,8 +239,8 @@ the heap is drained by pops, and each root is checked as it leaves.
 Run it with ``make test-heap``, which simulates ``rtl/common``, the heap, the cell and memory
 models and the test with top ``dstt_heap_tb`` at seed 1 and keeps the log in ``build/sim``.
 ``make test`` runs it with every run of the top testbench. It also builds in Verilator 5 with
-``--binary --timing`` and ``-Wno-fatal``, which the six width warnings of the last phase need.
-The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a failure exits non-zero. A mismatch
+``--binary --timing``. The run in the table below was built with ``-Wno-fatal``, before the
+step phase had the casts that now let Verilator's lint pass it without a warning. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a failure exits non-zero. A mismatch
 prints the failing case and the last twelve operations with the root shown at each.
 
 ==================================================  ==========================================

@@ -675,7 +675,7 @@ module dstt_heap_tb;
     next_position = now_position + low + longint'($urandom_range(int'(high - low), 0));
     issue(operation, origin + KEY_W'(next_position));
     if (advance) begin
-      now_position += $urandom_range(1, 0);
+      now_position += longint'($urandom_range(1, 0));
       now_key = origin + KEY_W'(now_position);
     end
   endtask
@@ -701,13 +701,13 @@ module dstt_heap_tb;
 
       // Step, then mix operations with keys clamped against the time before or after it
       if (forward) begin
-        now_position += STEP_FORWARD;
-        low = -STEP_FORWARD;
-        high = KEY_AHEAD_MAX;
+        now_position += longint'(STEP_FORWARD);
+        low = -longint'(STEP_FORWARD);
+        high = longint'(KEY_AHEAD_MAX);
       end else begin
-        now_position -= STEP_BACK;
+        now_position -= longint'(STEP_BACK);
         low = 0;
-        high = longint'(KEY_AHEAD_MAX) + STEP_BACK;
+        high = longint'(KEY_AHEAD_MAX) + longint'(STEP_BACK);
       end
       now_key = origin + KEY_W'(now_position);
       for (int i = 0; i < 150 && errors <= ERROR_LIMIT; i++) begin
