@@ -9,7 +9,12 @@ through the fixed plan. P1 and P2 come from the review of the power and area rec
 release 1.1, which also worked through memory function with gated clocks, same-address reads and
 writes on separate gates, enables from reset flops, test mode, chain ends and lengths after the
 scan reorder, and the power arithmetic, and found them sound. E1 to E4 come from the review of
-the functional ECO of release 1.2. Bench runs are named as ``+test=NAME`` of the top testbench, and
+the functional ECO of release 1.2. D1 to D7 come from the review of the repairs of release 1.3
+(the payload bank queue, the read data of an error response, the trailer judged modulo 2^64, the
+24-bit release key and its clamp from 64-bit times), which also worked through the bank queues
+against every word pattern that the top can send, reads of a queued line, a dropped frame's cell
+reused, the resets, every response of the APB bridge, the trailer rule at I = T and at 2^63, the
+step limits' arithmetic and leftovers of the 23-bit key, and found them sound. Bench runs are named as ``+test=NAME`` of the top testbench, and
 ``heap_unit`` is the heap's cycle-level unit test.
 
 .. list-table::
@@ -181,3 +186,54 @@ the functional ECO of release 1.2. Bench runs are named as ``+test=NAME`` of the
      - PORT_STATUS bit 4 reads 1 where FREE_CELLS_MIN exists. The locked bench masks
        PORT_STATUS to bits 3:0 and still passes on the frozen RTL.
      - the patched bench's check of PORT_STATUS on every port (``registers``)
+   * - D1
+     - The interface and the specification still gave the 23-bit key, the clamp from a 23-bit
+       lead, the unsigned trailer compare and the heap word with its mark bits, so a bench
+       written from them expects a frame 20 ms late to be held 10 ms and a frame 1 us old
+       across the wrap to be dropped.
+     - medium
+     - Both documents give the 24-bit key, the clamp from the signed 46-bit lead, the trailer
+       rule modulo 2^64, the stale rule modulo 2^24, the step limits and the new heap word.
+     - the bench checks of very late frames, of the wrap and of steps, written from the
+       interface (``late_stall``, ``time_step``, ``heap_order``)
+   * - D2
+     - The adder reads the time a few cycles after the trailer check, so a frame whose I lies
+       within those cycles of 2^63 time units (about 39 hours) before T passes the trailer check
+       and then reads as ahead, and is held 10 ms.
+     - low
+     - None. The interface's clamp table gives the lead as a signed 46-bit number, which says
+       what such a frame gets.
+     - not covered by a test
+   * - D3
+     - The unknown-value checks that replace the heap's write marks cannot fire in a two-state
+       simulator, which starts the register files at 0, where a mark bit would still have read 0.
+     - low
+     - The verification plan states that they hold in four-state simulation only.
+     - ``heap_unit`` and every bench run in the four-state simulator
+   * - D4
+     - After a step of the 5G time that makes lower-class roots stale, a root made due in a
+       higher class waits for one release pick, two cycles, for each stale root dropped ahead
+       of it, beyond the 12 cycles that the interface gave.
+     - low
+     - The interface's rule after a step allows two cycles for each stale root dropped ahead.
+     - not simulated (found by reading the release logic)
+   * - D5
+     - At first no committed run reached bank 0's second slot, the 24-bit key or the new clamp.
+       A bench with bank 0 one deep or with a 23-bit key still passed.
+     - low
+     - The bench checks of the five defects went in, each seen to fail on the design before
+       its repair.
+     - ``errors``, ``late_stall``, ``time_step``, ``heap_order``, ``apb_reset``, ``heap_unit``
+   * - D6
+     - Bank 0's two-line queue relies on the top never sending a port a word in the cycle after
+       a one-word frame, which the partition ports did not state. Two one-word frames back to back
+       at the partition overflow it.
+     - low
+     - The interface's partition ports state the rule, and the queue's assertion checks it.
+     - the queue assertion in every bench run (``errors`` fills the second slot)
+   * - D7
+     - ``make test`` counted a run as passed when its log held a BENCH PASS line, so a heap unit
+       test whose assertions failed was counted as passed while make failed.
+     - low
+     - Each run writes its own verdict beside its log, and the summary counts those.
+     - a copy with a deliberate failure in the heap unit test (1 passed, 1 failed)
