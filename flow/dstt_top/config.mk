@@ -154,5 +154,9 @@ export ECO_LATE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 # budget (top_eco_2). The north inputs start at the top's registers, whose hold
 # the router credits with the clock's common path, and read 43 ps later in the
 # router at FF than in flat timing, so they take a hold offset of their own.
-TOP_BUDGET_OFFSETS_SS = 27.6 39.3 20.9 42.1 -29.7
-TOP_BUDGET_OFFSETS_FF = 20.3 24.3 13.4 27.6 -18.5
+# The repaired partition's views moved the ready pins' shares 10 to 13 ps later
+# in the router than in flat timing, which found the ready inputs of u_port0 to
+# u_port2 up to 8.8 ps before their early budget (repair_1), so the offsets were
+# correlated again on that layout.
+TOP_BUDGET_OFFSETS_SS = 38.3 27.2 23.3 49.8 -30.6
+TOP_BUDGET_OFFSETS_FF = 31.9 13.7 19.9 28.8 -16.7
