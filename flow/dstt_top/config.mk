@@ -83,6 +83,13 @@ export CONSTRAINTS_SDC ?= $(PROJECT_ROOT)/constraints/dstt_top.sdc
 export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_STEP = 26
 
+# Partitions whose routed clock lags the placed estimate, with the lag in ps
+# Flat timing on the routed top read the registers of u_port0 and u_port1 26 to
+# 28 ps later at SS than the placed estimate had left them, and the others within
+# 6 ps (repair_1). With that lag u_port0's MAC ready input had no window between
+# its late and early budgets, so their lead is taken less the lag.
+export PARTITION_CLOCK_LAG = u_port0 27 u_port1 26
+
 # Time the top in the functional mode from the tree on
 # The functional mode holds scan_en and test_mode at 0, so no step from the tree
 # on times their nets. The constraints' flow mode, in which the top is timed

@@ -54,12 +54,14 @@ set corner [lindex $::env(CORNERS) 0]
 set view_file $::env(PORT_VIEWS)/dstt_port_SS.lib
 set delay_buffer [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)]
 set step $::env(PARTITION_CLOCK_STEP)
+set lags [expr {[info exists ::env(PARTITION_CLOCK_LAG)] ? $::env(PARTITION_CLOCK_LAG) : {}}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set clock_pin [$inst findITerm clk]
-  set lead [partition_lead $inst $corner $view_file]
+  set lag [expr {[dict exists $lags [$inst getName]] ? [dict get $lags [$inst getName]] : 0.0}]
+  set lead [expr {[partition_lead $inst $corner $view_file] - $lag}]
   set first_lead $lead
   set added 0
   while {$lead > $step / 2 && $added < 16} {
@@ -75,11 +77,11 @@ foreach inst [$block getInsts] {
     $buffer setLocation [$box xMin] [expr {[$box yMax] + round(1.08 * $dbu) * ($added + 1)}]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set lead [partition_lead $inst $corner $view_file]
+    set lead [expr {[partition_lead $inst $corner $view_file] - $lag}]
     incr added
   }
-  puts [format "cts: %s registers %.1f ps ahead of the top's at %s, %d delay buffers, %.1f ps left" \
-    [$inst getName] $first_lead $corner $added $lead]
+  puts [format "cts: %s registers %.1f ps ahead of the top's at %s with %.1f ps of routed lag, %d delay buffers, %.1f ps left" \
+    [$inst getName] $first_lead $corner $lag $added $lead]
 }
 detailed_placement
 estimate_parasitics -placement
