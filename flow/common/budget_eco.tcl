@@ -23,6 +23,8 @@
 #   ECO_BUDGET_LATE_TARGET  slow corner late slack to reach at a partition input, in ps
 #   ECO_HOLD_TARGET         fast corner early slack kept through the swapped cells, in ps
 #   ECO_LATE_BUFFERS        masters that a cell on such a path may take
+#   ECO_HOLD_ENDS           register data pins that get one hold cell each (may be empty)
+#   ECO_HOLD_CELL           master of that hold cell
 
 set ::env(REPORT_ODB) $::env(ECO_INPUT)
 source $::env(COMMON_FLOW_DIR)/report_load.tcl
@@ -269,8 +271,19 @@ foreach pin $late_misses {
 }
 dict for {name master} $sized { replace_cell $name [dict get $unsized $name] }
 
+# Register ends listed in the settings, which sign-off at the fast corner finds
+# short of hold, each get one hold cell in front of their data pin
+set hold_ends [expr {[info exists ::env(ECO_HOLD_ENDS)] ? $::env(ECO_HOLD_ENDS) : {}}]
+foreach end $hold_ends {
+  if {[get_pins -quiet [string map {[ \\[ ] \\]} $end]] eq ""} {
+    error "eco: hold end $end of ECO_HOLD_ENDS is no pin"
+  }
+  eco_say "$end: early [eco_ps [eco_slack min $fast -to [string map {[ \\[ ] \\]} $end]]] ps at $fast,\
+    late [eco_ps [eco_slack max $slow -to [string map {[ \\[ ] \\]} $end]]] ps at $slow before its hold cell"
+}
+
 set block [ord::get_db_block]
-if {[dict size $sized] == 0} {
+if {[dict size $sized] == 0 && $hold_ends eq ""} {
   eco_say "nothing sized; the database is written unchanged"
 } else {
   # Size the cells, and legalize only them, with every other cell locked
@@ -279,6 +292,16 @@ if {[dict size $sized] == 0} {
   dict for {name master} $sized {
     eco_say "size $name from [get_property [get_cells $name] ref_name] to $master"
     replace_cell $name $master
+  }
+  set index 0
+  foreach end $hold_ends {
+    set pin [get_pins [string map {[ \\[ ] \\]} $end]]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    eco_say "$end: hold cell [get_full_name $driver] ($::env(ECO_HOLD_CELL)) in front of it"
+    dict set sized [get_full_name $driver] $::env(ECO_HOLD_CELL)
+    incr index
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -312,7 +335,7 @@ if {[dict size $sized] == 0} {
 
   # Time the result on its new wires
   eco_extract
-  foreach pin [concat $misses $late_misses] {
+  foreach pin [concat $misses $late_misses [lmap end $hold_ends { string map {[ \\[ ] \\]} $end }]] {
     eco_say "$pin after routing: early [eco_ps [eco_slack min $fast -to $pin]] ps at $fast,\
       late [eco_ps [eco_slack max $slow -to $pin]] ps at $slow"
   }

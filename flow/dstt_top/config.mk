@@ -141,6 +141,12 @@ export ECO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4
 # read those paths up to 13.5 ps slower than the ECO's extraction.
 export ECO_LATE_TARGET = 25
 export ECO_HOLD_TARGET = 10
+# Sign-off at FF found two time bus inputs short of hold, t5g_time[15] by 3.9 ps
+# and t5g_time[24] by 2.5 ps, with 35.9 and 31.8 ps of setup left at SS, which the
+# routed repair had left 3.5 and 4.4 ps early in this stage's timing, under its
+# margin (make_signoff_3). Each gets one LVT hold cell in front of its register.
+export ECO_HOLD_ENDS = time_now[15]$$_DFF_P_/D time_now[24]$$_DFF_P_/D
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 # Partition inputs over their late budget on the budget views get the same swaps,
 # to 3 ps of late slack, the spread of the MAC ready pins' gap to flat timing,
 # with the early target above kept.
