@@ -240,22 +240,25 @@ view and hangs the partition's clock pin that much earlier than the top's regist
 ``flow/dstt_top/partition_clocks.tcl`` then adds to each pin's arrival the mean of the SS
 view's earliest and latest tree paths at the pin's slew, compares that with the top's mean
 register arrival at SS, and puts ``BUFx4_ASAP7_75t_L`` delay buffers (``PARTITION_CLOCK_STEP``,
-26 ps each) in front of any clock pin that leads by more than half a buffer. A partition that
-lags cannot be mended this way. ``make final-top`` prints the result in its clock tree step
+26 ps each) in front of any clock pin that leads by more than half a buffer. The routed tree
+clocks some partitions later than that placed estimate, so ``PARTITION_CLOCK_LAG`` gives each
+such partition's routed lag, read from flat timing, which is taken off its lead (the lead below
+is less the lag). A partition
+that lags cannot be mended this way. ``make final-top`` prints the result in its clock tree step
 (``cts:`` lines in ``build/pnr/top/logs/asap7/dstt_top/base/4_1_cts.log``), on placement
-parasitics. These figures come from the top of ``release_4``, where no partition needed a
-delay buffer.
+parasitics. These figures come from the top of release 1.3 (``make_signoff_3``), with lags of
+27 and 26 ps on ``u_port0`` and ``u_port1``.
 
-=========  ============  ==============  ==========
-Partition  Lead at SS    Delay buffers   Left
-=========  ============  ==============  ==========
-u_port0    -9.6 ps       0               -9.6 ps
-u_port1    -17.1 ps      0               -17.1 ps
-u_port2    -15.2 ps      0               -15.2 ps
-u_port3    -14.6 ps      0               -14.6 ps
-u_port4    -18.2 ps      0               -18.2 ps
-u_port5    -14.1 ps      0               -14.1 ps
-=========  ============  ==============  ==========
+=========  ============  ============  ==============  ==========
+Partition  Routed lag    Lead at SS    Delay buffers   Left
+=========  ============  ============  ==============  ==========
+u_port0    27 ps         2.1 ps        0               2.1 ps
+u_port1    26 ps         8.3 ps        0               8.3 ps
+u_port2    0             34.2 ps        1               -2.0 ps
+u_port3    0             34.8 ps        1               5.1 ps
+u_port4    0             32.9 ps        1               0.4 ps
+u_port5    0             23.4 ps        1               -6.2 ps
+=========  ============  ============  ==============  ==========
 
 Since the memory clock pins, not registers, are now the extremes of the partition's tree, the
 middle of its earliest and latest paths no longer stands for its registers, and those leads
@@ -388,30 +391,31 @@ Scan
 The block has six scan chains of mux-D scan flops. Shift at 100 MHz with ``scan_en`` = 1 and
 ``test_mode`` = 1, both clocks at 10 ns. ``test_mode`` = 1 opens every clock gate through its
 test enable, so keep it at 0 in functional operation. Neither control is timed in the modes
-``func`` or ``shift``, which hold them by case analysis, and the layout bounds each to 10 ns
-from its pin. Switch them only between shift cycles, and give them a full 10 ns period to
-settle.
+``func`` or ``shift``, which hold them by case analysis. The constraints' flow mode bounds each
+to 10 ns from its pin, and ``make check-test-controls`` measures that bound on the routed top
+at every scan-enable and clock-gate test-enable pin at SS and FF: ``scan_en`` arrives within
+3.38 ns at SS and 1.68 ns at FF at its 11,547 pins, and ``test_mode`` within 1.57 and 0.87 ns
+at its 147 pins (``make_signoff_3``). Switch them only
+between shift cycles, and give them a full 10 ns period to settle.
 
 =======  =====  ==========================================================  ================  =============
 Chain    Clock  Contents, from scan_in to scan_out                          Flops             Polarity
 =======  =====  ==========================================================  ================  =============
-0        clk    chain 0 of ``u_port0`` to ``u_port5``, west to east         16,170 (2,695 a   not inverting
+0, 2     clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,524 (2,754 a   not inverting
                                                                             partition)
-1 to 3   clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,122 (2,687 a   not inverting
+1, 3     clk    chain c of ``u_port0`` to ``u_port5``, west to east         16,530 (2,755 a   not inverting
                                                                             partition)
-4        clk    the top's ``clk`` flops, in the order of the clock tree      11,398            not inverting
+4        clk    the top's ``clk`` flops, in the order of the clock tree      11,455            inverting
 5        pclk   the top's ``pclk`` flops, in the order of the clock tree     86                not inverting
 =======  =====  ==========================================================  ================  =============
 
-The lengths are those of release 1.2. Its ECO added the nine FREE_CELLS_MIN flops and one
-inverter to chain 0 of the partition, which had 2,686 flops in release 1.1 (16,116 at the
-top), and the chain keeps its polarity (``eco_port_1``). ``make checks-eco`` traced every
-chain in the ECO netlists, shifted a pattern through all six with 0 of 256 bits wrong at each
+The lengths are those of release 1.3 (``make_signoff_3``). ``make checks`` traced every chain
+in the routed netlists, shifted a pattern through all six with 0 of 256 bits wrong at each
 output, and found no scan input reaching a register with ``scan_en`` at 0. A shift of the
-longest chain takes 16,170 cycles, 162 us at 100 MHz. The ASAP7 scan flop has only an
-inverted output, and the flops and the inverters that the flow and the ECO add on each chain
-come to an even count, so no chain inverts. A rebuild can
-change the polarity, so read it from ``make scan-shift-top`` on the netlist you receive.
+longest chain takes 16,530 cycles, 165 us at 100 MHz. The ASAP7 scan flop has only an inverted
+output, and with the inverters that the flow adds chains 0 to 3 and 5 do not invert, while
+chain 4, of an odd number of flops, does. A rebuild can change the polarity, so read it from
+``make scan-shift-top`` on the netlist you receive.
 
 Caveats
 -------
@@ -431,15 +435,17 @@ Caveats
      - The memory powers are fixed estimates, so the power and both drops are estimates.
      - ``release_4``
    * - MAC ready inputs
-     - Flat timing finds the MAC ready inputs up to 487.3 ps after the partitions' mean clock
-       at SS and up to 12.4 ps before it at FF, within 490 and -18 ps. If your MAC drives
-       ``mac<n>_tready`` later than the block's input delay assumes, time those pins again.
-     - ``eco_flat_2``
+     - Flat timing finds the MAC ready inputs up to 475.6 ps after the partitions' mean clock
+       at SS and up to 17.3 ps before it, within 490 and -18 ps. If your MAC drives
+       ``mac<n>_tready`` later or earlier than the block's input delays assume, time those pins
+       again.
+     - ``make_signoff_3``
    * - Time bus inputs
-     - Flat timing's worst setup at SS, +8.5 ps, lies on ``t5g_time`` into
-       ``time_now``, whose registers are padded for hold at FF. A later ``t5g_time`` than the
-       block's input delay assumes eats that margin first.
-     - ``release_4``
+     - Flat timing's worst setup at SS, +12.5 ps, and its worst hold at FF, +1.4 ps, both lie
+       on ``t5g_time`` into ``time_now``, whose registers are padded for hold at FF. A
+       ``t5g_time`` later or earlier than the block's input delays assume eats those margins
+       first.
+     - ``make_signoff_3``
    * - Flat timing at TT
      - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
        release 1.0 layouts, and met setup by 128.9 ps and hold by 19.9 ps with every share

@@ -621,13 +621,13 @@ a synchronizer's first stage, which the stitch script finds by its instance name
 =======  =============================================  ====================================
 Chain    Contents                                       Flops at first placement
 =======  =============================================  ====================================
-0 to 3   chain c of u_port0 to u_port5, west to east    2,686 or 2,687 a partition, about 16,100 in all
-4        the top's clk flops                            11,398
+0 to 3   chain c of u_port0 to u_port5, west to east    2,754 or 2,755 a partition, about 16,500 in all
+4        the top's clk flops                            11,455
 5        the top's pclk flops                           86
 =======  =============================================  ====================================
 
 Chains 4 and 5 start and end next to their pins on the west edge. A shift
-of the longest chain takes 16,122 cycles, 161 us at 100 MHz. Every clock gate is an
+of the longest chain takes 16,530 cycles, 165 us at 100 MHz. Every clock gate is an
 integrated clock gate behind ``dstt_clock_gate``, whose test enable is driven by
 ``test_mode``.
 

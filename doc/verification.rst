@@ -110,8 +110,8 @@ control  ``dstt_heap_stage.sv:50`` in heap 2,    heap_order. A replace leaves it
 
 The survivors below change no output that a run can reach at the top's pins, except the
 partition's link 89, which only a run of a size out of proportion to it would reach. The
-partition's figures are those of ``mut_port_11`` on the RTL of release 1.1, which draws the same
-two survivors as release 1.0 (mutants 12 and 26). The check
+partition's figures are those of the partition's sign-off in ``make_signoff_3`` on the RTL of
+release 1.3, which draws the same two survivors as releases 1.0 and 1.1 (mutants 12 and 26). The check
 could not decide them within its time limit, so they count as survivors, not as equivalent.
 
 ============  ======================================  ==================================================

@@ -80,3 +80,9 @@ eco,dstt_port,eco_port_1,41.8,0,11.8,,0,8852.2,60466,functional ECO of FREE_CELL
 flat,both,eco_flat_3,8.0,0,10.3,,,,,flat timing on the ECO partition of eco_port_1 and the unchanged top; every share within the budgets; setup moved 0.5 ps with the mean register clock arrival; 34 min at FLAT_JOBS=2 FLAT_THREADS=3 beside a sign-off run
 ci,both,ci_rehearsal_12,,,,,,,,clean-clone CI at a5bf3c9 beside the release 1.2 run with reduced sign-off threads; the base layouts matched release 1.1's SHA-256 and the ECO ran with its equivalence and checks; 21 passed 0 failed; 23 min
 release,both,release_5,21.6,0,9.3,,0,7815.4,49454,make release-1.2 in a clean clone at a5bf3c9: release 1.1's layouts rebuilt byte for byte and the FREE_CELLS_MIN ECO on the partition; SIGNOFF PASS under --release for dstt_port_eco (setup 41.8 hold 11.8) and dstt_top_eco; own checks IR sum (0.775 and 0.688%) flat timing (setup 8.0 hold 10.3) budget shares make handoff-eco (34 files) and make check-handoff-eco pass; 15 of 15 steps; 2 h 11 min
+synth,dstt_port,repair_1,0.9,0,,,,16492.5,52240,repaired RTL (bank 0 queue and 24-bit key); estimate at SS; the partition floorplan first stopped on its 8% growth estimate (29559 um2 of core asked against 29427) and passed with the growth measured on release 1.1 (61.8% expected)
+signoff,dstt_port,make_signoff_3,38.6,0,12.1,0,0,8953.6,59495,sign-off of the repaired partition at fc01682 with --record; SIGNOFF PASS; power 37.68 mW; coverage 99.4 / 99.6%; mutants 93.3 / 100% (12 and 26 survive); 3428 s at -j 6 beside flat timing
+flat,both,repair_flat_1,0.0,0,-0.6,,,,,first top on the repaired partition; 12 shares fail: MAC ready of u_port0 to u_port2 up to 8.8 ps before the -18 ps early budget; time bus hold -0.6 ps at FF; u_port0 and u_port1 registers 31.4 and 24.6 ps after the top's at SS
+flat,both,repair_flat_2,1.5,0,0.3,,,,,budget view offsets correlated again (2af81bf); u_port0 MAC ready 497.8 ps late at SS against 490 and -16.2 ps early at FF: no window; run cut after the func runs
+flat,both,repair_flat_3,14.1,0,-5.1,,,,,partition clock lag of 27 and 26 ps on u_port0 and u_port1 (2ad0854); every share within the budgets; hold at FF -5.1 and -4.2 ps on t5g_time[15] and t5g_time[24] into time_now
+signoff,dstt_top,top_signoff_try_3,14.7,0,-3.9,,,,,top of repair_flat_3; FAIL slack: hold at FF -3.9 ps on t5g_time[15] and -2.5 ps on t5g_time[24] (2 of 24784 ends); every other check run passed; stopped before drc and mutants

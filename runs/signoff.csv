@@ -1,18 +1,18 @@
 name,figure,value
 dstt_port,bench_ingress_burst_pct,100
 dstt_port,bench_port_min_mbps,7115
-dstt_port,cell_area_um2,8840.28
+dstt_port,cell_area_um2,8953.61
 dstt_port,core_area_um2,29426.9
 dstt_port,die_area_um2,30106.2
 dstt_port,excepted_endpoints,8
 dstt_port,exceptions,6
-dstt_port,hold_slack_ns,0.011812
+dstt_port,hold_slack_ns,0.012113
 dstt_port,period_ns,0.909
-dstt_port,power_mw,37.2737
-dstt_port,setup_slack_ns,0.041803
-dstt_port,synth_cells,51884
-dstt_port,timed_endpoints,47410
-dstt_port,wire_length_um,443363
+dstt_port,power_mw,37.6835
+dstt_port,setup_slack_ns,0.038641
+dstt_port,synth_cells,52225
+dstt_port,timed_endpoints,48532
+dstt_port,wire_length_um,453348
 dstt_port_eco,bench_ingress_burst_pct,100
 dstt_port_eco,bench_port_min_mbps,7115
 dstt_port_eco,cell_area_um2,8852.19
