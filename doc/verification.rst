@@ -111,7 +111,10 @@ control  ``dstt_heap_stage.sv:50`` in heap 2,    heap_order. A replace leaves it
 The survivors below change no output that a run can reach at the top's pins, except the
 partition's link 89, which only a run of a size out of proportion to it would reach. The
 partition's figures are those of the partition's sign-off in ``make_signoff_3`` on the RTL of
-release 1.3, which draws the same two survivors as releases 1.0 and 1.1 (mutants 12 and 26). The check
+release 1.3, which draws the same two survivors as releases 1.0 and 1.1 (mutants 12 and 26).
+The top's are those of the top's sign-off in the same run, whose draw on the repaired RTL left
+three survivors (mutants 28, 96 and 109); the fourth of release 1.2, bank 2's ``read`` stuck at
+1 in ``dstt_port.sv``, is not among them. The check
 could not decide them within its time limit, so they count as survivors, not as equivalent.
 
 ============  ======================================  ==================================================
@@ -129,13 +132,6 @@ top, control  ``dstt_egress.sv:231`` in ``u_port3``,  The reader would read slot
                                                       every frame sent without ``ing_drop`` has at least
                                                       four, so the later frame's last line is fetched
                                                       only after the earlier frame has retired.
-top, control  ``dstt_port.sv:228`` in ``u_port0``,    In release 1.2's RTL, which held one pending line
-              bank 2 ``read`` stuck at 1 in           a bank, the ingress kept its bank 2 line pending
-              ``line_done``                           and wrote it again in every cycle without a read.
-                                                      That line was the bank's latest write, so each
-                                                      rewrite stored the data already there. The next
-                                                      mutant run judges it again on the present bank
-                                                      queues.
 top, control  ``dstt_egress.sv:389`` in ``u_port4``,  The term differs from 1 only in the first cycle in
               ``tracker_run != 0`` stuck at 1 in      which the head frame holds its descriptor, and its
               ``armed``                               line 0 reaches the ring a cycle later (cycles 3 and
