@@ -15,3 +15,4 @@ time-ordered Ethernet with gPTP correction, built in ASAP7 for a 1.1 GHz core cl
    release_1.0
    release_1.1
    release_1.2
+   release_1.3

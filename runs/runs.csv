@@ -86,3 +86,6 @@ flat,both,repair_flat_1,0.0,0,-0.6,,,,,first top on the repaired partition; 12 s
 flat,both,repair_flat_2,1.5,0,0.3,,,,,budget view offsets correlated again (2af81bf); u_port0 MAC ready 497.8 ps late at SS against 490 and -16.2 ps early at FF: no window; run cut after the func runs
 flat,both,repair_flat_3,14.1,0,-5.1,,,,,partition clock lag of 27 and 26 ps on u_port0 and u_port1 (2ad0854); every share within the budgets; hold at FF -5.1 and -4.2 ps on t5g_time[15] and t5g_time[24] into time_now
 signoff,dstt_top,top_signoff_try_3,14.7,0,-3.9,,,,,top of repair_flat_3; FAIL slack: hold at FF -3.9 ps on t5g_time[15] and -2.5 ps on t5g_time[24] (2 of 24784 ends); every other check run passed; stopped before drc and mutants
+route,dstt_top,top_hold_eco_1,8.6,0,3.0,0,0,,,budget ECO gives t5g_time[15] and t5g_time[24] one LVT hold cell each in front of time_now (f673c2a); ECO timing 13.7 and 14.2 ps early at FF with 10.1 and 8.6 ps late at SS; an RVT cell left 1 to 2 ps late
+signoff,dstt_top,make_signoff_3,10.8,0,1.1,0,0,7926.4,50593,sign-off of the final top at f673c2a with --record; SIGNOFF PASS; power 245.74 mW in all; coverage 100 / 99.8%; mutants 96.7 / 90% (28 96 109 survive); worst setup and hold on time bus inputs; 1 h 48 min at -j 8 beside flat timing
+flat,both,make_signoff_3,12.5,0,1.4,,,,,flat timing of the final top; PASS in all six contexts with every share within the budgets; worst setup t5g_time[24] and hold t5g_time[25]; MAC ready at most 475.6 ps late and 17.3 ps early; 33 min at FLAT_JOBS=2 FLAT_THREADS=3 beside the top's sign-off

@@ -29,19 +29,19 @@ dstt_port_eco,timed_endpoints,47446
 dstt_port_eco,wire_length_um,444858
 dstt_top,bench_ingress_burst_pct,100
 dstt_top,bench_port_min_mbps,7115
-dstt_top,cell_area_um2,7816.83
+dstt_top,cell_area_um2,7926.37
 dstt_top,core_area_um2,239513
 dstt_top,die_area_um2,242514
 dstt_top,excepted_endpoints,350
 dstt_top,exceptions,14
-dstt_top,hold_slack_ns,0.009311
+dstt_top,hold_slack_ns,0.00114
 dstt_top,max_delays_ns,14.909
 dstt_top,period_ns,0.909
-dstt_top,power_mw,243.756
-dstt_top,setup_slack_ns,0.021555
-dstt_top,synth_cells,33634
-dstt_top,timed_endpoints,50254
-dstt_top,wire_length_um,884340
+dstt_top,power_mw,245.736
+dstt_top,setup_slack_ns,0.010793
+dstt_top,synth_cells,34608
+dstt_top,timed_endpoints,50494
+dstt_top,wire_length_um,883018
 dstt_top_eco,bench_ingress_burst_pct,100
 dstt_top_eco,bench_port_min_mbps,7115
 dstt_top_eco,cell_area_um2,7815.39
