@@ -36,7 +36,9 @@ final top at ``f673c2a``::
   flat: PASS every run meets setup and hold, and every share of the top lies within the partition's budgets
 
 The top's sign-off took 1 hour 48 minutes at ``-j 8`` beside flat timing and the own checks, most
-of it in DRC on 496 windows. Both sign-off runs renewed their rows in ``runs/signoff.csv``
+of it in DRC on 496 windows. ``make handoff`` then wrote 35 files with a manifest naming both
+levels' SIGNOFF PASS, and ``make check-handoff`` timed each level's views alone in both modes at
+SS and FF, every run passing. Both sign-off runs renewed their rows in ``runs/signoff.csv``
 (``--record``). The equivalence proofs of both routed netlists passed, and they and the own
 checks ran on their own, beside the
 sign-off, on the same files. ``make release`` was not run.
