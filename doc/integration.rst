@@ -10,19 +10,14 @@ specification (Kariba-DSTT specification). This note gives what you need to plac
 clock and test the block. Each figure names the run that gave it, a record in ``runs/`` or a
 row of ``runs/runs.csv``.
 
-The layouts that you receive are those of release 1.2 (run ``release_5``): release 1.1's top,
-unchanged, with the partition of release 1.1 after the ECO that adds FREE_CELLS_MIN. Both ECO
-configurations passed sign-off under its release bars, and flat timing met every budget share.
-The ECO moved no start cell, pin or clock wire of the partition, so every figure below of
-release 1.1 holds for release 1.2 but the scan chain lengths, which are given for release 1.2.
-Release 1.1 (run ``release_4``) is a clean build of both levels in which both passed sign-off
-under its release bars and flat timing met every budget share. Release 1.1 has the ports, outlines, constraints and budgets of release 1.0. Its
-memories are clocked through gates fed at release 1.0's clock arrivals, its scan chains follow
-the clock tree, and the top's repair works from a corrected estimate. ``release_4`` rebuilt
-the integration build of both levels byte for byte, so a figure below that names
-``port_clock_1``, ``top_eco_2`` or ``eco_flat_2`` holds for the layouts that you receive. Figures
-named after ``top_signoff_1`` or ``top_ir_1`` come from the release 1.0 builds, whose floorplan,
-pins and power grid are unchanged.
+The layouts that you receive are those of release 1.3 (run ``make_signoff_3``): both levels
+laid out again from synthesis of the RTL that carries FREE_CELLS_MIN and the repairs of release
+1.3. Both levels passed sign-off and flat timing met every budget share; the release bars
+(``make release``) were not run on them. The top's ports, both outlines, the constraints, the
+budgets and the power grid are those of release 1.0. The partition has one ingress pin more
+than before, since its release key ``ing_key`` is now 24 bits wide. A figure that names ``make_signoff_3`` was measured on
+the layouts that you receive. A figure that names an earlier run was not measured again on
+release 1.3, and says so where it stands.
 
 Outline
 -------
@@ -33,8 +28,8 @@ below, with n from 0 to 5.
 =========  ===================  ==========  ================================================  ==============
 Level      Die (um)             Area (um2)  Placement                                         Run
 =========  ===================  ==========  ================================================  ==============
-dstt_top   1,233.792 x 196.560  242,514     in your chip                                      top_signoff_1
-dstt_port  188.352 x 159.840    30,106      x = 59.616 + 196.992 n, y = 5.400 um, unrotated   port_signoff_4
+dstt_top   1,233.792 x 196.560  242,514     in your chip                                      make_signoff_3
+dstt_port  188.352 x 159.840    30,106      x = 59.616 + 196.992 n, y = 5.400 um, unrotated   make_signoff_3
 =========  ===================  ==========  ================================================  ==============
 
 The channels between partitions are 8.64 um wide. Signals route on M2 to M6 inside a
@@ -45,8 +40,8 @@ chip-level signal over the block.
 Pins
 ----
 
-The top's pins were read from its routed DEF and the partition's from its LEF, on the builds
-that ``top_signoff_1`` and ``port_signoff_4`` judged. Every signal pin is a 0.024 x 0.084 um
+The top's pins were read from its routed DEF and the partition's from its LEF, on the layouts
+that ``make_signoff_3`` judged. Every signal pin is a 0.024 x 0.084 um
 shape on the die edge. The pitch varies by one track (0.048 um) within a group, because each
 pin is snapped to a track. Bits run in index order, from west to east or from south to north.
 
@@ -166,25 +161,26 @@ quarter of the partition pitch, against a limit of 50 um), in four rows at y = 2
 every partition's centre line, which gives 96 VDD bumps (x = 42.984 to 1,175.688 um) and 100
 VSS bumps (x = 18.360 to 1,200.312 um). Sign-off fed the grid at five points along each of the
 three M9 straps of the rail under every bump, 1,440 points on VDD and 1,500 on VSS
-(``top_ir_1``). ``scripts/bump_sources.py`` writes these points into the ``[power]`` table of
+(``make_signoff_3``). ``scripts/bump_sources.py`` writes these points into the ``[power]`` table of
 ``signoff/dstt_top.toml`` from the top's DEF. The drops below hold for these bumps only, so
 if your bumps stand elsewhere, the top's ir check must be run again on your feed points.
 
 The static IR drop limit of 3% per rail is shared as 0.5% inside a partition and 2.5% at the
 top, because the drops of the two levels add.
 
-=============  =====  ========  ========  =====================================================
+=============  =====  ========  ========  ============================================================
 Level          Limit  VDD       VSS       Run
-=============  =====  ========  ========  =====================================================
-dstt_port      0.5%   0.237%    0.141%    ``release_4``
-dstt_top       2.5%   0.537%    0.546%    ``release_4``
-both levels    3%     0.774%    0.687%    ``make check-ir-sum`` on those reports (``release_4``)
-=============  =====  ========  ========  =====================================================
+=============  =====  ========  ========  ============================================================
+dstt_port      0.5%   0.168%    0.135%    ``make_signoff_3``
+dstt_top       2.5%   0.543%    0.552%    ``make_signoff_3``
+both levels    3%     0.711%    0.687%    ``make check-ir-sum`` on those reports (``make_signoff_3``)
+=============  =====  ========  ========  ============================================================
 
-The block draws 244 mW at TT on the workload, 37.3 mW in each partition (``release_4``),
+The block draws 245.7 mW at TT on the workload, 37.7 mW in each partition (``make_signoff_3``),
 against 670 and 108.4 mW in release 1.0, because the memories are now clocked only in cycles
 that use them. The workload never enables the heap register files. At the enable rates of
-the bench's ``heap_fill`` run they would add about 0.3 mW a partition. These figures and the
+the bench's ``heap_fill`` run they would add about 0.3 mW a partition, an estimate made on
+release 1.1's partition (``release_4``) and not made again. These figures and the
 drops are estimates, because they rest on the SRAMs' typical-only views and on fixed memory
 powers of 3.0 mW (256x128), 1.8 mW (256x64) and 1.2 mW (64x64 two-port). The views charge
 every clock edge, so a compiled memory that gates its own clock on its enable would show a
@@ -203,23 +199,26 @@ pclk       4.0 ns (250 MHz)   10 ns (100 MHz)   asynchronous to clk, APB only
 The uncertainty is 27 ps for setup and 8 ps for hold. ``clk`` runs on a trunk along the band
 to the centre of the row and fans out both ways to the six partition clock pins and the band's
 registers. ``pclk`` has a small tree in the west block. Sign-off of the routed top reads
-782 ps of ``clk`` latency at SS, 74 ps of skew and at most 38.0 ps of slew at the
-register clock pins at TT (``release_4``).
+812 ps of ``clk`` latency at SS, 46.6 ps of skew and at most 42.1 ps of slew at the
+register clock pins at TT (``make_signoff_3``).
 
 Inside each partition the clock runs from its ``clk`` pin to the registers and memories with
 this insertion delay (rising edge). ``make final-port`` prints these figures at its end
 (``views: clock tree at corner`` in ``build/pnr/port/logs/asap7/dstt_port/base/6_views_*.log``),
-and they come from the partition of ``release_4``. At SS and TT the earliest and the latest
-sink are memory clock pins. The registers' mean lies 243.2 ps behind ``clk`` at SS, as the
-partition's SS view notes. Release 1.0's partition gave 202.0 to 291.9, 148.8 to 214.3 and
-118.4 to 170.4 ps.
+with the early derate on the earliest sink and the late one on the latest, and they come from
+the partition of ``make_signoff_3``. At every corner the earliest sink is the clock pin of
+descriptor bank 0's memory and the latest a register of heap 2. The registers' mean lies
+238.6 ps behind ``clk`` at SS, as the partition's SS view notes. Release 1.0's partition gave
+202.0 to 291.9, 148.8 to 214.3 and 118.4 to 170.4 ps.
 
 Every memory clock pin is driven by its own ``ICGx8DC`` clock gate beside the pin, opened by
 the memory's enable and by ``test_mode``. Each gate is fed through a buffer of its own from a
-point of the ungated register tree, and a short chain of delay buffers brings its pin's clock
-to within 5 ps of the pin's release 1.0 arrival at SS and FF (``port_clock_1``). At SS the
-memory clock pins see the clock 253.2 to 306.0 ps after ``clk`` with at most 34.6 ps of slew,
-and at FF 146.2 to 177.6 ps with at most 17.9 ps (late edge with the derates). The memories
+point of the ungated register tree, and a short chain of delay buffers is fitted to bring its
+pin's clock to the pin's release 1.0 arrival at SS and FF. On the partition that you receive
+the 24 pins lie from 9.7 ps before to 15.1 ps after those arrivals at SS and from 11.3 to
+0.8 ps before them at FF, four of the 48 figures more than 10 ps off. They see the clock
+246.8 to 303.7 ps after ``clk`` at SS with at most 34.5 ps of slew, and 140.8 to 175.5 ps at
+FF with at most 17.7 ps (late edge with the derates, ``make_signoff_3``). The memories
 are clocked only in cycles that use them, so the partition's power follows the memory
 traffic. ``make check-memory-gates`` checks on the routed partition that no memory clock pin
 bypasses its gate.
@@ -227,9 +226,9 @@ bypasses its gate.
 ======  ================  =============  ==========
 Corner  Earliest (ps)     Latest (ps)    Skew (ps)
 ======  ================  =============  ==========
-SS      201.5             286.2          84.7
-TT      148.5             209.3          60.8
-FF      118.3             168.5          50.2
+SS      169.1             271.1          102.0
+TT      127.5             203.1          75.6
+FF      104.2             165.9          61.7
 ======  ================  =============  ==========
 
 The top is timed at the slow and fast corners from its clock tree on (``CORNERS`` in
@@ -260,13 +259,14 @@ u_port4    0             32.9 ps        1               0.4 ps
 u_port5    0             23.4 ps        1               -6.2 ps
 =========  ============  ============  ==============  ==========
 
-Since the memory clock pins, not registers, are now the extremes of the partition's tree, the
-middle of its earliest and latest paths no longer stands for its registers, and those leads
-read the partitions behind the top's registers. Flat timing of the routed layouts, which counts
-each level's own registers, puts the partitions' mean from 6.0 ps before to 21.9 ps after the
-top's at SS, and from 3.2 ps before to 9.0 ps after it at FF (``eco_flat_2``). The budget
-views that the top's routed repair works from are correlated against flat timing on these
-layouts (``top_eco_2``).
+Since a memory clock pin, not a register, is the earliest sink of the partition's tree, the
+middle of its earliest and latest paths does not stand for its registers, and those leads are
+estimates. Flat timing of the routed layouts, which counts each level's own registers, puts the
+partitions' mean from 12.4 ps before to 10.0 ps after the top's at SS, and from 11.8 ps before
+to 0.6 ps after it at FF (``make_signoff_3``). The budget view offsets that the top's routed
+repair works from were correlated against flat timing on release 1.3's first top, before the
+routed lags were set, and were not correlated again on the top that you receive
+(``make_signoff_3``).
 
 Timing budgets
 --------------
@@ -295,7 +295,8 @@ Inside the block one partition constraint set (``constraints/dstt_port.sdc``) ho
 six placements, with the partition's budgets counted from its own mean clock arrival. Flat
 timing with extracted parasitics across both levels showed what each context needs
 (``flat_timing_1``), and the partition was rebudgeted once from it (``port_signoff_3``). The
-largest share that the top takes in any of the six contexts is given before and after, in ps.
+largest share that the top takes in any of the six contexts is given in ps before the rebudget
+and on the layouts that you receive.
 
 .. list-table::
    :header-rows: 1
@@ -305,32 +306,32 @@ largest share that the top takes in any of the six contexts is given before and 
      - First budget (max, min)
      - Largest share, ``flat_timing_1``
      - Rebudget (max, min)
-     - Largest share, ``flat_timing_3``
+     - Largest share, ``make_signoff_3``
    * - north inputs (``ing_*``, ``t5g_time``, ``cfg_*`` inputs, ``rst_n``)
      - 273, 0
      - 465 (``u_port1``)
      - 500, 0
-     - 452.2 (``u_port1``)
+     - 454.2 (``u_port1``)
    * - north outputs (``cfg_rvalid``, ``cfg_rdata``)
      - 273, 0
      - 398 (``u_port2``)
      - 500, 0
-     - 491.0 (``u_port1``)
+     - 414.0 (``u_port2``)
    * - ``m_axis_tready``
      - 400, 0
      - 480 late (``u_port3``), -14 early (``u_port5``)
      - 490, -18
-     - 481.2 late (``u_port5``), -11.2 early (``u_port3``)
+     - 475.6 late (``u_port0``), -17.3 early (``u_port5``)
    * - other ``m_axis_*`` outputs
      - 400, 0
      - 536 (``u_port0``)
      - 560, 0
-     - 498.9 (``u_port1``)
+     - 481.1 (``u_port1``)
    * - scan pins, ``shift``
      - 273, 0
      - 1,988 (``u_port5`` ``scan_out``)
      - 3,000, 0
-     - 2,237.2 (``u_port5`` ``scan_out``)
+     - 1,578.6 (``u_port5`` ``scan_out``)
    * - scan pins, ``func``
      - 273, 0
      - 643 (``scan_in``)
@@ -339,20 +340,14 @@ largest share that the top takes in any of the six contexts is given before and 
 
 Before the rebudget, flat timing missed setup by up to 4.8 ps at SS on the MAC ready inputs,
 which then reached the enables of the skid buffer's clock gates. That input now ends on
-register data pins. After the rebudget two shares lay outside the new budgets
-(``flat_timing_2``): the read data out of ``u_port1`` took 511.3 ps and the ready input of
-``u_port2`` arrived at -20.1 ps. The top's routed repair now times each partition pin
-against its budget through a budget view of the partition (``top_budget_1``), and every
-share lies within its budget in all six contexts. Flat timing meets setup by 23.1 ps at SS
-and hold by 11.2 ps at FF (``flat_timing_3``).
-
-In the first release run of 1.1 the ready input of ``u_port1`` arrived 20.0 ps before the
-partition's mean clock at FF (``release_2``), with too little late room at SS for one more hold
-cell. A budget ECO after the top's routing now sizes the top's buffers on such a path and
-swaps hold cells to a faster Vt where a path is short of late room
-(``flow/common/budget_eco.tcl``, ``top_eco_1``, ``top_eco_2``). On the layouts that you
-receive the ready inputs take 473.8 to 487.3 ps of the top at SS and arrive 12.4 ps before to
-1.2 ps after the partition's mean clock at FF, within 490 and -18 ps (``eco_flat_2``).
+register data pins. The top's routed repair times each partition pin against its budget
+through a budget view of the partition (``top_budget_1``). A budget ECO after the top's
+routing then sizes the top's buffers on a path short of early room, swaps hold cells to a
+faster Vt where a path is short of late room, and gives each time bus end named in
+``ECO_HOLD_ENDS`` one hold cell (``flow/common/budget_eco.tcl``, settings in
+``flow/dstt_top/config.mk``). On the layouts that you receive every share lies within its
+budget in all six contexts (``make_signoff_3``). The caveats below give the margins of the MAC
+ready and time bus inputs.
 
 Resets
 ------
@@ -430,13 +425,13 @@ Caveats
    * - Memory timing
      - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so
        every slack through a memory is an estimate.
-     - ``release_4``
+     - ``make_signoff_3``
    * - Power and IR drop
      - The memory powers are fixed estimates, so the power and both drops are estimates.
-     - ``release_4``
+     - ``make_signoff_3``
    * - MAC ready inputs
-     - Flat timing finds the MAC ready inputs up to 475.6 ps after the partitions' mean clock
-       at SS and up to 17.3 ps before it, within 490 and -18 ps. If your MAC drives
+     - The MAC ready inputs' shares (section Timing budgets) leave 14.4 ps of the late budget
+       of 490 ps at SS and 0.7 ps of the early budget of -18 ps. If your MAC drives
        ``mac<n>_tready`` later or earlier than the block's input delays assume, time those pins
        again.
      - ``make_signoff_3``
@@ -449,17 +444,19 @@ Caveats
    * - Flat timing at TT
      - ``make flat-timing`` covers SS and FF in both modes. TT was timed flat once, on the
        release 1.0 layouts, and met setup by 128.9 ps and hold by 19.9 ps with every share
-       within the partition's budgets. It was not run on the layouts of release 1.1.
+       within the partition's budgets. It was not run on any later layout, nor on those that
+       you receive.
      - ``flat_timing_4``
    * - DRC
      - The sign-off command checked 61 of the partition's 304 windows and 496 of the top's
-       2,480 in each run. Eight more draws on the partition and one more on the top passed
-       on the release layouts. Windows that no draw reached were not checked.
-     - ``release_1``, ``drc_windows_1``
+       2,480 (``make_signoff_3``). Eight more draws on the partition and one more on the top
+       passed on release 1.0's layouts (``drc_windows_1``) and were not repeated on those that
+       you receive. Windows that no draw reached were not checked.
+     - ``make_signoff_3``, ``drc_windows_1``
    * - Scan paths in equivalence
-     - The top was proved equal to its RTL with ``scan_en`` and ``test_mode`` at 0, and its
-       scan outputs were not compared.
-     - ``top_signoff_1``
+     - Both levels were proved equal to their RTL with ``scan_en`` and ``test_mode`` at 0, and
+       their scan outputs were not compared.
+     - ``make_signoff_3``
 
 Hand-off views
 --------------
@@ -473,7 +470,7 @@ Liberty                 top and partition timing views at SS, TT and FF
 netlist                 routed Verilog of the top and the partition
 SPEF                    sign-off's extraction of each level, one file for SS, TT and FF, since the kit's rules have one RC corner
 SDC                     constraints of each level for each mode (func, shift), each made self-contained, the partition's with its budgets
-flat timing             setup and hold across both levels at SS and FF (``release_5``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
+flat timing             setup and hold across both levels at SS and FF (``make_signoff_3``), and the rebudget record before and after (``flat_timing_1``, ``flat_timing_2``)
 manifest                every file with its size and checksum, the commit, and the sign-off run that judged each level
 ======================  ===============================================================
 
@@ -488,10 +485,8 @@ and each level's sign-off verdict, and says whether the handed GDS files, partit
 and netlists are the ones that sign-off judged. The target fails where a report is missing
 or not SIGNOFF PASS. ``make check-handoff`` times each level's hand-off alone in OpenSTA in
 both modes at SS and FF, and fails on any unconstrained endpoint or on a worst slack more than
-15 ps or 1% from sign-off's (``handoff_1``, ``make_signoff_2``).
+15 ps or 1% from sign-off's (``handoff_1``). Both targets passed on the layouts that you
+receive (``make_signoff_3``).
 
-For release 1.2, ``make handoff-eco`` gathers the same views into ``build/handoff_1.2/`` from
-the ECO partition (``build/eco/port/final``), the merged top (``build/eco/top/final``) and both
-ECO sign-off runs, with the flat timing of ``make flat-timing-eco``, and
-``make check-handoff-eco`` times them alone. Its manifest names the ECO partition's GDS, LEF
-and Liberty as the files that sign-off judged (``release_5``).
+Release 1.2's hand-off targets, ``make handoff-eco`` and ``make check-handoff-eco``, run at
+commit ``a5bf3c9``; the head has neither.

@@ -421,7 +421,9 @@ buffer's clock gates, which flat timing of both levels had shown to be short at 
 (``flat_timing_1``). From the freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and neither outline grows. Release 1.1 changed the memory wrappers alone,
 which now gate their macros' clocks (section Memories), because sign-off's power report put 71
-of the partition's 108.4 mW in the memories' clock pins. The outlines stand in the layout settings (``DIE_AREA`` and ``CORE_AREA`` in
+of the partition's 108.4 mW in the memories' clock pins. Release 1.2 added FREE_CELLS_MIN
+(section Functional ECO (release 1.2)), and release 1.3 repaired five defects that tests at the
+top's pins found (release notes, Kariba-DSTT release 1.3). The outlines stand in the layout settings (``DIE_AREA`` and ``CORE_AREA`` in
 ``flow/dstt_port/config.mk`` and ``flow/dstt_top/config.mk``), and the floorplan scripts stop
 where a netlist needs more core than they give.
 
@@ -439,43 +441,48 @@ channels of 8.64 um, the west block, the band and the south strip.
 Functional ECO (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds FREE_CELLS_MIN and PORT_STATUS bit 4 to the partition (the interface,
+This section describes release 1.2 as built at commit ``a5bf3c9``, where ``make release-1.2``
+runs it. Since release 1.3 the sources carry FREE_CELLS_MIN themselves and both levels are laid
+out from them; the ECO's scripts, patches and sign-off configurations stay in the tree outside
+the build.
+
+Release 1.2 added FREE_CELLS_MIN and PORT_STATUS bit 4 to the partition (the interface,
 Port window) as an ECO on release 1.1's routed partition. ``rtl/``, ``constraints/``, the
-testbench, the model and the layout scripts of release 1.1 stay as they are, so make still
-rebuilds release 1.1's databases, and ``make check-base-eco`` holds both rebuilt routed DEFs
+testbench, the model and the layout scripts of release 1.1 stayed as they were, so make still
+rebuilt release 1.1's databases, and ``make check-base-eco`` held both rebuilt routed DEFs
 to release 1.1's by the SHA-256 values in ``eco/release_1.1.sha256``. The RTL, model and
-testbench changes are the patches in ``eco/``, which make applies to a copy under
+testbench changes were the patches in ``eco/``, which make applied to a copy under
 ``build/eco/src``.
 
-The ECO stage (``flow/dstt_port/eco.tcl``, settings in ``flow/dstt_port/eco.mk``) works on the
-routed partition database and writes only to ``build/eco/``:
+The ECO stage (``flow/dstt_port/eco.tcl``, settings in ``flow/dstt_port/eco.mk``) worked on
+the routed partition database and wrote only to ``build/eco/``:
 
-1. The patched copy is synthesized with the unchanged script and settings.
-2. ``scripts/eco_cones.py`` simulates the cones of every register, memory input and output of
-   both synthesized netlists from the same random register states, and lists the ends whose
-   function changed: the nine FREE_CELLS_MIN flops and read data bits 8:0. It writes their
+1. The patched copy was synthesized with the unchanged script and settings.
+2. ``scripts/eco_cones.py`` simulated the cones of every register, memory input and output of
+   both synthesized netlists from the same random register states, and listed the ends whose
+   function changed: the nine FREE_CELLS_MIN flops and read data bits 8:0. It wrote their
    fan-in cones, up to registers and ports and without synthesis's buffers, as a patch.
-3. The stage copies those cones into the database, drives the changed register pins from them,
-   and removes the old cells that then drive nothing. Every start cell is locked while the new
-   cells are legalized next to the cells they join, with the fillers taken out first and put
+3. The stage copied those cones into the database, drove the changed register pins from them,
+   and removed the old cells that then drove nothing. Every start cell was locked while the new
+   cells were legalized next to the cells they join, with the fillers taken out first and put
    back last.
-4. The new flops become scan flops on the leaf of the ungated tree that clocks most of their
-   neighbours, with no new tree cell, and are stitched into that leaf's chain ahead of one of
-   its flops. Each scan flop inverts, so the nine get one inverter on the link back into the
-   chain, and the chain keeps its ends and polarity.
-5. Every net whose pins changed is routed again, globally and then in detail, with the
+4. The new flops became scan flops on the leaf of the ungated tree that clocks most of their
+   neighbours, with no new tree cell, and were stitched into that leaf's chain ahead of one of
+   its flops. Each scan flop inverts, so the nine got one inverter on the link back into the
+   chain, and the chain kept its ends and polarity.
+5. Every net whose pins changed was routed again, globally and then in detail, with the
    wiring of every other clock net held as special wires, which the router neither moves nor
-   rips up. Every end is then timed again at SS and FF on extracted wires, and a repair runs
-   where one fails. The 24 macro clock arrivals are reported against the start.
+   rips up. Every end was then timed again at SS and FF on extracted wires, with a repair
+   where one failed. The 24 macro clock arrivals were reported against the start.
 
-The flow's finish then fills, merges the GDS and extracts, and the partition's views are
-written one corner a session, as for the base. The top is not built again. A merge-only step
-streams release 1.1's routed top DEF with the ECO partition's GDS into the release 1.2 top
+The flow's finish then filled, merged the GDS and extracted, and the partition's views were
+written one corner a session, as for the base. The top was not built again. A merge-only step
+streamed release 1.1's routed top DEF with the ECO partition's GDS into the release 1.2 top
 GDS in ``build/eco/top/final``. The sign-off configurations ``signoff/dstt_port_eco.toml`` and
 ``signoff/dstt_top_eco.toml`` take the release limits under their own names, the patched RTL
 and testbench, a ``[frozen]`` table against release 1.1's routed database of the level, and
-goals on the size of the ECO. ``make release-1.2`` builds and checks all of it from a clean
-clone (release notes, Kariba-DSTT release 1.2).
+goals on the size of the ECO. ``make release-1.2`` built and checked all of it from a clean
+clone at that commit (release notes, Kariba-DSTT release 1.2).
 
 Pins
 ~~~~
@@ -506,8 +513,9 @@ and 25 ps of skew. The memory clock gates are taken off the clock net before the
 Once it stands, each gate becomes an ``ICGx8DC`` beside the macro pin that it drives, and is
 fed from a point of the ungated register tree through a buffer of its own and a short chain of
 delay buffers, so that the memories hang on the register tree and no register's gate ever
-clocks a memory. The tree points are chosen once for all gates, and the chains are fitted so
-that each macro clock pin keeps its release 1.0 clock arrival within about 10 ps at SS and FF.
+clocks a memory. The tree points are chosen once for all gates, and the chains are fitted to
+bring each macro clock pin to its release 1.0 clock arrival at SS and FF, within about 10 ps as
+the aim (the integration notes, Clocking, give how far the routed pins lie).
 The wrapper's ``ICGx1`` would give a 246 ps edge at the macro pin at TT, where the strong gate
 gives about 35 ps. Its delay into the pin equals that of the ``BUFx12f`` that drove each memory
 clock pin in release 1.0 within 2 ps at SS by the library's tables. The gate's enable is timed

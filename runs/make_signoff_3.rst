@@ -146,3 +146,41 @@ flat hold lost 8.9 ps, all on the time bus inputs, whose input delay counts from
 nearest the mean of every register in the flat netlist, with the early derate on its whole
 clock path at FF.
 
+
+Figures of the hand-off layouts
+-------------------------------
+
+The integration notes take these figures of the layouts that this run judged from its
+outputs. The partition's clock tree, from ``make final-port`` (``views: clock tree at corner``
+in ``6_views_*.log``, early derate on the earliest sink and late on the latest)::
+
+  ss  169.11 u_desc_bank0.u_macro/clk   271.09 g_heap[2].u_heap.g_tree[3].g_node[3].value[14]$_DFF_P_/CLK
+  tt  127.50 u_desc_bank0.u_macro/clk   203.10 g_heap[2].u_heap.g_tree[3].g_node[3].value[29]$_DFF_P_/CLK
+  ff  104.23 u_desc_bank0.u_macro/clk   165.92 g_heap[2].u_heap.g_tree[3].g_node[3].value[29]$_DFF_P_/CLK
+  views: mean register clock arrival 238.55 ps behind clk
+
+The memory clock pins, from ``make report-recovery LEVEL=port``::
+
+  SS: 24 pins, arrival 246.8 to 303.7 ps, slew up to 34.5 ps, 37.9 to 40.2 ps from the tree point that feeds the driver
+  FF: 24 pins, arrival 140.8 to 175.5 ps, slew up to 17.7 ps, 19.6 to 20.8 ps from the tree point that feeds the driver
+
+The sign-off reports (``report.json``, checks ``ir`` and ``clocks``)::
+
+  dstt_port drop/VDD 0.16757 % (at most 0.5)    drop/VSS 0.13529 % (at most 0.5)
+  dstt_top  drop/VDD 0.54314 % (at most 2.5)    drop/VSS 0.55214 % (at most 2.5)
+  dstt_top  clock_latency_ns 0.81198  clock_skew_ns 0.046578  clock_slew_ps 42.116
+
+Flat timing's mean register clock arrivals (``run.log`` of ``SS_func`` and ``FF_func``)::
+
+  run  top    u_port0  u_port1  u_port2  u_port3  u_port4  u_port5
+  SS   789.3  781.6    776.9    797.9    792.3    795.8    799.3
+  FF   514.1  512.9    508.5    508.5    502.3    507.4    514.7
+
+and the MAC ready inputs' shares, late at SS and early (``m_in`` in ``summary.txt``)::
+
+  SS_func  m_in  490   475.6 / -6.6    472.2 / -6.3   467.9 / -14.3   469.2 / -13.2   467.3 / -15.0   465.0 / -17.3
+  FF_func  m_in  490   420.5 / -16.2   419.7 / -16.2    429.3 / -8.0    433.0 / -4.1    428.9 / -8.3   422.2 / -15.0
+
+The pins of both pin tables were read again, with a one-off script that was not kept, from the
+top's routed DEF and the partition's LEF of this run: group counts, spans, layers and pitches
+all match the tables, with 174 ingress pins on the partition.
