@@ -211,6 +211,14 @@ descriptor bank 0's memory and the latest a register of heap 2. The registers' m
 238.6 ps behind ``clk`` at SS, as the partition's SS view notes. Release 1.0's partition gave
 202.0 to 291.9, 148.8 to 214.3 and 118.4 to 170.4 ps.
 
+======  ================  =============  ==========
+Corner  Earliest (ps)     Latest (ps)    Skew (ps)
+======  ================  =============  ==========
+SS      169.1             271.1          102.0
+TT      127.5             203.1          75.6
+FF      104.2             165.9          61.7
+======  ================  =============  ==========
+
 Every memory clock pin is driven by its own ``ICGx8DC`` clock gate beside the pin, opened by
 the memory's enable and by ``test_mode``. Each gate is fed through a buffer of its own from a
 point of the ungated register tree, and a short chain of delay buffers is fitted to bring its
@@ -222,14 +230,6 @@ FF with at most 17.7 ps (late edge with the derates, ``make_signoff_3``). The me
 are clocked only in cycles that use them, so the partition's power follows the memory
 traffic. ``make check-memory-gates`` checks on the routed partition that no memory clock pin
 bypasses its gate.
-
-======  ================  =============  ==========
-Corner  Earliest (ps)     Latest (ps)    Skew (ps)
-======  ================  =============  ==========
-SS      169.1             271.1          102.0
-TT      127.5             203.1          75.6
-FF      104.2             165.9          61.7
-======  ================  =============  ==========
 
 The top is timed at the slow and fast corners from its clock tree on (``CORNERS`` in
 ``flow/dstt_top/config.mk``). Its tree has LVT buffers from ``BUFx4`` to ``BUFx12f`` under a
